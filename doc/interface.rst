@@ -199,6 +199,12 @@ while a position is partly received counts one framing error, drops the partial
 position and starts a new one. Discarded beats after a reset are not framing
 errors.
 
+The first position completed after a core reset, and the first completed after
+a framing error, start a stream. Such a position is decoded without the
+positions before it, because the bits that its checks share with its
+predecessor were never received. The position before it is decoded without it
+for the same reason. Both have their uncorrected flag set.
+
 Backpressure
 ------------
 
@@ -245,21 +251,29 @@ bits of a position's 16 beats are then exactly its information bits in column
 order.
 
 A decision is 1 when the position's posterior is negative, or zero with a
-negative metric. The uncorrected flag is set when the syndrome of the position's
-own 128 checks is not zero. That syndrome is computed from the final decisions
-of the position and of the position retired before it, whose bits meet the same
-checks. The first position retired after a core reset has no such predecessor,
-and its flag is always set. A residual error in one position can therefore also
-set the flag of the next, clean position.
+negative metric.
+
+Every bit of position p meets two checks of p and one check of p + 1. The
+uncorrected flag of p is therefore set when the syndrome of p's own 128 checks
+or that of p + 1's own 128 checks is not zero. Each syndrome is computed from
+the final decisions of its position and of the position before it. A residual
+error that meets each of p's checks an even number of times still fails a check
+of p + 1, so it sets p's flag. Its flag is also set when p starts a stream, and
+when p + 1 starts one (see `Framing`_), since a syndrome that would involve the
+missing position cannot be computed. A residual error in one position can also
+set the flag of a clean neighbour, before or after it.
 
 Order and latency
 -----------------
 
 Complete positions are never reordered or skipped. Only the order
 is specified, not the latency, with one rule that you need to drain a stream.
-The decisions of position p are offered only after the last beat of position
-p + 5 has been accepted, because the window has no flush. At a sustained input
-with dec_ready high, one position leaves every 96 cycles.
+Beats 0 to 14 of position p are offered only after the last beat of position
+p + 5 has been accepted, because the window has no flush. Beat 15 carries the
+flag, which needs position p + 1 to be retired, so it waits until the last beat
+of position p + 6 has been accepted. To drain a stream, you send six more
+positions. At a sustained input with dec_ready high, one position leaves every
+96 cycles.
 
 Backpressure
 ------------
@@ -408,7 +422,7 @@ reset.
      - SNAP_POSITIONS
      - RO
      - 0x0000_0000
-     - Positions retired
+     - Positions counted
    * - 0x16
      - SNAP_FRAMING_ERRORS
      - RO
@@ -421,7 +435,7 @@ number formats.
 Counters and snapshot
 ---------------------
 
-The edge unit counts over every retired position and all its 1,152 coded bits.
+The edge unit counts over every position and all its 1,152 coded bits.
 A bit is corrected when its decision differs from its channel sign, the sign of
 its metric.
 
@@ -443,12 +457,16 @@ its metric.
    * - Uncorrected
      - Positions whose uncorrected flag is set
    * - Positions
-     - Positions retired
+     - Positions counted
    * - Framing errors
      - Beats with sm_first that arrived while a position was partly received
 
+A position is counted when its flag is known, that is when its last decision
+beat is formed, after the next position has been retired. All its counts are
+added to the running counters at that moment.
+
 The running counters are not readable. An interval ends when a position is
-retired and the count of positions in the interval, that one included, is at
+counted and the count of positions in the interval, that one included, is at
 least the INTERVAL value. The running counters, that position included, are
 then copied into the snapshot registers, SNAP_INTERVAL increments (modulo
 65,536), and the running counters restart from 0. SNAP_INTERVAL therefore
@@ -517,8 +535,8 @@ Where requests meet
        The default interval of 1,024 positions lasts about 98 us, far longer
        than the eight transfers of such a read.
    * - A framing error and an interval end fall close together
-     - Framing errors are counted as the beats arrive, five positions or more
-       ahead of the retire that ends an interval. Which of two neighbouring
+     - Framing errors are counted as the beats arrive, six positions or more
+       ahead of the position that ends an interval. Which of two neighbouring
        intervals holds such an error is not specified. Their sum is exact.
    * - You write CONTROL's offset during traffic
      - The offset changes at the first step that starts after the access, and
@@ -538,7 +556,7 @@ Where requests meet
    * - You write INTERVAL during traffic
      - The new value is in force for the running interval by the time reg_ack
        rises. If it is at or below the count of positions already in that
-       interval, the interval ends with the next retired position.
+       interval, the interval ends with the next counted position.
    * - You write a read-only or unmapped address
      - The write is acknowledged and has no effect. reg_rdata is 0.
    * - You raise reg_req during a core reset
@@ -574,8 +592,9 @@ Where requests meet
        reset has ended, and the transfer completes normally.
    * - sm_first arrives off a position boundary
      - One framing error is counted. The partial position is dropped, and the
-       beat starts a new position. The decisions of the dropped position never
-       appear, and the positions after it follow in order.
+       beat starts a new position, which starts a stream. The decisions of the
+       dropped position never appear, and the positions after it follow in
+       order. The flags of the positions on both sides of the gap are set.
    * - A core reset arrives in mid-position at the input
      - The partial position and every staged one are dropped. The upstream
        source, which is not reset, keeps sending. The edge unit discards its
@@ -594,7 +613,7 @@ Where requests meet
        Nothing is lost.
    * - sm_valid stays low
      - Steps stop when no complete position is staged. Positions already in the
-       window wait, and their decisions leave only after five more positions
+       window wait, and their decisions leave only after six more positions
        have been received.
 
 Partition ports

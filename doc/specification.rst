@@ -198,9 +198,17 @@ Three cases replace messages by zero magnitude, so their signs do not matter.
 * The newest engine's coupled edges point at a position outside the window, so
   its successor ignores its forward messages and returns magnitude 0.
 
-When the coupled bits of the oldest engine's rows are known, those edges take
-no part in m1 and m2, and their known parity is XORed into sp (see `Window
-schedule`_).
+The oldest engine's rows meet the nine coupled bits of the position that has
+just left the window. Those bits are decided, so their nine edges are replaced
+by one edge whose sign is the parity of their decisions and whose magnitude r
+is the least magnitude that they sent to the check in their last pass. Each
+check records r while it takes the coupled messages of pass 1. It starts at 15
+at the start of the pass and holds through the next pass 0. In an oldest step
+whose known parity arrived, the new state of each check starts at m1 = r,
+m2 = 15, sp = the known parity, with the index of the first coupled slot, 18,
+which no own edge has. The known bits therefore count only as much as they were
+believed. A faded predecessor, whose bits were guesses, sends magnitude 0 and
+silences the checks instead of folding in a wrong parity with full weight.
 
 At the reset value s = 3, for example, metrics -3 to 3 give magnitude 0, 4 to
 11 and -4 to -11 give 1, and -128 gives min(16, 7) = 7.
@@ -251,22 +259,26 @@ successor's check order by s\ :sub:`d`\ (j), and rotates return data back.
        messages and returns magnitude 0.
    * - Oldest
      - Holds position s - 4. Its rows' coupled bits come from position s - 5,
-       which left the window in the previous step. Those bits are known, so
-       their parity per check (128 bits) is folded into sp and they take no
-       part in m1 and m2.
+       which left the window in the previous step. Those bits are known, and
+       each check stands them in as one edge, their decision parity with the
+       least magnitude r that they sent in pass 1 of the previous step (see
+       `Number formats`_).
    * - Known-parity beat
      - In its oldest step, a valid engine accumulates the parity of its final
        decisions into the successor's rows during pass 1. It sends it as one
        forward beat marked by fwd_out_parity. The successor latches the beat
-       whatever its role, and folds it into the new states of its own oldest
-       step, which is the next step.
+       whatever its role, and folds it with r into the new states of its own
+       oldest step, which is the next step.
    * - Empty engine
      - An engine that holds no position sends no forward messages, no parity
        beat and no retire stream. Its successor's coupled edges are erased.
-   * - First position after a core reset
-     - Its coupled edges are erased in every step, because the bits of the
-       position before it were never seen. Its rows cannot be checked, so its
-       uncorrected flag is always set.
+   * - Stream start
+     - The first position after a core reset, and the first that the edge unit
+       completes after a framing error, start a stream. Their coupled edges
+       are erased in every step, because the bits of the position before them
+       were never received. Their successor-side effects follow from the rules
+       above. The engine before a stream start gets magnitude 0 returns, and
+       the stream start ignores its forward messages and its parity beat.
    * - Load
      - During step s the edge unit writes position s into the idle LLR bank of
        the oldest engine, 36 beats of 128 bits.
@@ -277,8 +289,8 @@ successor's check order by s\ :sub:`d`\ (j), and rotates return data back.
 
 Only the states that pass 0 of an oldest step leaves are ever read again,
 because pass 1's states are dropped when the engine takes a new position. The
-known parity is therefore needed in pass 0's new states. Folding it into pass
-1's as well changes nothing.
+known parity and r are therefore needed in pass 0's new states. The engine
+folds them into pass 1's as well, with the same r, which changes nothing.
 
 Role signals
 ------------
@@ -301,9 +313,11 @@ them to every engine, which samples them only in the cycle of seq_step_start.
    * - seq_oldest
      - The engine is the oldest and valid.
    * - seq_erased
-     - For the oldest engine, its predecessor was not oldest and valid in the
-       previous step, so no parity beat came. For any other engine, its
-       predecessor is not valid.
+     - The engine's position starts a stream. Otherwise, for the oldest engine,
+       its predecessor was not oldest and valid in the previous step, so no
+       parity beat came, and for any other engine, its predecessor is not
+       valid. The edge unit marks a staged position that starts a stream, and
+       the sequencer keeps that mark with the engine's valid bit.
    * - seq_retire
      - The engine was oldest and valid in the previous step.
    * - seq_offset
@@ -615,7 +629,8 @@ Units and levels
      - 32,000 each
      - Old and new check-state banks in flops, read rotators, lane logic (32
        lanes, 96 edges), write rotators, check update, known-parity
-       accumulator, return logic, load and retire ports, clock gate, 5 macros
+       accumulator and retired least, return logic, load and retire ports,
+       clock gate, 5 macros
    * - ldpc_edge
      - ldpc_edge
      - u_edge

@@ -75,13 +75,14 @@ load_ff = 4.0
 name = "ldpc_engine"
 lef = "build/ldpc_engine/views/ldpc_engine.lef"
 gds = "build/ldpc_engine/route/ldpc_engine.gds"
+report = "build/signoff/ldpc_engine/report.json"
 lib = { slow = "build/ldpc_engine/views/ldpc_engine.SS.lib", typical = "build/ldpc_engine/views/ldpc_engine.TT.lib", fast = "build/ldpc_engine/views/ldpc_engine.FF.lib" }
 
 [[macro]]
 name = "ldpc_edge"
 lef = "build/ldpc_edge/views/ldpc_edge.lef"
 gds = "build/ldpc_edge/route/ldpc_edge.gds"
-report = "build/signoff_edge_full1/report.json"
+report = "build/signoff/ldpc_edge/report.json"
 lib = { slow = "build/ldpc_edge/views/ldpc_edge.SS.lib", typical = "build/ldpc_edge/views/ldpc_edge.TT.lib", fast = "build/ldpc_edge/views/ldpc_edge.FF.lib" }
 
 # Register files inside the partitions, with the project's own models
