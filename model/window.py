@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from .code import BITS, CHECKS, COUPLED_EDGES, OWN_EDGES
+from .code import BITS, CHECKS, COUPLED_EDGES, COUPLED_FLAG, OWN_EDGES
 
 ENGINES = 4
 PASSES = 2
@@ -28,6 +28,7 @@ class Engine:
         self.sign_b = np.zeros(BITS, dtype=np.int64)
         self.sign_d = np.zeros(BITS, dtype=np.int64)
         self.parity = None
+        self.retired_least = np.full(CHECKS, EMPTY_MAGNITUDE, dtype=np.int64)
 
         # Roles of the current step
         self.first = False
@@ -153,17 +154,25 @@ class Window:
             magnitudes = [own_magnitude]
             signs = [own_sign]
             edges = [code.own_edge]
+            coupled_least = np.full(CHECKS, EMPTY_MAGNITUDE, dtype=np.int64)
             if engine.oldest:
+                # Stand the retired bits in as one edge: their parity and least last magnitude
                 if not engine.erased:
+                    magnitudes.append(engine.retired_least[:, None])
                     signs.append(engine.parity[:, None])
+                    edges.append(np.full((CHECKS, 1), COUPLED_FLAG, dtype=np.int64))
             elif engine.erased:
                 magnitudes.append(np.zeros((CHECKS, COUPLED_EDGES), dtype=np.int64))
                 edges.append(code.coupled_edge)
+                coupled_least = np.zeros(CHECKS, dtype=np.int64)
             else:
                 coupled_magnitude, coupled_sign = messages[(index - 1) % ENGINES][2]
                 magnitudes.append(coupled_magnitude[code.coupled_bits])
                 signs.append(coupled_sign[code.coupled_bits])
                 edges.append(code.coupled_edge)
+                coupled_least = np.min(coupled_magnitude[code.coupled_bits], axis=1)
+            if number == 1:
+                engine.next_retired_least = coupled_least
             magnitude = np.concatenate(magnitudes, axis=1)
             edge = np.concatenate(edges, axis=1)
             least = np.argmin(magnitude, axis=1)
@@ -175,5 +184,7 @@ class Window:
         # Turn the new states into old ones
         for index, state in states.items():
             engine = engines[index]
+            if number == 1:
+                engine.retired_least = engine.next_retired_least
             (engine.m1, engine.m2, engine.index, engine.sign_product,
              engine.sign_a, engine.sign_b, engine.sign_d) = state
