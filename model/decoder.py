@@ -56,12 +56,12 @@ def decode(code, beats, shift, offset, interval, writes=(), offset_from_step=Non
         else:
             step_offset = offset if step < offset_from_step[0] else offset_from_step[1]
         offsets.append(step_offset)
-        retired = window.step(step, llr, channel, step_offset)
+        retired = window.step(step, llr, channel, step_offset, framer.breaks[step])
         if retired is not None:
-            _, decisions, channel_signs = retired
+            _, decisions, channel_signs, first = retired
             result.decisions.append(decisions)
             result.channel.append(channel_signs)
-            output.retire(decisions, channel_signs)
+            output.retire(decisions, channel_signs, first)
     for _ in framing_at:
         output.framing_error()
     result.steps = len(framer.positions)

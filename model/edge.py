@@ -30,7 +30,9 @@ class Framer:
         self.beats = []
         self.position_shift = shift
         self.positions = []
+        self.breaks = []
         self.framing_errors = []
+        self.break_next = True
 
     def beat(self, first, metrics):
         # Discard beats after reset until a first beat
@@ -42,6 +44,7 @@ class Framer:
         if first and self.beats:
             self.framing_errors.append(len(self.positions))
             self.beats = []
+            self.break_next = True
         if not self.beats:
             self.position_shift = self.shift
         self.beats.append(np.asarray(metrics, dtype=np.int64))
@@ -51,6 +54,8 @@ class Framer:
             metrics = np.concatenate(self.beats)
             llr, channel = quantize(metrics, self.position_shift)
             self.positions.append((metrics, llr, channel, self.position_shift))
+            self.breaks.append(self.break_next)
+            self.break_next = False
             self.beats = []
 
 
@@ -68,6 +73,7 @@ class Output:
         self.beats = []
         self.retire_beats = []
         self.flags = []
+        self.held = None
 
     def add(self, name, amount):
         self.running[name] = min(self.running[name] + amount, COUNTER_LIMIT)
@@ -75,34 +81,54 @@ class Output:
     def framing_error(self):
         self.add("framing_errors", 1)
 
-    def retire(self, decisions, channel):
+    def retire(self, decisions, channel, first):
         code = self.code
 
         # Recompute the syndrome of the position's own rows
+        # A first position, after a core reset or a framing error, has no predecessor to check against.
         own = code.own_contribution(decisions)
-        uncorrected = self.carry is None or bool(np.any(own ^ self.carry))
+        own_fails = first or self.carry is None or bool(np.any(own ^ self.carry))
         self.carry = code.coupled_contribution(decisions)
-        self.flags.append(uncorrected)
+
+        # Send the held position's last beat, now that its successor's rows are checked
+        if self.held is not None:
+            self.release(own_fails)
 
         # Stream the retire beats
         for column in range(COLUMNS):
             lanes = slice(CIRCULANT * column, CIRCULANT * (column + 1))
             self.retire_beats.append(pack(decisions[lanes]) | (pack(channel[lanes]) << 32))
 
-        # Send the information bits in column order
+        # Send the information bits in column order, all but the last beat
         information = decisions[code.information_bits]
-        for number in range(DECISION_BEATS):
+        for number in range(DECISION_BEATS - 1):
             data = pack(information[64 * number:64 * (number + 1)])
-            last = number == DECISION_BEATS - 1
-            self.beats.append((data, last, uncorrected and last))
+            self.beats.append((data, False, False))
 
         # Count corrected bits
         corrected = (decisions != channel).astype(np.int64)
         chain = np.concatenate([[self.previous_corrected], corrected])
         self.previous_corrected = int(corrected[-1])
-        self.add("zero_to_one", int(np.sum((channel == 0) & (decisions == 1))))
-        self.add("one_to_zero", int(np.sum((channel == 1) & (decisions == 0))))
-        self.add("adjacent_pairs", int(np.sum(chain[1:] & chain[:-1])))
+        counts = {
+            "zero_to_one": int(np.sum((channel == 0) & (decisions == 1))),
+            "one_to_zero": int(np.sum((channel == 1) & (decisions == 0))),
+            "adjacent_pairs": int(np.sum(chain[1:] & chain[:-1])),
+        }
+
+        # Hold the last beat and the counts until the next position's rows are checked
+        last = pack(information[64 * (DECISION_BEATS - 1):])
+        self.held = (last, own_fails, counts)
+
+    def release(self, successor_fails):
+        last, own_fails, counts = self.held
+        self.held = None
+        uncorrected = own_fails or successor_fails
+        self.flags.append(uncorrected)
+        self.beats.append((last, True, uncorrected))
+
+        # Count the position
+        for name, amount in counts.items():
+            self.add(name, amount)
         self.add("uncorrected", int(uncorrected))
         self.add("positions", 1)
 

@@ -33,6 +33,8 @@ class Engine:
         self.first = False
         self.oldest = False
         self.erased = False
+        self.starts_stream = False
+        self.staged_first = False
 
 
 def message(magnitude, sign):
@@ -57,8 +59,10 @@ class Window:
         self.previous_oldest_valid = [False] * ENGINES
         self.previous_loaded = None
 
-    def step(self, position, llr, channel, offset):
-        """Run one step that loads the given position; return the position retired during it."""
+    def step(self, position, llr, channel, offset, first):
+        """Run one step that loads the given position; return the position retired during it.
+
+        first marks a position that starts a stream, after a core reset or a framing error."""
         code = self.code
         engines = self.engines
         oldest = self.step_number % ENGINES
@@ -68,7 +72,11 @@ class Window:
             predecessor = (number - 1) % ENGINES
             engine.first = engine.valid and number == self.previous_loaded
             engine.oldest = engine.valid and number == oldest
-            if engine.oldest:
+            if engine.first:
+                engine.starts_stream = engine.staged_first
+            if engine.starts_stream:
+                engine.erased = True
+            elif engine.oldest:
                 engine.erased = not self.previous_oldest_valid[predecessor]
             else:
                 engine.erased = not engines[predecessor].valid
@@ -94,10 +102,12 @@ class Window:
             if engine.oldest:
                 successor = engines[(number + 1) % ENGINES]
                 successor.parity = code.coupled_contribution(engine.decisions)
-                engine.final = (engine.position, engine.decisions.copy(), engine.channel.copy())
+                engine.final = (engine.position, engine.decisions.copy(), engine.channel.copy(),
+                                engine.starts_stream)
 
         # Load the next position into the oldest engine's idle bank
         engines[oldest].staged = (position, llr, channel)
+        engines[oldest].staged_first = first
         self.previous_oldest_valid = [engine.oldest for engine in engines]
         engines[oldest].valid = True
         self.previous_loaded = oldest
