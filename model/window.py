@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from .code import BITS, CHECKS, COUPLED_EDGES, OWN_EDGES
+from .code import BITS, CHECKS, COUPLED_EDGES, COUPLED_FLAG, OWN_EDGES
 
 ENGINES = 4
 PASSES = 2
@@ -28,11 +28,14 @@ class Engine:
         self.sign_b = np.zeros(BITS, dtype=np.int64)
         self.sign_d = np.zeros(BITS, dtype=np.int64)
         self.parity = None
+        self.retired_least = np.full(CHECKS, EMPTY_MAGNITUDE, dtype=np.int64)
 
         # Roles of the current step
         self.first = False
         self.oldest = False
         self.erased = False
+        self.starts_stream = False
+        self.staged_first = False
 
 
 def message(magnitude, sign):
@@ -57,8 +60,10 @@ class Window:
         self.previous_oldest_valid = [False] * ENGINES
         self.previous_loaded = None
 
-    def step(self, position, llr, channel, offset):
-        """Run one step that loads the given position; return the position retired during it."""
+    def step(self, position, llr, channel, offset, first):
+        """Run one step that loads the given position; return the position retired during it.
+
+        first marks a position that starts a stream, after a core reset or a framing error."""
         code = self.code
         engines = self.engines
         oldest = self.step_number % ENGINES
@@ -68,7 +73,11 @@ class Window:
             predecessor = (number - 1) % ENGINES
             engine.first = engine.valid and number == self.previous_loaded
             engine.oldest = engine.valid and number == oldest
-            if engine.oldest:
+            if engine.first:
+                engine.starts_stream = engine.staged_first
+            if engine.starts_stream:
+                engine.erased = True
+            elif engine.oldest:
                 engine.erased = not self.previous_oldest_valid[predecessor]
             else:
                 engine.erased = not engines[predecessor].valid
@@ -94,10 +103,12 @@ class Window:
             if engine.oldest:
                 successor = engines[(number + 1) % ENGINES]
                 successor.parity = code.coupled_contribution(engine.decisions)
-                engine.final = (engine.position, engine.decisions.copy(), engine.channel.copy())
+                engine.final = (engine.position, engine.decisions.copy(), engine.channel.copy(),
+                                engine.starts_stream)
 
         # Load the next position into the oldest engine's idle bank
         engines[oldest].staged = (position, llr, channel)
+        engines[oldest].staged_first = first
         self.previous_oldest_valid = [engine.oldest for engine in engines]
         engines[oldest].valid = True
         self.previous_loaded = oldest
@@ -153,17 +164,25 @@ class Window:
             magnitudes = [own_magnitude]
             signs = [own_sign]
             edges = [code.own_edge]
+            coupled_least = np.full(CHECKS, EMPTY_MAGNITUDE, dtype=np.int64)
             if engine.oldest:
+                # Stand the retired bits in as one edge: their parity and least last magnitude
                 if not engine.erased:
+                    magnitudes.append(engine.retired_least[:, None])
                     signs.append(engine.parity[:, None])
+                    edges.append(np.full((CHECKS, 1), COUPLED_FLAG, dtype=np.int64))
             elif engine.erased:
                 magnitudes.append(np.zeros((CHECKS, COUPLED_EDGES), dtype=np.int64))
                 edges.append(code.coupled_edge)
+                coupled_least = np.zeros(CHECKS, dtype=np.int64)
             else:
                 coupled_magnitude, coupled_sign = messages[(index - 1) % ENGINES][2]
                 magnitudes.append(coupled_magnitude[code.coupled_bits])
                 signs.append(coupled_sign[code.coupled_bits])
                 edges.append(code.coupled_edge)
+                coupled_least = np.min(coupled_magnitude[code.coupled_bits], axis=1)
+            if number == 1:
+                engine.next_retired_least = coupled_least
             magnitude = np.concatenate(magnitudes, axis=1)
             edge = np.concatenate(edges, axis=1)
             least = np.argmin(magnitude, axis=1)
@@ -175,5 +194,7 @@ class Window:
         # Turn the new states into old ones
         for index, state in states.items():
             engine = engines[index]
+            if number == 1:
+                engine.retired_least = engine.next_retired_least
             (engine.m1, engine.m2, engine.index, engine.sign_product,
              engine.sign_a, engine.sign_b, engine.sign_d) = state
