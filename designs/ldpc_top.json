@@ -60,7 +60,8 @@
       "+test=config",
       "+test=config_exact",
       "+test=registers",
-      "+test=interval"
+      "+test=interval",
+      "+test=case +case=faded,hidden_cycle,framing_break,zero_posterior"
     ]
   },
   "spec": "doc/specification.rst",

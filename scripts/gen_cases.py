@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import collections
 import pathlib
 import shutil
 import sys
@@ -12,7 +13,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.channel import clean_metrics, metrics, sigma_for_error_rate  # noqa: E402
-from model.code import BITS, CIRCULANT, COLUMNS, Code  # noqa: E402
+from model.code import BITS, CHECKS, CIRCULANT, COLUMNS, Code  # noqa: E402
 from model.decoder import decode  # noqa: E402
 from model.encoder import Encoder  # noqa: E402
 
@@ -27,14 +28,21 @@ CLEAN_AMPLITUDE = 100
 WORKLOAD_INTERVAL = 12
 WEAK_METRIC = 6
 
+# Metrics of 64 quantize to magnitude 7 at shift 3, and -3 to 3 to magnitude 0
+STRONG_METRIC = 64
+FADED_METRICS = (-3, -2, -1, 0, 1, 2, 3)
+
+# A metric of 24 quantizes to magnitude 3 at shift 3
+TIE_METRIC = 24
+
 
 def control(shift, offset):
     return (shift << 4) | offset
 
 
-def position_beats(values, first=True):
+def position_beats(values, first=True, count=COLUMNS):
     return [(first and column == 0, values[CIRCULANT * column:CIRCULANT * (column + 1)])
-            for column in range(COLUMNS)]
+            for column in range(count)]
 
 
 def stream_beats(positions):
@@ -86,11 +94,16 @@ def config_lines(shift, offset, interval, positions, result, beats, writes, extr
 
 
 def summary(name, result, codewords, first_codeword=0):
+    # Skip positions without a codeword, such as faded ones
     residual = []
+    channel_errors = 0
     for number, decisions in enumerate(result.decisions):
-        residual.append(int(np.sum(decisions != codewords[first_codeword + number])))
-    channel_errors = sum(int(np.sum(channel != codewords[first_codeword + number]))
-                         for number, channel in enumerate(result.channel))
+        codeword = codewords[first_codeword + number]
+        if codeword is None:
+            residual.append(0)
+            continue
+        residual.append(int(np.sum(decisions != codeword)))
+        channel_errors += int(np.sum(result.channel[number] != codeword))
     flagged = sum(result.flags)
     print(f"  {name}: {result.steps} positions framed, {len(result.decisions)} retired, "
           f"{result.framing_errors} framing errors, {channel_errors} channel errors, "
@@ -244,6 +257,122 @@ def case_config(code, encoder):
                      f"counters_offset_from_{first_step}.hex")
 
 
+def case_faded(code, encoder):
+    rng = np.random.default_rng(107)
+    count = 16
+    faded_position = 6
+    _, codewords = encoder.encode_stream(rng, count)
+
+    # Fade one position between clean ones
+    positions = [clean_metrics(codeword, STRONG_METRIC) for codeword in codewords]
+    positions[faded_position] = rng.choice(FADED_METRICS, BITS)
+    beats = stream_beats(positions)
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, 4)
+    summary("faded", result, codewords)
+    save_case("faded", beats, result,
+              config_lines(RESET_SHIFT, RESET_OFFSET, 4, count, result, beats, {}, (faded_position,)))
+
+
+def own_cycle(code, start_bit):
+    # Search the graph of own checks, joined by bits, for the shortest cycle through a bit
+    neighbours = collections.defaultdict(list)
+    for bit in range(BITS):
+        neighbours[code.check_a[bit]].append((code.check_b[bit], bit))
+        neighbours[code.check_b[bit]].append((code.check_a[bit], bit))
+    start, goal = code.check_a[start_bit], code.check_b[start_bit]
+    previous = {start: None}
+    queue = collections.deque([start])
+    while queue and goal not in previous:
+        check = queue.popleft()
+        for other, bit in neighbours[check]:
+            if bit != start_bit and other not in previous:
+                previous[other] = (check, bit)
+                queue.append(other)
+    bits = [start_bit]
+    check = goal
+    while previous[check] is not None:
+        check, bit = previous[check]
+        bits.append(bit)
+    return bits
+
+
+def case_hidden_cycle(code, encoder):
+    rng = np.random.default_rng(108)
+    count = 14
+    wrong_position = 6
+    _, codewords = encoder.encode_stream(rng, count)
+
+    # Plant strong wrong metrics on a cycle that meets each own check twice
+    cycle = own_cycle(code, 0)
+    positions = [clean_metrics(codeword, CLEAN_AMPLITUDE) for codeword in codewords]
+    positions[wrong_position][cycle] = -positions[wrong_position][cycle]
+    print(f"  hidden_cycle: bits {cycle} of position {wrong_position} have wrong metrics")
+    beats = stream_beats(positions)
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, 4)
+    summary("hidden_cycle", result, codewords)
+    save_case("hidden_cycle", beats, result,
+              config_lines(RESET_SHIFT, RESET_OFFSET, 4, count, result, beats, {}, (wrong_position, len(cycle))))
+
+
+def case_framing_break(code, encoder):
+    rng = np.random.default_rng(109)
+    count = 15
+    cut_position = 6
+    cut_beats = 20
+    _, codewords = encoder.encode_stream(rng, count)
+    positions = noisy_positions(codewords, 0.003, rng)
+
+    # Cut one position short, so that the next one starts a new stream
+    beats = []
+    for number, values in enumerate(positions):
+        beats.extend(position_beats(values, count=cut_beats if number == cut_position else COLUMNS))
+    framing_beat = COLUMNS * cut_position + cut_beats
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, 4)
+    sent = [codeword for number, codeword in enumerate(codewords) if number != cut_position]
+    summary("framing_break", result, sent)
+    extra = (cut_position, cut_beats, framing_beat)
+    save_case("framing_break", beats, result,
+              config_lines(RESET_SHIFT, RESET_OFFSET, 4, count - 1, result, beats, {}, extra))
+
+
+def plant_ties(code, codeword, values):
+    # Give a bit of each value a wrong LLR of 3 and its partner in a coupled check a right one
+    information = set(code.information_bits.tolist())
+    chosen = {}
+    for check in range(CHECKS):
+        bit, partner = code.coupled_bits[check][:2]
+        if bit in information and int(codeword[bit]) not in chosen:
+            chosen[int(codeword[bit])] = (bit, partner)
+    for value, (bit, partner) in sorted(chosen.items()):
+        values[bit] = -TIE_METRIC if value == 0 else TIE_METRIC
+        values[partner] = TIE_METRIC if codeword[partner] == 0 else -TIE_METRIC
+    return chosen
+
+
+def case_zero_posterior(code, encoder):
+    rng = np.random.default_rng(110)
+    clean_count = 6
+    faded_count = 8
+    offset = 0
+
+    # Tie a posterior of zero in each direction in the first position, which a core reset erases
+    _, codewords = encoder.encode_stream(rng, clean_count)
+    positions = [clean_metrics(codeword, CLEAN_AMPLITUDE) for codeword in codewords]
+    ties = plant_ties(code, codewords[0], positions[0])
+    for value, (bit, partner) in sorted(ties.items()):
+        print(f"  zero_posterior: bit {bit} of value {value} has metric {positions[0][bit]}, "
+              f"partner {partner} metric {positions[0][partner]}")
+
+    # End with faded positions, whose check messages all stay at zero
+    positions += [rng.choice(FADED_METRICS, BITS) for _ in range(faded_count)]
+    beats = stream_beats(positions)
+    result = decode(code, beats, RESET_SHIFT, offset, 4)
+    summary("zero_posterior", result, codewords + [None] * faded_count)
+    tie_bits = [bit for _, (bit, _) in sorted(ties.items())]
+    extra = tuple(tie_bits) + (clean_count,)
+    save_case("zero_posterior", beats, result,
+              config_lines(RESET_SHIFT, offset, 4, clean_count + faded_count, result, beats, {}, extra))
+
 CASES = {
     "workload": case_workload,
     "clean": case_clean,
@@ -251,6 +380,10 @@ CASES = {
     "reset": case_reset,
     "misframe": case_misframe,
     "config": case_config,
+    "faded": case_faded,
+    "hidden_cycle": case_hidden_cycle,
+    "framing_break": case_framing_break,
+    "zero_posterior": case_zero_posterior,
 }
 
 

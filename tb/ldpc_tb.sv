@@ -41,6 +41,7 @@ module ldpc_tb;
   localparam int QUIET_CYCLES = 4000;
   localparam int STEP_CYCLES_LIMIT = 96;
   localparam int WINDOW_LAG = 6;
+  localparam int LAST_BEAT_LAG = 7;
 
   // reg_clk is 9.97 ns from an odd phase, so its edges never meet clk's and sweep all phases
   localparam realtime REG_CLOCK_HALF = 4.985ns;
@@ -400,6 +401,13 @@ module ldpc_tb;
                         positions_received));
       end
 
+      // Hold the last beat until the next position has retired, which needs one more position
+      if (decisions_checked % DECISION_BEATS == DECISION_BEATS - 1) begin
+        check(positions_received >= decisions_checked / DECISION_BEATS + LAST_BEAT_LAG,
+              $sformatf("last beat of position %0d left with only %0d complete positions received",
+                        decisions_checked / DECISION_BEATS, positions_received));
+      end
+
       // Take a beat
       begin
         check_decision();
@@ -752,6 +760,37 @@ module ldpc_tb;
     finish_traffic(SET_MAIN);
   endtask
 
+  // Start the next case from a core reset, which drops the held last beat of the one before
+  task automatic restart_core();
+    source_stop = 0;
+    core_reset_assert();
+    wait_cycles(CORE_RESET_CYCLES);
+    core_reset_release();
+    wait_cycles(CORE_RESET_LATENCY + 2);
+    beats_accepted = 0;
+    positions_received = 0;
+    count_from_position = 0;
+    dec_last_count = 0;
+    flagged_count = 0;
+    last_position_cycle = 0;
+  endtask
+
+  // Run the cases of a comma-separated list in turn
+  task automatic run_case_list(input string names);
+    int start;
+    int number;
+    start = 0;
+    number = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        if (number > 0) restart_core();
+        run_case(names.substr(start, index - 1), 0, 0, 0);
+        start = index + 1;
+        number = number + 1;
+      end
+    end
+  endtask
+
   // Sustained workload
   //
   // Reading a snapshot with its number before and after takes eight transfers of up to 12 reg_clk
@@ -979,16 +1018,25 @@ module ldpc_tb;
     check(decisions_checked == 0, "decisions left before five more positions came in");
     register_expect(ADDRESS_STATUS, 32'h0, "status before the first retire");
 
-    // Seven positions retire into a running interval of 65,536
-    run_input_to(position_starts[12]);
-    wait_decisions(7 * DECISION_BEATS);
+    // Position 0 leaves without its last beat, which waits for position 1's retire and so for position 6
+    run_input_to(position_starts[6]);
+    wait_decisions(DECISION_BEATS - 1);
+    wait_cycles(1500);
+    check(decisions_checked == DECISION_BEATS - 1,
+          $sformatf("%0d decision beats left with positions 0 to 5 in, %0d expected", decisions_checked,
+                    DECISION_BEATS - 1));
     register_expect(ADDRESS_STATUS, 32'h1, "status after the first retire");
+    note("last beat of position 0 held until position 6 comes in");
+
+    // Seven positions leave into a running interval of 65,536
+    run_input_to(position_starts[13]);
+    wait_decisions(7 * DECISION_BEATS);
     register_expect(ADDRESS_SNAP_INTERVAL, 32'h0, "snapshot interval with INTERVAL 0");
     note($sformatf("seven positions retired with INTERVAL 0, %0d flagged", flagged_count));
 
-    // Shortened below its count, the interval ends with the next retired position
+    // Shortened below its count, the interval ends with the next position whose flag is decided
     register_write(ADDRESS_INTERVAL, 32'h3);
-    run_input_to(position_starts[13]);
+    run_input_to(position_starts[14]);
     wait_decisions(8 * DECISION_BEATS);
     register_expect(ADDRESS_SNAP_INTERVAL, 32'h1, "snapshot interval after INTERVAL fell below the count");
     register_expect(ADDRESS_SNAP_POSITIONS, 32'h8, "positions of the shortened interval");
@@ -997,7 +1045,7 @@ module ldpc_tb;
 
     // The next interval takes three positions
     flagged_before = flagged_count;
-    run_input_to(position_starts[16]);
+    run_input_to(position_starts[17]);
     wait_decisions(11 * DECISION_BEATS);
     register_expect(ADDRESS_SNAP_INTERVAL, 32'h2, "snapshot interval after three more positions");
     register_expect(ADDRESS_SNAP_POSITIONS, 32'h3, "positions of an interval of 3");
@@ -1191,7 +1239,7 @@ module ldpc_tb;
       "config_exact": run_config_exact();
       "registers": run_registers();
       "interval": run_interval();
-      "case": run_case(chosen_case, 0, 0, 0);
+      "case": run_case_list(chosen_case);
       default: fail("unknown test");
     endcase
     finish_run();

@@ -1,5 +1,6 @@
 # Reference model and generator tests
 
+import collections
 import copy
 import importlib.util
 import json
@@ -15,9 +16,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.channel import clean_metrics, metrics, sigma_for_error_rate  # noqa: E402
-from model.code import BITS, CHECKS, CIRCULANT, COLUMNS, Code  # noqa: E402
+from model.code import BITS, CHECKS, CIRCULANT, COLUMNS, INFORMATION_BITS, Code  # noqa: E402
 from model.decoder import decode  # noqa: E402
-from model.edge import Output, quantize  # noqa: E402
+from model.edge import Framer, Output, quantize  # noqa: E402
 from model.encoder import Encoder  # noqa: E402
 
 
@@ -214,8 +215,8 @@ def test_decoder_noise_free(code, encoder):
     informations, codewords = encoder.encode_stream(rng, 12)
     result = decode(code, stream(codewords, clean_metrics), 3, 1, 0)
     assert len(result.decisions) == 12 - 5
-    assert len(result.beats) == 16 * (12 - 5)
-    assert result.flags == [True] + [False] * 6
+    assert len(result.beats) == 16 * (12 - 5) - 1
+    assert result.flags == [True] + [False] * 5
     for number, decisions in enumerate(result.decisions):
         assert np.array_equal(decisions, codewords[number])
 
@@ -223,9 +224,13 @@ def test_decoder_noise_free(code, encoder):
     for number, information in enumerate(informations[:7]):
         beats = result.beats[16 * number:16 * (number + 1)]
         data = sum(beat[0] << (64 * index) for index, beat in enumerate(beats))
-        assert data == sum(int(bit) << index for index, bit in enumerate(information))
-        assert [beat[1] for beat in beats] == [False] * 15 + [True]
+        width = 64 * len(beats)
+        assert data == sum(int(bit) << index for index, bit in enumerate(information[:width]))
+        assert [beat[1] for beat in beats] == [False] * 15 + [True] * (len(beats) - 15)
         assert not any(beat[2] for beat in beats[:15])
+
+    # Hold the last beat of the last position retired
+    assert len(result.beats) % 16 == 15
 
 
 def test_decoder_corrects_light_noise(code, encoder):
@@ -255,13 +260,29 @@ def test_first_position_after_reset_is_flagged(code, encoder):
 
 def test_framing_error(code, encoder):
     rng = np.random.default_rng(5)
-    _, codewords = encoder.encode_stream(rng, 10)
+    _, codewords = encoder.encode_stream(rng, 11)
     beats = stream(codewords, clean_metrics)
     beats = beats[:36 * 3] + beats[36 * 3:36 * 3 + 10] + beats[36 * 3:]
     result = decode(code, beats, 3, 1, 5)
     assert result.framing_errors == 1
-    assert result.steps == 10
+    assert result.steps == 11
     assert result.snapshots[0][6] == 1
+
+    # Start a new stream at position 3, which flags it and the position before it
+    assert result.flags == [True, False, True, True, False]
+    for number, decisions in enumerate(result.decisions):
+        assert np.array_equal(decisions, codewords[number])
+
+
+def test_framer_marks_stream_starts():
+    framer = Framer(3)
+    values = np.zeros(CIRCULANT, dtype=np.int64)
+    for first in [False] * 5 + [True] + [False] * 35 + [True] + [False] * 10 + [True] + [False] * 35:
+        framer.beat(first, values)
+    for first in [True] + [False] * 35:
+        framer.beat(first, values)
+    assert framer.breaks == [True, True, False]
+    assert framer.framing_errors == [1]
 
 
 def test_counters_by_direction_and_pairs(code):
@@ -271,26 +292,250 @@ def test_counters_by_direction_and_pairs(code):
 
     # Correct the last two bits of one position and the first bit of the next
     channel[-2:] = 1
-    output.retire(decisions, channel)
+    output.retire(decisions, channel, True)
     decisions = decisions.copy()
     decisions[0] = 1
-    output.retire(decisions, np.zeros(BITS, dtype=np.int64))
+    output.retire(decisions, np.zeros(BITS, dtype=np.int64), False)
+    assert output.snapshots == []
+    output.retire(np.zeros(BITS, dtype=np.int64), np.zeros(BITS, dtype=np.int64), False)
     number, zero_to_one, one_to_zero, pairs, uncorrected, positions, framing = output.snapshots[0]
     assert (number, zero_to_one, one_to_zero, pairs, positions, framing) == (1, 1, 2, 2, 2, 0)
     assert uncorrected == 2
 
 
-def test_cases_are_current(tmp_path, monkeypatch, code, encoder):
+def test_flag_waits_for_the_next_rows(code):
+    output = Output(code, 1)
+    zero = np.zeros(BITS, dtype=np.int64)
+
+    # Wrong bits whose own checks stay even show only in the next position's rows
+    hidden = np.ones(BITS, dtype=np.int64)
+    assert not code.own_contribution(hidden).any()
+    assert code.coupled_contribution(hidden).any()
+    output.retire(zero, zero, True)
+    output.retire(zero, zero, False)
+    output.retire(hidden, zero, False)
+    assert output.flags == [True, False]
+    assert len(output.beats) == 3 * 16 - 1
+    assert output.snapshots[-1][5] == 1
+    output.retire(zero, zero, False)
+    assert output.flags == [True, False, True]
+    assert len(output.snapshots) == 3
+    assert [beat[1:] for beat in output.beats[-15:]] == [(False, False)] * 15
+    assert output.beats[-16][1:] == (True, True)
+
+    # A position that starts a stream flags itself and the position before it
+    output.retire(zero, zero, False)
+    output.retire(zero, zero, True)
+    output.retire(zero, zero, False)
+    assert output.flags == [True, False, True, True, True, True]
+    assert len(output.beats) == 7 * 16 - 1
+
+
+@pytest.mark.parametrize("name", sorted(cases.CASES))
+def test_cases_are_current(tmp_path, monkeypatch, code, encoder, name):
     monkeypatch.setattr(cases, "CASES_PATH", tmp_path)
-    cases.case_workload(code, encoder)
-    for name in ("input.hex", "expected.hex", "counters.hex", "config.hex", "retire.hex"):
-        committed = (ROOT / "tests" / "cases" / "workload" / name).read_text()
-        assert (tmp_path / "workload" / name).read_text() == committed, name
+    cases.CASES[name](code, encoder)
+    committed = sorted(path.name for path in (ROOT / "tests" / "cases" / name).iterdir())
+    written = sorted(path.name for path in (tmp_path / name).iterdir())
+    assert written == committed
+    for file_name in written:
+        assert (tmp_path / name / file_name).read_text() == (ROOT / "tests" / "cases" / name / file_name).read_text(), file_name
+
+
+# Hazard cases
+
+# Metrics of 64 quantize to magnitude 7 at the reset shift 3, and -3 to 3 to magnitude 0
+RESET_SHIFT = 3
+RESET_OFFSET = 1
+CLEAN = 64
+FADED = (-3, -2, -1, 0, 1, 2, 3)
+
+
+def partial_position_beats(values, beats=COLUMNS):
+    return [(column == 0, values[CIRCULANT * column:CIRCULANT * (column + 1)]) for column in range(beats)]
+
+
+def metric_stream_beats(positions):
+    beats = []
+    for values in positions:
+        beats.extend(partial_position_beats(values))
+    return beats
+
+
+def residual_errors(result, truth):
+    return [int(np.sum(decisions != truth[number])) for number, decisions in enumerate(result.decisions)]
+
+
+def report(result, truth):
+    residual = residual_errors(result, truth)
+    print(f"residual bits by position {residual}")
+    print(f"flags by position {[int(flag) for flag in result.flags]}")
+    return residual
+
+
+def unflagged_errors(result, truth):
+    # List the positions whose decisions are wrong and whose flag went out clear
+    residual = residual_errors(result, truth)
+    return [number for number, flag in enumerate(result.flags) if residual[number] and not flag]
+
+
+# Faded position between clean ones
+
+def test_faded_position_spares_its_neighbours(code, encoder):
+    rng = np.random.default_rng(201)
+    faded = 6
+    _, codewords = encoder.encode_stream(rng, 16)
+    positions = [clean_metrics(codeword, CLEAN) for codeword in codewords]
+    positions[faded] = rng.choice(FADED, BITS)
+
+    print(f"position {faded} faded, the others clean")
+    result = decode(code, metric_stream_beats(positions), RESET_SHIFT, RESET_OFFSET, 0)
+    residual = report(result, codewords)
+    assert len(result.decisions) == 11
+    for number in range(len(result.decisions)):
+        if number != faded:
+            assert residual[number] == 0, f"clean position {number} has {residual[number]} wrong bits"
+    assert unflagged_errors(result, codewords) == []
+
+
+# Residual errors on a cycle of own checks
+
+def own_cycle(code, start_bit):
+    # Search the graph of own checks, joined by bits, for the shortest cycle through a bit
+    neighbours = collections.defaultdict(list)
+    for bit in range(BITS):
+        neighbours[code.check_a[bit]].append((code.check_b[bit], bit))
+        neighbours[code.check_b[bit]].append((code.check_a[bit], bit))
+    start, goal = code.check_a[start_bit], code.check_b[start_bit]
+    previous = {start: None}
+    queue = collections.deque([start])
+    while queue and goal not in previous:
+        check = queue.popleft()
+        for other, bit in neighbours[check]:
+            if bit != start_bit and other not in previous:
+                previous[other] = (check, bit)
+                queue.append(other)
+    bits = [start_bit]
+    check = goal
+    while previous[check] is not None:
+        check, bit = previous[check]
+        bits.append(bit)
+    return bits
+
+
+def test_hidden_cycle_is_flagged(code, encoder):
+    rng = np.random.default_rng(202)
+    wrong = 6
+    cycle = own_cycle(code, 0)
+    planted = np.zeros(BITS, dtype=np.int64)
+    planted[cycle] = 1
+    coupled_checks = int(code.coupled_contribution(planted).sum())
+    print(f"cycle of bits {cycle}: {int(code.own_contribution(planted).sum())} own checks and "
+          f"{coupled_checks} coupled checks of the next position see it")
+    assert not code.own_contribution(planted).any()
+    assert coupled_checks > 0
+
+    # Give the cycle's bits strong wrong metrics
+    _, codewords = encoder.encode_stream(rng, 14)
+    positions = [clean_metrics(codeword, CLEAN) for codeword in codewords]
+    positions[wrong][cycle] = -positions[wrong][cycle]
+    result = decode(code, metric_stream_beats(positions), RESET_SHIFT, RESET_OFFSET, 0)
+    residual = report(result, codewords)
+    assert residual[wrong] > 0, "the planted cycle was corrected, so the case shows nothing"
+    assert len(result.flags) > wrong
+    assert result.flags[wrong], f"position {wrong} keeps {residual[wrong]} wrong bits and went out unflagged"
+    assert unflagged_errors(result, codewords) == []
+
+
+# Position cut short by a framing error
+
+def test_framing_break_spares_whole_positions(code, encoder):
+    rng = np.random.default_rng(203)
+    last_before = 5
+    cut_beats = 20
+    _, codewords = encoder.encode_stream(rng, 14)
+    positions = [clean_metrics(codeword, CLEAN) for codeword in codewords]
+
+    # Send position N+1 in part and mark N+2 as a first beat
+    beats = []
+    for number, values in enumerate(positions):
+        beats.extend(partial_position_beats(values, cut_beats if number == last_before + 1 else COLUMNS))
+    sent = [codeword for number, codeword in enumerate(codewords) if number != last_before + 1]
+    print(f"position {last_before + 1} cut after {cut_beats} beats, position {last_before + 2} starts anew")
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, 0)
+    residual = report(result, sent)
+    assert result.framing_errors == 1
+    assert len(result.decisions) == 8
+    assert residual == [0] * len(result.decisions), "a position received whole was decoded wrong"
+
+    # Flag the break position and the one before it, and nothing else but the first
+    flagged = [number for number, flag in enumerate(result.flags) if flag]
+    assert flagged == [0, last_before, last_before + 1]
+
+
+# Zero posteriors
+
+def test_faded_stream_counts_no_corrections(code):
+    rng = np.random.default_rng(204)
+    count = 9
+    positions = [rng.choice(FADED, BITS) for _ in range(count)]
+    result = decode(code, metric_stream_beats(positions), RESET_SHIFT, RESET_OFFSET, 1)
+    channel = [(values < 0).astype(np.int64) for values in positions]
+    print(f"{len(result.snapshots)} intervals: {result.snapshots}")
+    assert len(result.snapshots) >= 3
+    for number, zero_to_one, one_to_zero, pairs, _, positions_counted, _ in result.snapshots:
+        assert (zero_to_one, one_to_zero, pairs, positions_counted) == (0, 0, 0, 1), f"interval {number}"
+
+    # Keep the channel sign of every bit
+    for number, decisions in enumerate(result.decisions):
+        assert np.array_equal(decisions, channel[number])
+
+
+# A wrong LLR of 3 meets a return of the partner's LLR: 2 leaves it, 4 overturns it, and 3 ties
+@pytest.mark.parametrize("partner_metric", [16, 24, 32])
+def test_zero_posterior_takes_channel_sign(code, encoder, partner_metric):
+    rng = np.random.default_rng(205)
+    _, codewords = encoder.encode_stream(rng, 8)
+    positions = [clean_metrics(codeword, CLEAN) for codeword in codewords]
+
+    # Pick two checks of position 1 whose first coupled bits in position 0 are information bits of value 0 and 1
+    information = set(code.information_bits.tolist())
+    checks = {}
+    for check in range(CHECKS):
+        bit, partner = code.coupled_bits[check][:2]
+        value = int(codewords[0][bit])
+        if bit in information and value not in checks:
+            checks[value] = (bit, partner)
+    assert set(checks) == {0, 1}
+
+    # Give each bit a wrong LLR of 3 and its partner a right one, the least magnitude of the check
+    for value, (bit, partner) in checks.items():
+        positions[0][bit] = -24 if value == 0 else 24
+        positions[0][partner] = partner_metric if codewords[0][partner] == 0 else -partner_metric
+        print(f"bit {bit} of value {value}: metric {positions[0][bit]}, partner {partner}: metric {positions[0][partner]}")
+
+    # Position 0 is erased as the first after reset, so its posterior is its LLR plus the return
+    result = decode(code, metric_stream_beats(positions), RESET_SHIFT, 0, 1)
+    decisions = result.decisions[0]
+    data = sum(beat[0] << (64 * number) for number, beat in enumerate(result.beats[:INFORMATION_BITS // 64]))
+    for value, (bit, _) in checks.items():
+        channel = int(positions[0][bit] < 0)
+        wanted = value if partner_metric > 24 else channel
+        place = int(np.flatnonzero(code.information_bits == bit)[0])
+        print(f"bit {bit}: channel sign {channel}, decision {int(decisions[bit])}, wanted {wanted}")
+        assert decisions[bit] == wanted
+        assert (data >> place) & 1 == wanted
+
+    # Count no correction where the tie keeps the channel sign
+    zero_to_one, one_to_zero = result.snapshots[0][1:3]
+    print(f"position 0: {zero_to_one} zero-to-one, {one_to_zero} one-to-zero")
+    if partner_metric == 24:
+        assert (zero_to_one, one_to_zero) == (0, 0)
 
 
 # Scalar window, written apart from the vectorized one
 
-def scalar_window(table, positions, offset):
+def scalar_window(table, positions, offset, starts):
     def check(row_name, shift_name, column, lane):
         return 32 * table[row_name][column] + (lane + table[shift_name][column]) % 32
 
@@ -322,22 +567,26 @@ def scalar_window(table, positions, offset):
     valid = [False] * 4
     held = [None] * 4
     loaded = [None] * 4
+    starting = [False] * 4
     states = [None] * 4
     signs = [None] * 4
     parity = [None] * 4
+    retired_least = [None] * 4
     retired = []
     last_oldest_valid = None
     for step, position in enumerate(positions):
         oldest = step % 4
         first = [valid[k] and k == (step - 1) % 4 and step > 0 for k in range(4)]
         is_oldest = [valid[k] and k == oldest for k in range(4)]
-        erased = [(last_oldest_valid != (k - 1) % 4) if is_oldest[k] else not valid[(k - 1) % 4]
+        for k in range(4):
+            if first[k]:
+                held[k], starting[k] = loaded[k]
+
+        # Erase every coupled edge of a position that starts a stream, in all of its steps
+        erased = [starting[k] or ((last_oldest_valid != (k - 1) % 4) if is_oldest[k] else not valid[(k - 1) % 4])
                   for k in range(4)]
         if last_oldest_valid is not None:
             retired.append(final)
-        for k in range(4):
-            if first[k]:
-                held[k] = loaded[k]
         for number in range(2):
             out = {}
             for k in range(4):
@@ -359,20 +608,30 @@ def scalar_window(table, positions, offset):
                     decisions.append(int(posterior < 0 or (posterior == 0 and channel[bit] == 1)))
                     messages.append([v2c(posterior - value, channel[bit]) for value in (a, b, d)])
                 out[k] = (decisions, messages)
+
+            # Keep the least coupled magnitude that the retiring bits send in their last pass
+            for k in out:
+                if is_oldest[k] and number == 1:
+                    least = [15] * CHECKS
+                    for c in range(CHECKS):
+                        for bit, _ in coupled_edges[c]:
+                            least[c] = min(least[c], out[k][1][bit][2][0])
+                    retired_least[(k + 1) % 4] = least
+
             for k in out:
                 decisions, messages = out[k]
                 new = []
                 for c in range(CHECKS):
                     items = [(messages[bit][kind][0], messages[bit][kind][1], column) for bit, kind, column in own_edges[c]]
-                    if not is_oldest[k]:
-                        if erased[k]:
-                            items += [(0, 0, edge) for _, edge in coupled_edges[c]]
-                        else:
-                            items += [(out[(k - 1) % 4][1][bit][2][0], out[(k - 1) % 4][1][bit][2][1], edge)
-                                      for bit, edge in coupled_edges[c]]
+                    if is_oldest[k]:
+                        if not erased[k]:
+                            items.append((retired_least[k][c], parity[k][c], "retired"))
+                    elif erased[k]:
+                        items += [(0, 0, edge) for _, edge in coupled_edges[c]]
+                    else:
+                        items += [(out[(k - 1) % 4][1][bit][2][0], out[(k - 1) % 4][1][bit][2][1], edge)
+                                  for bit, edge in coupled_edges[c]]
                     new.append(state(items))
-                    if is_oldest[k] and not erased[k]:
-                        new[c][3] ^= parity[k][c]
                 states[k] = new
                 signs[k] = [[message[0][1], message[1][1], message[2][1]] for message in messages]
             decided = {k: out[k][0] for k in out}
@@ -383,22 +642,55 @@ def scalar_window(table, positions, offset):
                 parity[successor] = [0] * CHECKS
                 for bit, (column, lane) in enumerate(bits):
                     parity[successor][check("row_d", "shift_d", column, lane)] ^= decided[k][bit]
-                final = decided[k]
+                final = (decided[k], starting[k])
                 last_oldest_valid = k
-        loaded[oldest] = position
+        loaded[oldest] = (position, starts[step])
         valid[oldest] = True
     return retired
 
 
-def test_window_matches_scalar_model(code, encoder, table):
+def scalar_flags(table, retired):
+    def check(row_name, shift_name, column, lane):
+        return 32 * table[row_name][column] + (lane + table[shift_name][column]) % 32
+
+    # Fail a position's own rows against the position retired before it, or at a stream start
+    own_fails = []
+    previous = None
+    for decisions, starting in retired:
+        syndrome = [0] * CHECKS
+        for column in range(COLUMNS):
+            for lane in range(CIRCULANT):
+                syndrome[check("row_a", "shift_a", column, lane)] ^= decisions[CIRCULANT * column + lane]
+                syndrome[check("row_b", "shift_b", column, lane)] ^= decisions[CIRCULANT * column + lane]
+                if previous is not None:
+                    syndrome[check("row_d", "shift_d", column, lane)] ^= previous[CIRCULANT * column + lane]
+        own_fails.append(starting or previous is None or any(syndrome))
+        previous = decisions
+
+    # Flag a position once the next one's rows are known
+    return [own_fails[number] or own_fails[number + 1] for number in range(len(retired) - 1)]
+
+
+@pytest.mark.parametrize("error_rate, offset", [(0.013, 2), (0.003, 1), (0.017, 0)])
+def test_window_matches_scalar_model(code, encoder, table, error_rate, offset):
     rng = np.random.default_rng(6)
-    _, codewords = encoder.encode_stream(rng, 11)
-    sigma = sigma_for_error_rate(0.013)
-    beats = stream(codewords, lambda codeword: metrics(codeword, sigma, rng))
-    result = decode(code, beats, 3, 2, 0)
-    positions = [(llr.tolist(), channel.tolist()) for _, llr, channel, _ in result.positions]
-    expected = scalar_window(table, positions, 2)
-    print(f"{len(expected)} positions compared")
-    assert len(expected) == len(result.decisions) == 6
+    _, codewords = encoder.encode_stream(rng, 16)
+    sigma = sigma_for_error_rate(error_rate)
+    positions = [metrics(codeword, sigma, rng) for codeword in codewords]
+
+    # Fade position 4, and cut position 9 short so that position 10 starts a new stream
+    positions[4] = rng.integers(-3, 4, BITS)
+    beats = []
+    for number, values in enumerate(positions):
+        beats.extend(cases.position_beats(values)[:20 if number == 9 else COLUMNS])
+    starts = [number in (0, 9) for number in range(15)]
+    result = decode(code, beats, 3, offset, 0)
+    assert result.framing_errors == 1
+    framed = [(llr.tolist(), channel.tolist()) for _, llr, channel, _ in result.positions]
+    expected = scalar_window(table, framed, offset, starts)
+    flags = scalar_flags(table, expected)
+    print(f"{len(expected)} positions compared, flags {[int(flag) for flag in flags]}")
+    assert len(expected) == len(result.decisions) == 10
     for number, decisions in enumerate(result.decisions):
-        assert decisions.tolist() == expected[number]
+        assert decisions.tolist() == expected[number][0], f"position {number}"
+    assert result.flags == flags
