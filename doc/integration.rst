@@ -369,6 +369,7 @@ The block is not signed off. Every miss of a sign-off run stands in
        single Liberty view is typical-only, so every timing, power and drop
        figure through them is an estimate.
    * - Draining a stream
-     - Decisions of a position leave only after five more positions have
-       entered, and the first position after a core reset is always flagged
-       uncorrected (*Mauritius-LDPC interface*, section Decision output).
+     - The last decision beat of a position leaves only after six more
+       positions have entered. The first position after a core reset or after a
+       framing error, and the position before a framing error, are always
+       flagged uncorrected (*Mauritius-LDPC interface*, section Decision output).

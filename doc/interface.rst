@@ -453,7 +453,9 @@ its metric.
      - Bits that are corrected and follow a corrected bit in channel order,
        bit 32j + l after bit 32j + l - 1, and bit 0 of a position after bit
        1,151 of the position retired before it. A run of n corrected bits
-       counts n - 1. A core reset breaks the chain.
+       counts n - 1. A core reset breaks the chain. A framing error does not,
+       so bit 0 of the position after the gap follows bit 1,151 of the position
+       before it.
    * - Uncorrected
      - Positions whose uncorrected flag is set
    * - Positions

@@ -388,8 +388,10 @@ the beat that is already on its way.
 
 There is no flush. Step p + 5, which retires position p, needs position p + 5
 staged, so the decisions of position p leave only after the last beat of
-position p + 5 has been accepted. To drain the last positions of a stream, you
-send five more.
+position p + 5 has been accepted. The edge unit holds the last decision beat of
+p, which carries the uncorrected flag, until p + 1 has been retired and its
+rows checked, so that beat needs position p + 6. To drain the last positions of
+a stream, you send six more.
 
 
 Pipeline and cycle budgets
