@@ -27,7 +27,7 @@ The model in ``model/`` decodes a stream of soft-metric beats into decision
 beats, uncorrected flags and interval counters, with the four engines stepped
 as the sequencer steps them. ``model/README.rst`` lists its modules and the
 choices it makes where the specification leaves one open.
-``python3 -m pytest tests/test_model.py`` runs its 33 tests, which cover the
+``python3 -m pytest tests/test_model.py`` runs its 53 tests, which cover the
 following.
 
 * The generator accepts the committed table, writes the same package again and
@@ -38,8 +38,17 @@ following.
   decoding, the flag of the first position after a reset, framing errors and
   the counters by direction and by adjacent pair.
 * A scalar model of the window, written apart from the vectorized one, gives
-  the same decisions.
-* The committed workload case is what the generator writes today.
+  the same decisions and flags on three streams, each with a faded position and
+  a framing error.
+* The four cases of the second design review, each judged against the
+  transmitted codewords and not against the model's own output. The clean
+  neighbours of a faded position decode without error. A cycle of strong
+  wrong metrics that satisfies all of its position's own checks leaves that
+  position flagged. The positions received whole on both sides of a cut
+  position decode without error, with the flags of the two positions beside
+  the gap set. A faded stream counts no corrections, and a zero posterior
+  takes the channel sign.
+* Every committed case is what the generator writes today.
 
 ``scripts/gen_cases.py`` writes the cases in ``tests/cases/`` from the model.
 Run ``python3 scripts/gen_cases.py`` to write all of them again, or name the
@@ -56,11 +65,12 @@ port against the model. A protocol checker (``tb/ldpc_tb_protocol.sv``) watches
 every run: data ports quiet during a core reset, control outputs known once a
 reset has acted, a decision beat held until it is taken, the register port
 cleared by its own reset, and both sides of the four-phase handshake. The bench
-also fails a run in which a position leaves before five more have come in.
+also fails a run in which a position leaves before five more have come in,
+or its last beat before six more.
 reg_clk runs at 9.97 ns from an odd phase, so that its edges sweep every phase
 of clk. A run ends with BENCH PASS or BENCH FAIL.
 
-Sign-off runs the eleven runs below and gives them 40 seconds together. When
+Sign-off runs the twelve runs below and gives them 40 seconds together. When
 you run the bench in the simulator yourself, ``+test=NAME`` (and ``+seed=N``)
 selects a run, ``+test=case +case=NAME`` runs any case through the plain flow,
 and ``+cases=FOLDER`` reads the cases from another folder.
@@ -118,8 +128,15 @@ and ``+cases=FOLDER`` reads the cases from another folder.
        request raised during each and an access in the first cycle after.
    * - interval
      - workload
-     - INTERVAL 0, STATUS before and after the first retire, an interval
-       shortened below its count, and an interval of three positions.
+     - INTERVAL 0, STATUS before and after the first retire, the last beat of
+       position 0 held until position 6 is in, an interval shortened below its
+       count, and an interval of three positions.
+   * - case
+     - faded, hidden_cycle, framing_break, zero_posterior
+     - The second review's four cases in turn, with a core reset between
+       them. A faded position between clean ones, a planted cycle of wrong
+       bits that only the next position's checks see, a position cut off after
+       20 beats, and faded positions of mixed metric signs.
 
 The workload run prints ``FIGURE step_cycles``, the longest spacing in clk
 cycles between two dec_last beats of its unstalled stream, and fails above
