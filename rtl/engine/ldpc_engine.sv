@@ -134,6 +134,7 @@ module ldpc_engine
 
   // Check states
   check_state_t [CHECKS-1:0]    old_state;
+  logic                         retired_fold;
   logic [CHECKS-1:0]            init_sign;
   message_t [CIRCULANT-1:0]     own_message_a;
   message_t [CIRCULANT-1:0]     own_message_b;
@@ -162,12 +163,27 @@ module ldpc_engine
     end
   end
 
+  // Fold the retired bits into the new states at both pass boundaries of an oldest step
+  // The first boundary is the cycle of step_start, at whose end the roles load, so it takes them
+  // from the input registers.
+  assign retired_fold = step_start ? (in_valid & in_oldest & !in_erased) : (valid & oldest & !erased);
+
+  // Restart the retired least at the second pass's boundary
+  // It restarts at 15 also where the coupled edges are erased, and the model restarts it at 0
+  // there. Only an oldest step that is not erased reads it, and in the step before such a step the
+  // predecessor was the oldest and valid, so this engine's coupled edges were not erased.
+  logic retired_restart;
+
+  assign retired_restart = transfer & !step_start;
+
   ldpc_engine_check_bank u_check_bank (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .transfer        (transfer),
+    .retired_fold    (retired_fold),
     .init_sign       (init_sign),
+    .retired_restart (retired_restart),
     .own_message_a   (own_message_a),
     .own_message_b   (own_message_b),
     .own_row_a       (own_row_a),
@@ -176,6 +192,7 @@ module ldpc_engine
     .own_slot_b      (stage_update.code.slot_b),
     .coupled_message (fwd_in),
     .coupled_row     (coupled_row),
+    .coupled_pass    (stage_forward.pass),
     .coupled_slot    (stage_forward.code.slot_d),
     .old_state       (old_state)
   );
@@ -334,9 +351,6 @@ module ldpc_engine
 
   // Accumulate the oldest position's final decisions, and keep the predecessor's parity beat
   logic [CHECKS-1:0] parity_sent;
-  logic              parity_fold;
-
-  assign parity_fold = step_start & in_valid & in_oldest & !in_erased;
 
   ldpc_engine_parity u_parity (
     .clk        (clk),
@@ -347,7 +361,7 @@ module ldpc_engine
     .shift_d    (stage_write.code.shift_d),
     .receive    (fwd_in_beat),
     .received   (fwd_in_word[CHECKS-1:0]),
-    .fold       (parity_fold),
+    .fold       (retired_fold),
     .sent       (parity_sent),
     .init_sign  (init_sign)
   );

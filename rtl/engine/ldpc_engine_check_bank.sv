@@ -7,7 +7,9 @@ module ldpc_engine_check_bank
   input  logic                           rst_n,
   input  logic                           scan_en,
   input  logic                           transfer,
+  input  logic                           retired_fold,
   input  logic [CHECKS-1:0]              init_sign,
+  input  logic                           retired_restart,
   input  message_t [CIRCULANT-1:0]       own_message_a,
   input  message_t [CIRCULANT-1:0]       own_message_b,
   input  logic [ROWS-1:0]                own_row_a,
@@ -16,13 +18,15 @@ module ldpc_engine_check_bank
   input  logic [SLOT_BITS-1:0]           own_slot_b,
   input  message_t [CIRCULANT-1:0]       coupled_message,
   input  logic [ROWS-1:0]                coupled_row,
+  input  logic                           coupled_pass,
   input  logic [SLOT_BITS-1:0]           coupled_slot,
   output check_state_t [CHECKS-1:0]      old_state
 );
 
-  check_state_t [CHECKS-1:0] new_state;
-  check_state_t [CHECKS-1:0] new_state_inverted;
-  check_state_t [CHECKS-1:0] next_state;
+  check_state_t [CHECKS-1:0]       new_state;
+  check_state_t [CHECKS-1:0]       new_state_inverted;
+  check_state_t [CHECKS-1:0]       next_state;
+  logic [CHECKS-1:0][MAG_BITS-1:0] retired_least;
 
   // Update every check of the rows that receive a message
   for (genvar row = 0; row < ROWS; row++) begin : g_row
@@ -33,8 +37,9 @@ module ldpc_engine_check_bank
     for (genvar check = 0; check < CIRCULANT; check++) begin : g_check
       localparam int NUMBER = row * CIRCULANT + check;
 
-      message_t own;
-      message_t coupled;
+      message_t            own;
+      message_t            coupled;
+      logic [MAG_BITS-1:0] init_least;
 
       // Take row a's or row b's message, which never hit the same row
       assign own.magnitude = (own_message_a[check].magnitude | {MAG_BITS{!own_row_a[row]}})
@@ -45,6 +50,9 @@ module ldpc_engine_check_bank
       assign coupled.magnitude = coupled_message[check].magnitude | {MAG_BITS{!coupled_row[row]}};
       assign coupled.sign = coupled_message[check].sign & coupled_row[row];
 
+      // Start from the retired least when folding, else from the largest magnitude
+      assign init_least = retired_least[NUMBER] | {MAG_BITS{!retired_fold}};
+
       ldpc_engine_check_update u_update (
         .state           (new_state[NUMBER]),
         .own_message     (own),
@@ -52,6 +60,7 @@ module ldpc_engine_check_bank
         .coupled_message (coupled),
         .coupled_slot    (coupled_slot),
         .init            (transfer),
+        .init_least      (init_least),
         .init_sign       (init_sign[NUMBER]),
         .next_state      (next_state[NUMBER])
       );
@@ -79,6 +88,57 @@ module ldpc_engine_check_bank
 
   always_ff @(posedge old_clk) begin
     old_state <= new_state;
+  end
+
+  // Retired least
+  // Only one row takes coupled messages in a cycle, so one comparison per check serves all four
+  // rows. Each row's clock gate opens only for the restart and for the row's own messages of the
+  // second pass.
+  logic [CIRCULANT-1:0][MAG_BITS-1:0] next_retired_least;
+
+  for (genvar check = 0; check < CIRCULANT; check++) begin : g_retired
+    logic [MAG_BITS-1:0] current;
+    logic [MAG_BITS-1:0] message;
+
+    // Select the receiving row's value
+    always_comb begin
+      current = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        current = current | (retired_least[row * CIRCULANT + check] & {MAG_BITS{coupled_row[row]}});
+      end
+    end
+
+    // Keep the lesser magnitude, or restart
+    assign message = coupled_message[check].magnitude;
+
+    always_comb begin
+      if (retired_restart) begin
+        next_retired_least[check] = MAG_MAX;
+      end else if (message < current) begin
+        next_retired_least[check] = message;
+      end else begin
+        next_retired_least[check] = current;
+      end
+    end
+  end
+
+  // Store each row behind its own clock gate, inverted as the new states
+  for (genvar row = 0; row < ROWS; row++) begin : g_retired_row
+    logic                               retired_clk;
+    logic [CIRCULANT-1:0][MAG_BITS-1:0] retired_inverted;
+
+    ldpc_clock_gate u_retired_gate (
+      .clk         (clk),
+      .enable      (retired_restart | (coupled_row[row] & coupled_pass) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (retired_clk)
+    );
+
+    always_ff @(posedge retired_clk) begin
+      retired_inverted <= ~next_retired_least;
+    end
+
+    assign retired_least[row * CIRCULANT +: CIRCULANT] = ~retired_inverted;
   end
 
 endmodule

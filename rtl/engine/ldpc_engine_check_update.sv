@@ -9,6 +9,7 @@ module ldpc_engine_check_update
   input  message_t             coupled_message,
   input  logic [SLOT_BITS-1:0] coupled_slot,
   input  logic                 init,
+  input  logic [MAG_BITS-1:0]  init_least,
   input  logic                 init_sign,
   output check_state_t         next_state
 );
@@ -48,10 +49,14 @@ module ldpc_engine_check_update
   end
 
   // Restart at the pass boundary
+  // The restart ORs the first coupled slot into the index, which lifts it above every own slot, so
+  // that a retired least in m1 sends m1, not m2, to every own edge. No message arrives at a restart.
+  localparam logic [SLOT_BITS-1:0] RETIRED_SLOT = SLOT_BITS'(OWN_EDGES);
+
   always_comb begin
-    next_state.least = least | {MAG_BITS{init}};
+    next_state.least = init ? init_least : least;
     next_state.second = second | {MAG_BITS{init}};
-    next_state.index = new_least ? low_slot : state.index;
+    next_state.index = (new_least ? low_slot : state.index) | (RETIRED_SLOT & {SLOT_BITS{init}});
     next_state.sign_product = init ? init_sign : state.sign_product ^ own_message.sign ^ coupled_message.sign;
   end
 
