@@ -203,7 +203,9 @@ just left the window. Those bits are decided, so their nine edges are replaced
 by one edge whose sign is the parity of their decisions and whose magnitude r
 is the least magnitude that they sent to the check in their last pass. Each
 check records r while it takes the coupled messages of pass 1. It starts at 15
-at the start of the pass and holds through the next pass 0. In an oldest step
+at the start of the pass and holds through the next pass 0. Erased coupled
+edges leave it at 15, since only an oldest step that is not erased reads it,
+and in the step before such a step the predecessor was valid. In an oldest step
 whose known parity arrived, the new state of each check starts at m1 = r,
 m2 = 15, sp = the known parity, with the index of the first coupled slot, 18,
 which no own edge has. The known bits therefore count only as much as they were

@@ -174,7 +174,6 @@ class Window:
             elif engine.erased:
                 magnitudes.append(np.zeros((CHECKS, COUPLED_EDGES), dtype=np.int64))
                 edges.append(code.coupled_edge)
-                coupled_least = np.zeros(CHECKS, dtype=np.int64)
             else:
                 coupled_magnitude, coupled_sign = messages[(index - 1) % ENGINES][2]
                 magnitudes.append(coupled_magnitude[code.coupled_bits])

@@ -169,9 +169,6 @@ module ldpc_engine
   assign retired_fold = step_start ? (in_valid & in_oldest & !in_erased) : (valid & oldest & !erased);
 
   // Restart the retired least at the second pass's boundary
-  // It restarts at 15 also where the coupled edges are erased, and the model restarts it at 0
-  // there. Only an oldest step that is not erased reads it, and in the step before such a step the
-  // predecessor was the oldest and valid, so this engine's coupled edges were not erased.
   logic retired_restart;
 
   assign retired_restart = transfer & !step_start;
