@@ -57,8 +57,8 @@ set_input_delay {*}$clock_edge -min 0 [get_ports retire_*]
 # Sequencer
 set_input_delay {*}$clock_edge -max $boundary [get_ports {seq_step_start seq_retire}]
 set_input_delay {*}$clock_edge -min 0 [get_ports {seq_step_start seq_retire}]
-set_output_delay {*}$clock_edge -max $boundary [get_ports seq_step_ready]
-set_output_delay {*}$clock_edge -min 0 [get_ports seq_step_ready]
+set_output_delay {*}$clock_edge -max $boundary [get_ports {seq_step_ready seq_stream_start}]
+set_output_delay {*}$clock_edge -min 0 [get_ports {seq_step_ready seq_stream_start}]
 
 # Configuration and counters
 set_input_delay {*}$clock_edge -max $boundary [get_ports cfg_*]

@@ -47,8 +47,8 @@ set_output_delay {*}$clock_edge -min 0 [get_ports {sm_ready dec_valid dec_data* 
 # Load, retire and sequencer
 set_input_delay {*}$clock_edge -max $boundary [get_ports {retire_* seq_step_start seq_retire}]
 set_input_delay {*}$clock_edge -min 0 [get_ports {retire_* seq_step_start seq_retire}]
-set_output_delay {*}$clock_edge -max $boundary [get_ports {load_* seq_step_ready}]
-set_output_delay {*}$clock_edge -min 0 [get_ports {load_* seq_step_ready}]
+set_output_delay {*}$clock_edge -max $boundary [get_ports {load_* seq_step_ready seq_stream_start}]
+set_output_delay {*}$clock_edge -min 0 [get_ports {load_* seq_step_ready seq_stream_start}]
 
 # Configuration and counters
 set_input_delay {*}$clock_edge -max $boundary [get_ports cfg_*]

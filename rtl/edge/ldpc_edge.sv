@@ -34,6 +34,7 @@ module ldpc_edge
   input  logic                       seq_step_start,
   input  logic                       seq_retire,
   output logic                       seq_step_ready,
+  output logic                       seq_stream_start,
 
   // Configuration and counters
   input  logic [2:0]                 cfg_shift,
@@ -52,7 +53,9 @@ module ldpc_edge
   logic                     slot_freed;
   logic                     position_staged;
   logic                     framing_error;
+  logic [1:0]               slot_stream_start;
   logic                     retire_claim;
+  logic                     retire_stream_start;
   logic                     decision_slot_free;
   logic                     stage_write_enable;
   logic [6:0]               stage_write_address;
@@ -73,7 +76,8 @@ module ldpc_edge
   logic [DECISION_BITS-1:0] decisions_read_data;
   logic [1:0]               freed_decision;
   logic                     position_checked;
-  logic                     position_uncorrected;
+  logic                     position_decided;
+  logic                     decided_uncorrected;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;
@@ -90,6 +94,7 @@ module ldpc_edge
     .slot_freed          (slot_freed),
     .position_staged     (position_staged),
     .framing_error       (framing_error),
+    .slot_stream_start   (slot_stream_start),
     .stage_write_enable  (stage_write_enable),
     .stage_write_address (stage_write_address),
     .stage_write_data    (stage_write_data)
@@ -118,21 +123,24 @@ module ldpc_edge
 
   // Step control and load master
   ldpc_edge_load u_load (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .seq_step_start     (seq_step_start),
-    .seq_retire         (seq_retire),
-    .seq_step_ready     (seq_step_ready),
-    .position_staged    (position_staged),
-    .decision_slot_free (decision_slot_free),
-    .slot_freed         (slot_freed),
-    .retire_claim       (retire_claim),
-    .stage_read_enable  (stage_read_enable),
-    .stage_read_address (stage_read_address),
-    .stage_read_data    (stage_read_data),
-    .load_valid         (load_valid),
-    .load_column        (load_column),
-    .load_data          (load_data)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .seq_step_start      (seq_step_start),
+    .seq_retire          (seq_retire),
+    .seq_step_ready      (seq_step_ready),
+    .seq_stream_start    (seq_stream_start),
+    .position_staged     (position_staged),
+    .slot_stream_start   (slot_stream_start),
+    .decision_slot_free  (decision_slot_free),
+    .slot_freed          (slot_freed),
+    .retire_claim        (retire_claim),
+    .retire_stream_start (retire_stream_start),
+    .stage_read_enable   (stage_read_enable),
+    .stage_read_address  (stage_read_address),
+    .stage_read_data     (stage_read_data),
+    .load_valid          (load_valid),
+    .load_column         (load_column),
+    .load_data           (load_data)
   );
 
   // Retire receiver
@@ -165,14 +173,16 @@ module ldpc_edge
 
   // Syndrome check
   ldpc_edge_syndrome u_syndrome (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .beat_valid           (beat_valid),
-    .beat_column          (beat_column),
-    .beat_decisions       (beat_decisions),
-    .beat_last            (beat_last),
-    .position_checked     (position_checked),
-    .position_uncorrected (position_uncorrected)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .beat_valid          (beat_valid),
+    .beat_column         (beat_column),
+    .beat_decisions      (beat_decisions),
+    .beat_last           (beat_last),
+    .retire_stream_start (retire_stream_start),
+    .position_checked    (position_checked),
+    .position_decided    (position_decided),
+    .decided_uncorrected (decided_uncorrected)
   );
 
   // Interval counters
@@ -184,7 +194,8 @@ module ldpc_edge
     .beat_decisions       (beat_decisions),
     .beat_signs           (beat_signs),
     .position_checked     (position_checked),
-    .position_uncorrected (position_uncorrected),
+    .position_decided     (position_decided),
+    .decided_uncorrected  (decided_uncorrected),
     .framing_error        (framing_error),
     .stat_interval        (stat_interval),
     .stat_zero_to_one     (stat_zero_to_one),
@@ -206,7 +217,7 @@ module ldpc_edge
     .dec_ready              (dec_ready),
     .retire_claim           (retire_claim),
     .position_checked       (position_checked),
-    .position_uncorrected   (position_uncorrected),
+    .decided_uncorrected    (decided_uncorrected),
     .freed_decision         (freed_decision),
     .decision_slot_free     (decision_slot_free),
     .decisions_read_enable  (decisions_read_enable),

@@ -15,7 +15,8 @@ module ldpc_edge_counters
 
   // Events
   input  logic             position_checked,
-  input  logic             position_uncorrected,
+  input  logic             position_decided,
+  input  logic             decided_uncorrected,
   input  logic             framing_error,
 
   // Snapshot
@@ -33,6 +34,7 @@ module ldpc_edge_counters
   // Only the framing error counter can reach its limit and saturate.
   localparam int BIT_COUNT_BITS = 27;
   localparam int POSITION_COUNT_BITS = 17;
+  localparam int RETIRED_COUNT_BITS = $clog2(COLUMNS * LANES + 1);
   localparam int BIT_COUNT_PAD = 32 - BIT_COUNT_BITS;
   localparam int POSITION_COUNT_PAD = 32 - POSITION_COUNT_BITS;
   localparam int INCREMENT_BITS = $clog2(LANES + 1);
@@ -49,8 +51,11 @@ module ldpc_edge_counters
   logic [INCREMENT_BITS-1:0]      zero_to_one_increment;
   logic [INCREMENT_BITS-1:0]      one_to_zero_increment;
   logic [INCREMENT_BITS-1:0]      adjacent_increment;
+  logic [RETIRED_COUNT_BITS-1:0]  retired_zero_to_one;
+  logic [RETIRED_COUNT_BITS-1:0]  retired_one_to_zero;
+  logic [RETIRED_COUNT_BITS-1:0]  retired_adjacent_pairs;
   logic                           position_done;
-  logic                           done_uncorrected;
+  logic                           decided_done;
   logic                           interval_end;
   logic [BIT_COUNT_BITS-1:0]      zero_to_one;
   logic [BIT_COUNT_BITS-1:0]      one_to_zero;
@@ -74,7 +79,7 @@ module ldpc_edge_counters
   logic [31:0]                    framing_errors_inverted;
 
   // Register the reset for the counters and the snapshot
-  // The reset port arrives late in the cycle and these clears reach some 330
+  // The reset port arrives late in the cycle and these clears reach some 340
   // flops, so they start from a flop of their own. They act and end one cycle
   // late, when no count can arrive yet.
   always_ff @(posedge clk) begin
@@ -127,24 +132,36 @@ module ldpc_edge_counters
     .count (adjacent_increment)
   );
 
-  // Align the position result with its last column's counts
+  // Align the position results with the last column's counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_done <= 1'b0;
+      decided_done <= 1'b0;
     end else begin
       position_done <= position_checked;
+      decided_done <= position_decided;
     end
   end
 
+  // Count the bits of the position being retired
+  // A cycle without a column adds nothing, so these add in every cycle.
   always_ff @(posedge clk) begin
-    done_uncorrected <= position_uncorrected;
+    if (clear || position_done) begin
+      retired_zero_to_one <= RETIRED_COUNT_BITS'(zero_to_one_increment);
+      retired_one_to_zero <= RETIRED_COUNT_BITS'(one_to_zero_increment);
+      retired_adjacent_pairs <= RETIRED_COUNT_BITS'(adjacent_increment);
+    end else begin
+      retired_zero_to_one <= retired_zero_to_one + RETIRED_COUNT_BITS'(zero_to_one_increment);
+      retired_one_to_zero <= retired_one_to_zero + RETIRED_COUNT_BITS'(one_to_zero_increment);
+      retired_adjacent_pairs <= retired_adjacent_pairs + RETIRED_COUNT_BITS'(adjacent_increment);
+    end
   end
 
-  // Decide ahead whether the next retired position closes the interval
-  // The comparison is registered off the counter paths. Positions retire many
-  // cycles apart, so the decision is current whenever a position is done. A
-  // setting of 0 wraps to a last position of 65,535, as 65,536 positions need.
-  assign uncorrected_total = uncorrected + POSITION_COUNT_BITS'(done_uncorrected);
+  // Decide ahead whether the next decided position closes the interval
+  // The comparison is registered off the counter paths. Positions are decided
+  // many cycles apart, so the decision is current whenever one is. A setting
+  // of 0 wraps to a last position of 65,535, as 65,536 positions need.
+  assign uncorrected_total = uncorrected + POSITION_COUNT_BITS'(decided_uncorrected);
   assign positions_total = positions + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -152,24 +169,26 @@ module ldpc_edge_counters
     interval_closing <= (positions >= POSITION_COUNT_BITS'(interval_last));
   end
 
-  assign interval_end = position_done && interval_closing;
+  assign interval_end = decided_done && interval_closing;
 
   // Running counters
-  // A column counted in the cycle of an interval end belongs to the next
-  // position, so it starts the new interval.
+  // A position's bits are added when it is checked, one position ahead of its
+  // flag. A snapshot taken at a decision therefore holds the bits up to the
+  // decided position, and those of the position that decided it, added in the
+  // same cycle, start the new interval.
   always_ff @(posedge clk) begin
     if (clear) begin
       zero_to_one <= '0;
       one_to_zero <= '0;
       adjacent_pairs <= '0;
     end else if (interval_end) begin
-      zero_to_one <= BIT_COUNT_BITS'(zero_to_one_increment);
-      one_to_zero <= BIT_COUNT_BITS'(one_to_zero_increment);
-      adjacent_pairs <= BIT_COUNT_BITS'(adjacent_increment);
-    end else begin
-      zero_to_one <= zero_to_one + BIT_COUNT_BITS'(zero_to_one_increment);
-      one_to_zero <= one_to_zero + BIT_COUNT_BITS'(one_to_zero_increment);
-      adjacent_pairs <= adjacent_pairs + BIT_COUNT_BITS'(adjacent_increment);
+      zero_to_one <= BIT_COUNT_BITS'(retired_zero_to_one);
+      one_to_zero <= BIT_COUNT_BITS'(retired_one_to_zero);
+      adjacent_pairs <= BIT_COUNT_BITS'(retired_adjacent_pairs);
+    end else if (position_done) begin
+      zero_to_one <= zero_to_one + BIT_COUNT_BITS'(retired_zero_to_one);
+      one_to_zero <= one_to_zero + BIT_COUNT_BITS'(retired_one_to_zero);
+      adjacent_pairs <= adjacent_pairs + BIT_COUNT_BITS'(retired_adjacent_pairs);
     end
   end
 
@@ -180,7 +199,7 @@ module ldpc_edge_counters
     end else if (interval_end) begin
       uncorrected <= '0;
       positions <= '0;
-    end else if (position_done) begin
+    end else if (decided_done) begin
       uncorrected <= uncorrected_total;
       positions <= positions_total;
     end

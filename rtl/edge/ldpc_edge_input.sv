@@ -18,6 +18,7 @@ module ldpc_edge_input
   input  logic                       slot_freed,
   output logic                       position_staged,
   output logic                       framing_error,
+  output logic [1:0]                 slot_stream_start,
 
   // Staging memory write port
   output logic                       stage_write_enable,
@@ -90,6 +91,17 @@ module ldpc_edge_input
       write_slot <= !write_slot;
     end else if (extend) begin
       column <= column + 1'b1;
+    end
+  end
+
+  // Mark each slot's position that starts a stream
+  // A position starts a stream unless it opens at the boundary after a complete one, so the
+  // first position after a reset and the one restarted by a framing error are marked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_stream_start <= '0;
+    end else if (start) begin
+      slot_stream_start[write_slot] <= !at_boundary;
     end
   end
 

@@ -9,12 +9,15 @@ module ldpc_edge_load
   input  logic                   seq_step_start,
   input  logic                   seq_retire,
   output logic                   seq_step_ready,
+  output logic                   seq_stream_start,
 
   // Slot bookkeeping
   input  logic                   position_staged,
+  input  logic [1:0]             slot_stream_start,
   input  logic                   decision_slot_free,
   output logic                   slot_freed,
   output logic                   retire_claim,
+  output logic                   retire_stream_start,
 
   // Staging memory read port
   output logic                   stage_read_enable,
@@ -27,6 +30,9 @@ module ldpc_edge_load
   output logic [LOAD_BITS-1:0]   load_data
 );
 
+  // A position loaded in step s retires in step s + 5
+  localparam int RETIRE_STEPS = 5;
+
   logic                   step_start;
   logic                   step_retire;
   logic [1:0]             staged_positions;
@@ -37,6 +43,9 @@ module ldpc_edge_load
   logic                   read_pending;
   logic [COLUMN_BITS-1:0] pending_column;
   logic                   step_ready_inverted;
+  logic                   head_slot;
+  logic                   stream_start_inverted;
+  logic [RETIRE_STEPS:0]  loaded_stream_start;
   logic                   load_valid_inverted;
   logic [COLUMN_BITS-1:0] load_column_inverted;
   logic [LOAD_BITS-1:0]   load_data_inverted;
@@ -70,6 +79,31 @@ module ldpc_edge_load
   end
 
   assign seq_step_ready = !step_ready_inverted;
+
+  // Mark the staged position that the next step loads
+  // From the step start until its slot is freed, the next position to load is in the other slot.
+  assign head_slot = read_slot ^ (loading | step_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_start_inverted <= 1'b1;
+    end else begin
+      stream_start_inverted <= !slot_stream_start[head_slot];
+    end
+  end
+
+  assign seq_stream_start = !stream_start_inverted;
+
+  // Keep the marks of the loaded positions until they retire
+  // The sequencer sampled the same port register when it started the step. After a step
+  // start the last entry belongs to the position that the step retires.
+  always_ff @(posedge clk) begin
+    if (step_start) begin
+      loaded_stream_start <= {loaded_stream_start[RETIRE_STEPS-1:0], seq_stream_start};
+    end
+  end
+
+  assign retire_stream_start = loaded_stream_start[RETIRE_STEPS];
 
   // Read the oldest staged position, one column per cycle
   // The slot is released with its last read, which the memory performs

@@ -16,7 +16,7 @@ module ldpc_edge_output
   // Slot bookkeeping
   input  logic                     retire_claim,
   input  logic                     position_checked,
-  input  logic                     position_uncorrected,
+  input  logic                     decided_uncorrected,
   input  logic [1:0]               freed_decision,
   output logic                     decision_slot_free,
 
@@ -36,7 +36,8 @@ module ldpc_edge_output
     FETCH,
     FILL,
     SHOW,
-    WAIT
+    WAIT,
+    HOLD
   } output_state_t;
 
   output_state_t            state;
@@ -51,6 +52,7 @@ module ldpc_edge_output
   logic                     begin_slot;
   logic                     accepted;
   logic                     finished;
+  logic                     undecided;
   logic                     advance;
   logic [WORD_BITS-1:0]     shown_word;
   logic                     shown_last;
@@ -94,9 +96,10 @@ module ldpc_edge_output
     end
   end
 
+  // Take the flag of the position checked before, which the other slot holds
   always_ff @(posedge clk) begin
     if (position_checked) begin
-      slot_uncorrected[complete_slot] <= position_uncorrected;
+      slot_uncorrected[!complete_slot] <= decided_uncorrected;
     end
   end
 
@@ -104,12 +107,15 @@ module ldpc_edge_output
   // The ready input is registered, so each beat is shown for one cycle and
   // the next cycle, with dec_valid low, tells whether it transferred. A beat
   // that did not transfer is shown again. The next word is read meanwhile.
+  // The last beat waits while its position is the newest checked one, until
+  // the next position is checked and the flag is decided.
   assign begin_slot = (state == IDLE) && slot_complete[output_slot];
   assign accepted = (state == WAIT) && ready_sampled;
   assign finished = accepted && (word == WORD_BITS'(BEATS - 1));
-  assign advance = (state == FILL) || (accepted && !finished);
   assign shown_word = (state == FILL) ? '0 : word + 1'b1;
   assign shown_last = (shown_word == WORD_BITS'(BEATS - 1));
+  assign undecided = shown_last && (output_slot != complete_slot);
+  assign advance = (state == FILL) || (((state == HOLD) || (accepted && !finished)) && !undecided);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,8 +136,19 @@ module ldpc_edge_output
         SHOW: begin
           state <= WAIT;
         end
+        WAIT: begin
+          if (finished) begin
+            state <= IDLE;
+          end else if (accepted && undecided) begin
+            state <= HOLD;
+          end else begin
+            state <= SHOW;
+          end
+        end
         default: begin
-          state <= finished ? IDLE : SHOW;
+          if (!undecided) begin
+            state <= SHOW;
+          end
         end
       endcase
     end

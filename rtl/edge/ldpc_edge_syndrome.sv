@@ -11,10 +11,12 @@ module ldpc_edge_syndrome
   input  logic [COLUMN_BITS-1:0] beat_column,
   input  logic [LANES-1:0]       beat_decisions,
   input  logic                   beat_last,
+  input  logic                   retire_stream_start,
 
-  // Position result
+  // Position results
   output logic                   position_checked,
-  output logic                   position_uncorrected
+  output logic                   position_decided,
+  output logic                   decided_uncorrected
 );
 
   localparam int SHIFT_BITS = $clog2(CIRCULANT);
@@ -61,7 +63,9 @@ module ldpc_edge_syndrome
   logic [CHECKS-1:0] own_syndrome;
   logic [CHECKS-1:0] carry_syndrome;
   logic              summed;
-  logic              retired_before;
+  logic              rows_fail;
+  logic              held;
+  logic              held_fails;
 
   // Hold the code of the column that the next beat carries
   // The table is read from the column register, off the counter's path.
@@ -129,21 +133,33 @@ module ldpc_edge_syndrome
   end
 
   // Check the complete syndrome
-  // The first position after a reset is coupled to bits never seen, so it
-  // always counts as uncorrected.
+  // A position that starts a stream is coupled to bits never seen, so its rows always fail.
+  assign rows_fail = (own_syndrome != '0) || retire_stream_start;
+
+  // Decide the held position's flag from its own rows and its successor's
+  // Each checked position is held until the next one is checked. Its flag is set when the rows
+  // of either fail, because residual errors can leave their own position's rows whole and fail
+  // only the next position's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       summed <= 1'b0;
       position_checked <= 1'b0;
-      position_uncorrected <= 1'b0;
-      retired_before <= 1'b0;
+      position_decided <= 1'b0;
+      held <= 1'b0;
     end else begin
       summed <= beat_last;
       position_checked <= summed;
+      position_decided <= summed && held;
       if (summed) begin
-        position_uncorrected <= (own_syndrome != '0) || !retired_before;
-        retired_before <= 1'b1;
+        held <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (summed) begin
+      decided_uncorrected <= held_fails || rows_fail;
+      held_fails <= rows_fail;
     end
   end
 

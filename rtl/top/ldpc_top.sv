@@ -53,6 +53,7 @@ module ldpc_top
   // Sequencer
   logic                  step_start;
   logic                  step_ready;
+  logic                  step_stream_start;
   logic [ENGINES-1:0]    role_valid;
   logic [ENGINES-1:0]    role_first;
   logic [ENGINES-1:0]    role_oldest;
@@ -158,21 +159,22 @@ module ldpc_top
   ldpc_top_sequencer #(
     .ENGINES (ENGINES)
   ) u_sequencer (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .step_ready    (step_ready),
-    .offset        (cfg_offset),
-    .step_start    (step_start),
-    .role_valid    (role_valid),
-    .role_first    (role_first),
-    .role_oldest   (role_oldest),
-    .role_erased   (role_erased),
-    .role_retire   (role_retire),
-    .step_offset   (step_offset),
-    .edge_retire   (edge_retire),
-    .load_select   (load_select),
-    .return_shift  (return_shift),
-    .forward_shift (forward_shift)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .step_ready        (step_ready),
+    .step_stream_start (step_stream_start),
+    .offset            (cfg_offset),
+    .step_start        (step_start),
+    .role_valid        (role_valid),
+    .role_first        (role_first),
+    .role_oldest       (role_oldest),
+    .role_erased       (role_erased),
+    .role_retire       (role_retire),
+    .step_offset       (step_offset),
+    .edge_retire       (edge_retire),
+    .load_select       (load_select),
+    .return_shift      (return_shift),
+    .forward_shift     (forward_shift)
   );
 
   // Load broadcast
@@ -267,6 +269,7 @@ module ldpc_top
     .seq_step_start      (step_start),
     .seq_retire          (edge_retire),
     .seq_step_ready      (step_ready),
+    .seq_stream_start    (step_stream_start),
     .cfg_shift           (cfg_shift),
     .cfg_interval        (cfg_interval),
     .stat_interval       (stat_interval),

@@ -8,6 +8,7 @@ module ldpc_top_sequencer
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     step_ready,
+  input  logic                     step_stream_start,
   input  logic [1:0]               offset,
   output logic                     step_start,
   output logic [ENGINES-1:0]       role_valid,
@@ -55,6 +56,7 @@ module ldpc_top_sequencer
   logic [ENGINE_INDEX_BITS-1:0]           oldest_index;
   logic [ENGINES-1:0]                     oldest_onehot;
   logic [ENGINES-1:0]                     valid;
+  logic [ENGINES-1:0]                     stream_start;
   logic [ENGINES-1:0]                     oldest_next;
   logic [ENGINES-1:0]                     erased_next;
   logic                                   pass_begin;
@@ -86,14 +88,18 @@ module ldpc_top_sequencer
     localparam int PREDECESSOR = (engine + ENGINES - 1) % ENGINES;
 
     // Take known parity only from a predecessor that retired its position last step
+    // A position that starts a stream has no predecessor in any of its steps.
     assign oldest_next[engine] = oldest_onehot[engine] & valid[engine];
-    assign erased_next[engine] = oldest_next[engine] ? !role_oldest[PREDECESSOR] : !valid[PREDECESSOR];
+    assign erased_next[engine] = stream_start[engine]
+                               | (oldest_next[engine] ? !role_oldest[PREDECESSOR] : !valid[PREDECESSOR]);
   end
 
   // Role registers
   // At a step start they still hold the ending step's roles, which give the new first,
   // retire and erased roles. Every step loads a position into its oldest engine, so that
-  // engine is marked valid for the steps that follow.
+  // engine is marked valid for the steps that follow, and it takes the position's stream
+  // start mark with it. The oldest engine decodes its old position in this step, and its
+  // erased role is formed from the old mark.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       role_valid <= '0;
@@ -104,6 +110,7 @@ module ldpc_top_sequencer
       step_offset <= '0;
       edge_retire <= 1'b0;
       valid <= '0;
+      stream_start <= '0;
       load_select <= '0;
       oldest_index <= '0;
     end else if (start) begin
@@ -115,6 +122,7 @@ module ldpc_top_sequencer
       step_offset <= offset;
       edge_retire <= |role_oldest;
       valid <= valid | oldest_onehot;
+      stream_start <= (stream_start & ~oldest_onehot) | (oldest_onehot & {ENGINES{step_stream_start}});
       load_select <= oldest_onehot;
       oldest_index <= oldest_index + 1'b1;
     end
