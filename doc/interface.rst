@@ -804,6 +804,11 @@ decision, sequencer and register ports face east.
      - out
      - 1
      - A complete position is staged and a decision slot is free
+   * - seq_stream_start
+     - out
+     - 1
+     - The staged position that the next step loads starts a stream. The
+       sequencer samples it with seq_step_ready when it starts a step.
    * - cfg_shift
      - in
      - 3
