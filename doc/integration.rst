@@ -83,9 +83,9 @@ the tools that run each step in ``tools/README.rst``.
 Outline and pins
 ================
 
-The die is 344.5 x 238.4 um. In the next revision the outer decoder takes a
+The die is 353.2 x 244.4 um. In the next revision the outer decoder takes a
 full-height strip of 8% of the width at the east edge, and the block shrinks to
-317.0 x 238.4 um. The strip holds only the decision output's second register
+324.9 x 244.4 um. The strip holds only the decision output's second register
 rank and the east pins. Every other pin and the reserved M7 bands stay where
 they are, so you can plan both revisions from one floorplan.
 
@@ -100,20 +100,20 @@ they are, so you can plan both revisions from one floorplan.
    * - West
      - 259
      - M4
-     - sm_valid, sm_ready, sm_first and sm_data, from 14.1 to 224.3 um above
+     - sm_valid, sm_ready, sm_first and sm_data, from 14.9 to 229.2 um above
        the south edge, about 0.8 um apart, each beside the edge unit's pin of
        the same name. sm_data[0] is the southernmost.
    * - East
      - 68
      - M4
      - From south to north: dec_valid, dec_ready, dec_data[0] to
-       dec_data[63], dec_last, dec_uncorrected, from 89.6 to 148.8 um, which
+       dec_data[63], dec_last, dec_uncorrected, from 92.6 to 151.7 um, which
        is 60 um centred on the die's height. In the reduced outline they move
        to the new east edge in this order.
    * - South
      - 98
      - M5
-     - From 160.3 to 184.0 um east of the west edge, under the spine: the
+     - From 164.3 to 188.6 um east of the west edge, under the spine: the
        register port (reg_req, reg_ack, reg_write, reg_addr, reg_wdata,
        reg_rdata, reg_clk, reg_rst_n), then clk and rst_n at the die's centre
        line, then scan_en, scan_in and scan_out. All lie in the west 92% of the

@@ -630,7 +630,7 @@ Units and levels
    * - ldpc_engine
      - ldpc_engine
      - u_engine_0 to u_engine_3
-     - 32,000 each
+     - 34,600 each
      - Old and new check-state banks in flops, read rotators, lane logic (32
        lanes, 96 edges), write rotators, check update, known-parity
        accumulator and retired least, return logic, load and retire ports,
@@ -638,7 +638,7 @@ Units and levels
    * - ldpc_edge
      - ldpc_edge
      - u_edge
-     - 7,500
+     - 7,700
      - Input register and quantizer, staging, load master, retire receiver,
        syndrome, uncorrected flag, interval counters, decision output, 3
        macros
@@ -650,7 +650,7 @@ Units and levels
        window sequencer, load broadcast, retire select, register block and
        its crossing, reset synchronizers, input and output pipelines
 
-The planned cells are the counts of the first synthesis, rounded. Each level
+The planned cells are the counts of the latest synthesis, rounded. Each level
 was synthesized alone at the slow corner with its registers kept as written,
 and the top held the partitions as black boxes. The plan's first sizes came
 from the requirements.
@@ -665,29 +665,32 @@ from the requirements.
      - Run
    * - ldpc_engine
      - 25,000
-     - 31,854
-     - synthesis_1 in ``runs/runs.csv``, described in ``runs/synthesis.rst``.
-       The engine's RTL has not changed since.
+     - 31,854, now 34,590
+     - 31,854 is synthesis_1 in ``runs/runs.csv``, described in
+       ``runs/synthesis.rst``. 34,590 is synthesis_2, after the retired least
+       of the second review added 512 flops and their comparators.
    * - ldpc_edge
      - 19,000
-     - 7,869, now 7,452
+     - 7,869, now 7,736
      - 7,869 is synthesis_1, from the edge unit's RTL before its first
-       commit. 7,452 is a synthesis of the RTL of commit 7eea1bf by the same
-       make target, which ``runs/`` does not record yet.
+       commit. 7,736 is synthesis_2, with the held last beat and the stream
+       start mark.
    * - ldpc_top
      - 10,000 own
-     - 14,052 own
-     - synthesis_1. The top's own RTL has not changed since.
+     - 14,052, now 14,068 own
+     - synthesis_1 and synthesis_2. The sequencer gained the stream start
+       bits.
 
 The engine lies 27% above its first plan, close to the 30,000 cells that a
 count of its contents gave, because ASAP7 has no two-input mux cell and each
 rotator bit is an AO22. The top lies 40% above, since its eight rotators alone
 are 8 x 160 x 5 = 6,400 AO22 cells and their two register ranks 2,560 flops.
 The edge unit needs less than half of its first plan. The planned sizes were
-therefore corrected to the counts, and nothing was padded or cut to meet a
-planned size. The levels now plan 149,500 cells in all, against 129,000 at
-first. Placement adds repair buffers and ties, so the placed engine of
-engine_place_2 has 34,642 cells. The sign-off cell limits, set at twice the
+therefore corrected to the counts, after the first synthesis and again after
+the second review, and nothing was padded or cut to meet a planned size. The
+levels now plan 160,100 cells in all, against 129,000 at first. Placement,
+the clock tree and repair add buffers, so the routed engine has about 43,300
+cells. The sign-off cell limits, set at twice the
 first plan (50,000, 38,000 and 20,000 cells), are unchanged.
 
 SLVT cells make up at most 35% of the cells of each level. The first synthesis
@@ -765,10 +768,11 @@ can be matched to one interval.
 Floorplan
 =========
 
-The die is 344.5 x 238.4 um, 1.445 times as wide as high, and the reduced
-outline after the ECO is 317.0 x 238.4 um, 1.33. The plan's first estimate of
-310 x 215 um (1.44) rested on the first planned cell counts, and the die was
-recomputed from the first synthesis as derived below. Data enter west, the ring
+The die is 353.2 x 244.4 um, 1.445 times as wide as high, and the reduced
+outline after the ECO is 324.9 x 244.4 um, 1.33. The plan's first estimate of
+310 x 215 um (1.44) rested on the first planned cell counts. The die was
+recomputed from the first synthesis (344.5 x 238.4 um), and again when the
+second review's changes grew the engine, as derived below. Data enter west, the ring
 turns in the middle, and decisions leave east.
 
 ::
@@ -798,15 +802,15 @@ Sizes
 The engine sets the die. Its core holds the scan-swapped cells and the five
 macros at 46%, so its area follows from the netlist, and only its shape is free.
 A core 0.85 times as high as wide gives a die about 1.44 times as wide as high
-that still leaves room for the spine. For the 31,854 cells of the first
-synthesis this makes an engine of 131.7 x 112.1 um, with a core 1.08 um inside
-its outline.
+that still leaves room for the spine. For the 34,590 cells of synthesis_2
+this makes an engine of 135.0 x 115.0 um, with a core 1.08 um inside its
+outline.
 
 The die is two engines and the 12 um center channel high, inside a margin of
-1.08 um, so 2 x 112.1 + 12 + 2 x 1.08 = 238.4 um. It is 1.33 / 0.92 times as
-wide as high, 344.5 um on the routing grid, so that the outline left after
-the 8% east strip is gone is 1.33. The west column is as wide as the east
-strip, 27.6 um, which puts the two engine columns, and with them the reserved
+1.08 um, so 2 x 115.0 + 12 + 2 x 1.08 = 244.2 um, 244.4 um on whole rows. It
+is 1.33 / 0.92 times as wide as high, 353.2 um on the routing grid, so that the
+outline left after the 8% east strip is gone is 1.33. The west column is as
+wide as the east strip, 28.3 um, which puts the two engine columns, and with them the reserved
 M7 bands, symmetric about the die's center line. The spine takes the rest of the width. The edge unit's
 core is fixed at 16.74 um wide so that the unit fits the west column, and its
 height follows from its cells at 54%.
@@ -819,34 +823,34 @@ height follows from its cells at 54%.
      - Value
      - Derivation
    * - Engine
-     - 131.7 x 112.1 um
-     - Core 129.5 x 109.9 um (aspect 0.85), cells and macros at 46%
+     - 135.0 x 115.0 um
+     - Core 132.8 x 112.9 um (aspect 0.85), cells and macros at 46%
    * - Engine macros
-     - 9.5% of the engine
-     - 1,404 / 14,763 um\ :sup:`2`
+     - 9.0% of the engine
+     - 1,404 / 15,528 um\ :sup:`2`
    * - Die
-     - 344.5 x 238.4 um
+     - 353.2 x 244.4 um
      - Aspect 1.445
    * - East strip and west column
-     - 27.6 um each
-     - 8% of 344.5 um, full height
+     - 28.3 um each
+     - 8% of 353.2 um, full height
    * - Reduced outline
-     - 317.0 x 238.4 um
+     - 324.9 x 244.4 um
      - Aspect 1.33
    * - Spine
-     - 26.0 um
-     - 344.52 - 2 x 27.6 - 2 x 131.65
+     - 26.7 um
+     - 353.16 - 2 x 28.25 - 2 x 135.0
    * - Center channel
      - 12.0 um
      - Between the engine rows
    * - Edge unit
-     - 18.9 x 218.4 um
-     - Core 16.74 um wide at 54% for the 7,869 cells of the first synthesis.
-       It stands 2.16 um from the engines, and the top's input pipeline takes
-       the 6.5 um west of it.
+     - 18.9 x 219.2 um
+     - Core 16.74 um wide at 54% for the 7,736 cells of synthesis_2. It
+       stands 2.16 um from the engines, and the top's input pipeline takes
+       the 7.2 um west of it.
    * - Reserved M7 bands
-     - Six of 19.75 um
-     - 0.45 x 131.65 / 3 over each engine, 118.5 um in all, 34.4% of the die's
+     - Six of 20.25 um
+     - 0.45 x 135.0 / 3 over each engine, 121.5 um in all, 34.4% of the die's
        width
 
 The engine and the die are sized in ``runs/top_place_1.rst``, and the edge
@@ -867,12 +871,12 @@ straps. The top routes signals up to M7 and runs its power mesh on M8 and M9,
 dropped onto the partitions' M5 straps.
 
 One third of the M7 tracks is reserved for the chip's lane buses, as vertical
-bands over the engines, away from the spine. A third of the 344.5 um width is
-114.8 um, and a band is at most 25 um wide, so at least five bands are needed.
+bands over the engines, away from the spine. A third of the 353.2 um width is
+117.7 um, and a band is at most 25 um wide, so at least five bands are needed.
 The bands are mirrored about the die's center line, so that the mirrored
 engines see them alike, which makes their number even. The floorplan uses six
-bands of 19.75 um, three over each engine column with equal feed gaps between
-and beside them. They cover 118.5 um, 34.4% of the width. The bands stay where
+bands of 20.25 um, three over each engine column with equal feed gaps between
+and beside them. They cover 121.5 um, 34.4% of the width. The bands stay where
 they are in the ECO, where they then hold 37.4% of the reduced width. No shape
 of the design, signal or power, lies on M7 inside a band.
 
@@ -909,15 +913,17 @@ and the ECO reports how many top cells moved and how many were added.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 130158d. Its last change removed two unused
-package constants, so the routed levels, synthesized from the commit before
-it, implement the frozen RTL, which sign-off's rtl check confirms at each
-level. From then on an RTL change needs a reason from a report, a
-review finding or a failing test. The frozen outline is the die of the table
-above, 344.5 x 238.4 um (aspect 1.445) for the base revision. Giving up the
-27.6 um east strip, 8.0% of its width, leaves 317.0 x 238.4 um (aspect 1.33)
-for the reduced revision. Both hold the same partitions in the same places, and
-the east strip holds no partition or macro.
+The RTL was first frozen at commit 130158d, with the outline of 344.5 x 238.4
+um. The second design review then found three faults in the window schedule
+and the edge unit (R15 to R17 in *Mauritius-LDPC design review*), whose fixes
+added 512 flops to each engine. The engine, sized from its netlist at 46%,
+grew to 135.0 x 115.0 um, so the die was derived again, and the RTL is frozen
+anew at commit 9ab9344. From then on an RTL change needs a reason from a
+report, a review finding or a failing test. The frozen outline is the die of
+the table above, 353.2 x 244.4 um (aspect 1.445) for the base revision. Giving
+up the 28.3 um east strip, 8.0% of its width, leaves 324.9 x 244.4 um (aspect
+1.33) for the reduced revision. Both hold the same partitions in the same
+places, and the east strip holds no partition or macro.
 
 Pins
 ----
