@@ -11,10 +11,11 @@ fix. A later change to the architecture gets the same review.
 The last column names what covers each finding, which is testbench runs, the
 model and generator tests, the project's own checks (four-state, schedule model
 and floorplan check) and layout runs, and says what is still missing.
-*Mauritius-LDPC verification* describes each check. The testbench has eleven
+*Mauritius-LDPC verification* describes each check. The testbench has twelve
 runs: workload, clean, stalls (two seeds), reset_core, reset_reg, misframe,
-config, config_exact, registers and interval. Sign-off's bench check passes all eleven on the RTL of commit
-7eea1bf, and the workload run reports FIGURE step_cycles 96. Run names such
+config, config_exact, registers, interval and the case run of the second
+review's cases. Sign-off's bench check passes all twelve on the RTL of commit
+9ab9344, and the workload run reports FIGURE step_cycles 96. Run names such
 as synthesis_1 and engine_place_1 are rows of ``runs/runs.csv``.
 
 Findings
@@ -183,6 +184,76 @@ Findings
        engine and 54.0% in the edge unit, on their first placements
        (engine_place_1, edge_place_1) and on the current ones. Not covered: no
        bad copy has been seen to fail these items.
+
+Second review
+=============
+
+A second review of the plan, against the requirements, worked four more cases
+through the window schedule, the edge unit and the number formats. Each case
+was first run as a model test against the transmitted codewords, on the model
+as it stood and then on the changed one, and as a bench run on the RTL before
+and after its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 28 32
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R15
+     - The oldest position's rows took the decision parity of the position
+       that had just left the window as certain. With offset 1, a faded
+       position (every LLR magnitude 0) between clean ones silenced the next
+       position's rows for three steps, then folded its guessed parity in at
+       full weight, and bits of the clean next position flipped.
+     - High
+     - The nine retired bits of each check count as one edge, with their
+       decision parity as its sign and, as its magnitude, the least
+       magnitude that they sent to the check in their last pass. The engine
+       keeps that least magnitude per check (512 flops).
+     - ``test_faded_position_spares_its_neighbours`` failed on the old model
+       (215 wrong bits in the clean position after the faded one, 163 in the
+       one after that) and passes now. The faded case of the bench's case run
+       failed on the old RTL and passes on the new.
+   * - R16
+     - A cycle of residual errors in position t, in the graph whose nodes are
+       t's own checks and whose edges are t's bits, satisfies every own check
+       of t and fails only checks of t + 1. Position t left unflagged, and
+       its correct successor was flagged.
+     - High
+     - The flag of t covers the own checks of t and of t + 1. The edge unit
+       holds t's last decision beat until t + 1 has been retired and checked,
+       and counts t then. A stream needs six positions more to drain.
+     - ``test_hidden_cycle_is_flagged`` plants a three-bit cycle of strong
+       wrong metrics. It failed on the old model (three wrong bits, no flag)
+       and passes now. hidden_cycle in the bench's case run, and the held
+       last beat checked in every run.
+   * - R17
+     - After a position was cut off by a framing error, the next position was
+       loaded directly behind the one before the cut. Its checks used the
+       wrong predecessor's bits, so both neighbours of the gap, received
+       whole, were corrupted.
+     - High
+     - The first position completed after a framing error starts a stream,
+       like the first after a core reset. The sequencer erases its coupled
+       edges in every step, so neither neighbour of the gap uses the other,
+       and both are flagged.
+     - ``test_framing_break_spares_whole_positions`` failed on the old model
+       (180 and 112 wrong bits after the gap) and passes now. framing_break in
+       the bench's case run.
+   * - R18
+     - A zero posterior was said to decide 0, which would count a 1-to-0
+       correction for every negative metric of a faded position.
+     - Low
+     - None needed. The specification already decides a zero posterior by
+       the channel sign, in the engine, the parity accumulator and the model.
+     - ``test_faded_stream_counts_no_corrections`` and
+       ``test_zero_posterior_takes_channel_sign`` passed on the old model and
+       fail on a copy with the tie rule changed. zero_posterior in the bench's
+       case run matched every decision on the old RTL.
 
 Noted for the specification
 ===========================
