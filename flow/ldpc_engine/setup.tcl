@@ -17,8 +17,16 @@ set side_pin_layer M4
 set bottom_pin_layer M5
 
 # Power grid
-# The grid lays a strap of each supply every 5.4 um on M5.
+# The grid lays a strap of each supply every 5.4 um on M5. A bus of thin M4 straps for each
+# supply repeats every 4.32 um, 16 rows, which keeps it on the same M4 tracks. Short M5
+# straps cover the first 3.5 um beside each macro's pins, where its clock and hold buffers
+# stand, and reach 11 um below the macro row. They are 0.312 um wide, since they carry the
+# clock buffers' current some 40 um down, and few signals cross them on M5.
 set strap_pitch 5.4
+set cross_strap_pitch 4.32
+set pin_strip_depth 3.5
+set pin_strip_reach 11.0
+set pin_strap_width 0.312
 
 # Macros
 set macro_cells fakeregfile_*
