@@ -15,3 +15,4 @@ top_route_1,ldpc_top,signoff,118.5,0.0,11.8,3,205,3104.6,22452
 top_route_2,ldpc_top,signoff,168.6,0.0,11.1,3,0,2890.1,19896
 top_route_3,ldpc_top,route,150.0,0.0,11.1,4,,3115.7,22584
 top_route_4,ldpc_top,signoff,162.4,0.0,6.2,2,0,2804.9,18798
+engine_route_4,ldpc_engine,signoff,46.0,0.0,9.8,0,0,5780.4,39571
