@@ -888,8 +888,11 @@ add. The top has 2%, from the bumps to the partition pins, and each partition
 1%, inside it. An engine's supply pins lie only where the top feeds them, so its
 own drop analysis sees the current that flows sideways under a band. That
 sideways drop grows with the square of the band's width, which is why the bands
-are narrow. Each SRAM macro is assumed to draw at least 3 mW (see `Models and
-power`_).
+are narrow. The engine's grid therefore carries current sideways on thin M4
+cross straps every 4.32 um, which join all its M5 straps, and on short M5
+straps beside each register file's pins, where its clock and hold buffers
+draw current under a band. Each SRAM macro is assumed to draw at least 3 mW
+(see `Models and power`_).
 
 East strip and ECO
 ------------------
