@@ -61,7 +61,7 @@
       "+test=config_exact",
       "+test=registers",
       "+test=interval",
-      "+test=case +case=faded,hidden_cycle,framing_break,zero_posterior"
+      "+test=case +case=faded,hidden_cycle,framing_break,zero_posterior,retired_least,erased_ones"
     ]
   },
   "spec": "doc/specification.rst",

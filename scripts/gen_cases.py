@@ -35,6 +35,19 @@ FADED_METRICS = (-3, -2, -1, 0, 1, 2, 3)
 # A metric of 24 quantizes to magnitude 3 at shift 3
 TIE_METRIC = 24
 
+# Oldest positions that show the retired least, four in each engine, one row of checks each
+RETIRED_LEAST_COUNT = 43
+RETIRED_LEAST_OLDEST = (3, 5, 7, 9, 12, 14, 16, 18, 21, 23, 25, 27, 30, 32, 34, 36)
+
+# A retired least of 7 (metric 56 at shift 3) against a wrong LLR of 5 (metric 40), so that the
+# message of 7 less the offset 1 just overturns the bit and any smaller retired least does not
+RETIRED_LEAST_METRIC = 56
+RETIRED_WRONG_METRIC = 40
+
+# Erasures that reach bit 14 of the zero-to-one counter, at most two to a check so that they decode
+ERASED_PER_CHECK = 2
+ZERO_TO_ONE_REACH = 1 << 14
+
 
 def control(shift, offset):
     return (shift << 4) | offset
@@ -206,27 +219,64 @@ def case_reset(code, encoder):
     write_result(folder, after, "expected_after_reset.hex", "counters_after_reset.hex")
 
 
-def case_misframe(code, encoder):
-    rng = np.random.default_rng(105)
-    count = 26
-    partial_position = 5
-    partial_beats = 20
-    leading_beats = 3
-    _, codewords = encoder.encode_stream(rng, count)
+# Misframe restarts: the repeated partial position, and the cut positions before each later restart
+MISFRAME_COUNT = 26
+MISFRAME_INTERVAL = 7
+MISFRAME_LEADING_BEATS = 3
+MISFRAME_PARTIAL = (5, 20)
+MISFRAME_CUTS = {10: (12,), 11: (25,), 16: (7, 30)}
+
+
+def misframe_stream(encoder, rng):
+    """Return the beats, the codewords of the complete positions and the input lines of the framing errors."""
+    partial_position, partial_beats = MISFRAME_PARTIAL
+    cut_total = sum(len(lengths) for lengths in MISFRAME_CUTS.values())
+    _, codewords = encoder.encode_stream(rng, MISFRAME_COUNT + cut_total)
     positions = noisy_positions(codewords, 0.008, rng)
 
-    # Lead with unframed beats, then restart one position part way through
-    beats = [(False, rng.integers(-128, 128, CIRCULANT)) for _ in range(leading_beats)]
-    for number, values in enumerate(positions):
+    # Lead with unframed beats, which are discarded
+    beats = [(False, rng.integers(-128, 128, CIRCULANT)) for _ in range(MISFRAME_LEADING_BEATS)]
+    framing_beats = []
+    sent = []
+    source = iter(zip(codewords, positions))
+    for number in range(MISFRAME_COUNT):
+        # Send cut positions whose codewords never arrive whole, so that the bits on both sides of the gap disagree
+        for length in MISFRAME_CUTS.get(number, ()):
+            _, values = next(source)
+            beats.extend(position_beats(values, count=length))
+            framing_beats.append(len(beats))
+
+        # Restart one position part way through and repeat it whole
+        codeword, values = next(source)
         if number == partial_position:
-            beats.extend(position_beats(values)[:partial_beats])
+            beats.extend(position_beats(values, count=partial_beats))
+            framing_beats.append(len(beats))
         beats.extend(position_beats(values))
-    framing_beat = leading_beats + COLUMNS * partial_position + partial_beats
-    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, 7)
-    summary("misframe", result, codewords)
-    extra = (leading_beats, partial_position, partial_beats, framing_beat)
+        sent.append(codeword)
+    return beats, sent, framing_beats
+
+
+def case_misframe(code, encoder):
+    rng = np.random.default_rng(105)
+    restarts = [MISFRAME_PARTIAL[0]] + sorted(MISFRAME_CUTS)
+    beats, sent, framing_beats = misframe_stream(encoder, rng)
+    print(f"  misframe: stream starts at positions {restarts}, in engines {[number % 4 for number in restarts]}, "
+          f"framing errors at input lines {framing_beats}")
+
+    # Keep interval ends out of the three steps before each restart
+    # The error beat arrives after step q - 2 has loaded its position and before step q, where the model
+    # counts it, and the interval of position p ends in step p + 6. An end in step q - 2 or q - 1 could fall
+    # on either side of the error.
+    for number in restarts:
+        ends = [end for end in range(MISFRAME_INTERVAL - 1, MISFRAME_COUNT, MISFRAME_INTERVAL)
+                if number - 3 <= end + 6 <= number - 1]
+        if ends:
+            raise ValueError(f"the restart at position {number} lies near the interval end of position {ends[0]}")
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, MISFRAME_INTERVAL)
+    summary("misframe", result, sent)
+    extra = (MISFRAME_LEADING_BEATS,) + MISFRAME_PARTIAL + (len(framing_beats),) + tuple(framing_beats)
     save_case("misframe", beats, result,
-              config_lines(RESET_SHIFT, RESET_OFFSET, 7, count, result, beats, {}, extra))
+              config_lines(RESET_SHIFT, RESET_OFFSET, MISFRAME_INTERVAL, MISFRAME_COUNT, result, beats, {}, extra))
 
 
 def case_config(code, encoder):
@@ -373,6 +423,109 @@ def case_zero_posterior(code, encoder):
     save_case("zero_posterior", beats, result,
               config_lines(RESET_SHIFT, offset, 4, clean_count + faded_count, result, beats, {}, extra))
 
+
+def retired_least_plan():
+    """Map each oldest position of the case to the row of checks whose retired least it shows."""
+    plan = {}
+    rows_done = collections.Counter()
+    for number in RETIRED_LEAST_OLDEST:
+        plan[number] = rows_done[number % 4]
+        rows_done[number % 4] += 1
+    return plan
+
+
+def retired_least_positions(code, codewords, rng, least_metric=RETIRED_LEAST_METRIC):
+    """Return the metrics of the case and the wrong bit of each (oldest position, check)."""
+    plan = retired_least_plan()
+    positions = [clean_metrics(codeword, STRONG_METRIC) for codeword in codewords]
+
+    # Fade every position between the oldest ones, which silences their checks
+    for number in range(2, max(plan) + 2):
+        if number not in plan:
+            positions[number] = rng.choice(FADED_METRICS, BITS)
+
+    information = set(code.information_bits.tolist()) - {code.subst_bit}
+    wrong_bits = {}
+    for number, row in plan.items():
+        for check in range(CIRCULANT * row, CIRCULANT * (row + 1)):
+            # Keep the retired bits of the check, the least of them at the retired least's metric
+            retired = code.coupled_bits[check]
+            positions[number - 1][retired] = clean_metrics(codewords[number - 1][retired], STRONG_METRIC)
+            positions[number - 1][retired[0]] = clean_metrics(codewords[number - 1][retired[:1]], least_metric)[0]
+
+            # Give one own bit of the check a wrong LLR
+            own = [int(bit) for bit in code.own_bits[check]]
+            bit = next((bit for bit in own if bit in information), own[0])
+            wrong = -RETIRED_WRONG_METRIC if codewords[number][bit] == 0 else RETIRED_WRONG_METRIC
+            positions[number][bit] = wrong
+            wrong_bits[(number, check)] = bit
+    return positions, wrong_bits
+
+
+def case_retired_least(code, encoder):
+    rng = np.random.default_rng(111)
+    _, codewords = encoder.encode_stream(rng, RETIRED_LEAST_COUNT)
+
+    # In each oldest position, the checks of one row start from a retired least of 7 and all other checks
+    # from 0, and the faded next position returns nothing. Only the retired least, less the offset 1,
+    # stands against each wrong LLR of 5, so a retired least of 6 or less leaves the bit wrong.
+    positions, wrong_bits = retired_least_positions(code, codewords, rng)
+    beats = stream_beats(positions)
+    interval = RETIRED_LEAST_COUNT - 6
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, interval)
+    plan = retired_least_plan()
+    summary("retired_least", result, [codeword if number in plan or number < 2 or number > max(plan) + 1 else None
+                                      for number, codeword in enumerate(codewords)])
+    for (number, check), bit in wrong_bits.items():
+        if result.decisions[number][bit] != codewords[number][bit]:
+            raise ValueError(f"bit {bit} of position {number} is not overturned by the retired least of check {check}")
+    print(f"  retired_least: the retired least of {len(wrong_bits)} checks over all engines and rows overturns a bit")
+    extra = tuple(value for number, row in plan.items() for value in (number, row))
+    save_case("retired_least", beats, result,
+              config_lines(RESET_SHIFT, RESET_OFFSET, interval, RETIRED_LEAST_COUNT, result, beats, {}, extra))
+
+
+def erase_ones(code, codeword, values, carried, rng):
+    # Erase bits of value 1 in random order, at most two erased bits in any check
+    own_load = carried.copy()
+    coupled_load = np.zeros(CHECKS, dtype=np.int64)
+    for bit in rng.permutation(np.flatnonzero(codeword == 1)):
+        checks = (code.check_a[bit], code.check_b[bit])
+        if max(own_load[checks[0]], own_load[checks[1]], coupled_load[code.check_d[bit]]) < ERASED_PER_CHECK:
+            own_load[checks[0]] += 1
+            own_load[checks[1]] += 1
+            coupled_load[code.check_d[bit]] += 1
+            values[bit] = 0
+    return coupled_load
+
+
+def case_erased_ones(code, encoder):
+    rng = np.random.default_rng(113)
+    count = 216
+    offset = 0
+    _, codewords = encoder.encode_stream(rng, count)
+
+    # Send bits of value 1 with metric 0, whose channel sign is 0, as many as the decoder restores
+    positions = []
+    carried = np.zeros(CHECKS, dtype=np.int64)
+    for codeword in codewords:
+        values = clean_metrics(codeword, STRONG_METRIC)
+        carried = erase_ones(code, codeword, values, carried, rng)
+        positions.append(values)
+    beats = stream_beats(positions)
+
+    # Count every decided position in one interval
+    interval = count - 6
+    result = decode(code, beats, RESET_SHIFT, offset, interval)
+    summary("erased_ones", result, codewords)
+    zero_to_one = result.snapshots[0][1]
+    print(f"  erased_ones: {zero_to_one} bits corrected from 0 to 1 in one interval of {interval} positions")
+    if not ZERO_TO_ONE_REACH <= zero_to_one < 2 * ZERO_TO_ONE_REACH:
+        raise ValueError(f"{zero_to_one} corrections from 0 to 1 leave bit 14 of the counter clear")
+    save_case("erased_ones", beats, result,
+              config_lines(RESET_SHIFT, offset, interval, count, result, beats, {}, (zero_to_one,)))
+
+
 CASES = {
     "workload": case_workload,
     "clean": case_clean,
@@ -384,6 +537,8 @@ CASES = {
     "hidden_cycle": case_hidden_cycle,
     "framing_break": case_framing_break,
     "zero_posterior": case_zero_posterior,
+    "retired_least": case_retired_least,
+    "erased_ones": case_erased_ones,
 }
 
 

@@ -533,6 +533,69 @@ def test_zero_posterior_takes_channel_sign(code, encoder, partner_metric):
         assert (zero_to_one, one_to_zero) == (0, 0)
 
 
+# Retired least of single checks
+
+@pytest.mark.parametrize("least_metric, corrected", [(56, True), (48, False), (24, False)])
+def test_retired_least_decides_one_bit_per_check(code, encoder, least_metric, corrected):
+    rng = np.random.default_rng(206)
+    _, codewords = encoder.encode_stream(rng, cases.RETIRED_LEAST_COUNT)
+    positions, wrong_bits = cases.retired_least_positions(code, codewords, rng, least_metric)
+    least = int(quantize([least_metric], RESET_SHIFT)[0][0])
+    plan = cases.retired_least_plan()
+    covered = {(number % 4, row) for number, row in plan.items()}
+    assert covered == {(engine, row) for engine in range(4) for row in range(4)}
+
+    # Only each check's retired least, less the offset, stands against its wrong bit's LLR of 5
+    result = decode(code, metric_stream_beats(positions), RESET_SHIFT, RESET_OFFSET, 0)
+    right = [int(result.decisions[number][bit] == codewords[number][bit]) for (number, _), bit in wrong_bits.items()]
+    print(f"retired least {least}: {sum(right)} of {len(right)} wrong bits overturned")
+    assert right == [int(corrected)] * len(wrong_bits)
+
+    # Leave every other bit of the oldest positions at its hard decision
+    for number in plan:
+        others = np.ones(BITS, dtype=bool)
+        others[[bit for (oldest, _), bit in wrong_bits.items() if oldest == number]] = False
+        hard = (positions[number] < 0).astype(np.int64)
+        assert np.array_equal(result.decisions[number][others], hard[others]), f"position {number}"
+
+
+# Stream starts in every engine
+
+def test_misframe_restarts_in_every_engine(code, encoder):
+    beats, sent, framing_beats = cases.misframe_stream(encoder, np.random.default_rng(105))
+    framer = Framer(RESET_SHIFT)
+    for first, values in beats:
+        framer.beat(first, values)
+    starts = [number for number, start in enumerate(framer.breaks) if start]
+    print(f"stream starts at positions {starts}, framing errors at lines {framing_beats}")
+    assert len(framer.framing_errors) == len(framing_beats) == 5
+    assert {number % 4 for number in starts[1:]} == {0, 1, 2, 3}
+    assert any(later == earlier + 1 for earlier, later in zip(starts[1:], starts[2:]))
+
+    # The bits on both sides of a cut disagree, so a stream start that is not erased shows
+    cut_starts = [number for number in starts[1:] if number in cases.MISFRAME_CUTS]
+    assert len(cut_starts) == 3
+    for number in cut_starts:
+        assert code.syndrome(sent[number], sent[number - 1]).any(), f"position {number} agrees with its predecessor"
+
+    # Flag every stream start and the position before it
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, cases.MISFRAME_INTERVAL)
+    for number in starts:
+        assert result.flags[number], f"stream start {number} not flagged"
+        assert number == 0 or result.flags[number - 1], f"position {number - 1} before a stream start not flagged"
+
+
+# Corrections enough to set bit 14 of the zero-to-one counter
+
+def test_erased_ones_reach_bit_14():
+    lines = (ROOT / "tests" / "cases" / "erased_ones" / "counters.hex").read_text().split()
+    assert len(lines) == 7
+    number, zero_to_one, one_to_zero, _, _, positions, framing = (int(line, 16) for line in lines)
+    print(f"interval {number}: {zero_to_one} zero-to-one, {one_to_zero} one-to-zero over {positions} positions")
+    assert (number, one_to_zero, framing) == (1, 0, 0)
+    assert zero_to_one >> 14 == 1
+
+
 # Scalar window, written apart from the vectorized one
 
 def scalar_window(table, positions, offset, starts):

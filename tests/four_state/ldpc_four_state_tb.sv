@@ -73,7 +73,7 @@ module ldpc_four_state_tb;
   );
 
   // Control outputs under watch
-  localparam int WATCHED = 5 + 2 * ENGINES + 6;
+  localparam int WATCHED = 5 + 2 * ENGINES + 7;
 
   logic [WATCHED-1:0] watched;
   string              watched_name [WATCHED];
@@ -84,7 +84,7 @@ module ldpc_four_state_tb;
     dut.u_engine_1.fwd_out_parity, dut.u_engine_1.retire_valid,
     dut.u_engine_2.fwd_out_parity, dut.u_engine_2.retire_valid,
     dut.u_engine_3.fwd_out_parity, dut.u_engine_3.retire_valid,
-    dut.u_edge.load_valid, dut.u_edge.seq_step_ready, dut.u_edge.dec_valid,
+    dut.u_edge.load_valid, dut.u_edge.seq_step_ready, dut.u_edge.seq_stream_start, dut.u_edge.dec_valid,
     dut.u_edge.sm_ready, dut.u_edge.dec_last, dut.u_edge.dec_uncorrected
   };
 
@@ -95,7 +95,7 @@ module ldpc_four_state_tb;
       "u_engine_1.fwd_out_parity", "u_engine_1.retire_valid",
       "u_engine_2.fwd_out_parity", "u_engine_2.retire_valid",
       "u_engine_3.fwd_out_parity", "u_engine_3.retire_valid",
-      "u_edge.load_valid", "u_edge.seq_step_ready", "u_edge.dec_valid",
+      "u_edge.load_valid", "u_edge.seq_step_ready", "u_edge.seq_stream_start", "u_edge.dec_valid",
       "u_edge.sm_ready", "u_edge.dec_last", "u_edge.dec_uncorrected"
     };
   end
