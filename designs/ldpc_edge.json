@@ -49,7 +49,8 @@
       "+test=config",
       "+test=config_exact",
       "+test=registers",
-      "+test=interval"
+      "+test=interval",
+      "+test=case +case=faded,hidden_cycle,framing_break,zero_posterior,retired_least,erased_ones"
     ]
   },
   "spec": "doc/specification.rst",
