@@ -27,7 +27,7 @@ The model in ``model/`` decodes a stream of soft-metric beats into decision
 beats, uncorrected flags and interval counters, with the four engines stepped
 as the sequencer steps them. ``model/README.rst`` lists its modules and the
 choices it makes where the specification leaves one open.
-``python3 -m pytest tests/test_model.py`` runs its 53 tests, which cover the
+``python3 -m pytest tests/test_model.py`` runs its 60 tests, which cover the
 following.
 
 * The generator accepts the committed table, writes the same package again and
@@ -111,8 +111,10 @@ and ``+cases=FOLDER`` reads the cases from another folder.
        during it.
    * - misframe
      - misframe
-     - Beats without sm_first after reset, and a first beat off a position
-       boundary, counted as one framing error.
+     - Beats without sm_first after reset, and first beats off a position
+       boundary before positions that land on each of the four engines, two
+       of them back to back, five framing errors in all. Each cut position is
+       never sent whole, so the bits on the two sides of a gap disagree.
    * - config
      - config
      - CONTROL written in traffic. The output must match one of the model's
@@ -132,11 +134,16 @@ and ``+cases=FOLDER`` reads the cases from another folder.
        position 0 held until position 6 is in, an interval shortened below its
        count, and an interval of three positions.
    * - case
-     - faded, hidden_cycle, framing_break, zero_posterior
-     - The second review's four cases in turn, with a core reset between
-       them. A faded position between clean ones, a planted cycle of wrong
-       bits that only the next position's checks see, a position cut off after
-       20 beats, and faded positions of mixed metric signs.
+     - faded, hidden_cycle, framing_break, zero_posterior, retired_least,
+       erased_ones
+     - The second review's four cases and two mutant cases in turn, with a
+       core reset between them. A faded position between clean ones, a
+       planted cycle of wrong bits that only the next position's checks see, a
+       position cut off after 20 beats, and faded positions of mixed metric
+       signs. retired_least gives every check of every engine, once, a
+       retired least of 7 that alone turns a wrong own bit back, so a smaller
+       stored value leaves it wrong. erased_ones counts over 16,384 zero to
+       one corrections in one interval, which sets bit 14 of the counter.
 
 The workload run prints ``FIGURE step_cycles``, the longest spacing in clk
 cycles between two dec_last beats of its unstalled stream, and fails above
@@ -161,12 +168,13 @@ and add no second bench.
    * - Check
      - What it asks
    * - bench
-     - All eleven runs pass on the RTL.
+     - All twelve runs pass on the RTL.
    * - coverage
      - The runs together reach 90% of the RTL's lines and branches.
    * - mutants
-     - The runs catch 26 of 30 mutants drawn over all modules and 14 of 20 in
-       control logic.
+     - The runs catch 28 of 30 mutants drawn over all modules and 19 of 20 in
+       control logic, in the top's configuration on the second review's RTL.
+       The survivors left are listed under `What is not covered`_.
    * - gatesim
      - Every run passes on the synthesized and on the final netlist, from three
        random starts and from all ones.
@@ -219,11 +227,11 @@ placed level and brings its placement up to date first.
      - ``check-four-state`` (``check-four-state-test``)
      - The whole RTL in four states from an unknown start, through both resets
        held for 4 reg_clk cycles, eight positions of traffic and a register
-       read. None of the top's and partitions' 19 control outputs may be
+       read. None of the top's and partitions' 20 control outputs may be
        unknown after reset.
      - A copy of the sequencer without its valid bits' reset, which leaves
        seq_step_ready, fwd_out_parity and retire_valid unknown
-     - 23 items pass
+     - 24 items pass
    * - Scan shift
      - ``check-scan``, ``check-scan-LEVEL`` (``check-scan-test``)
      - Traces every chain of a level's netlist, through the partitions at the
@@ -356,6 +364,17 @@ What is not covered
 * The four-state check runs on the RTL only, not on netlists.
 * No case reaches a saturated counter, and INTERVAL 0 is run for seven
   positions, not for a whole interval of 65,536.
+* Four mutants survive that no bench run can reach within its budget or see
+  at the ports. Bit 15 of the position count needs 32,768 positions in one
+  interval, about 68 seconds of simulation against 40 for all runs. The
+  framing error counter's saturation needs 2\ :sup:`32` - 1 errors. A load
+  broadcast valid stuck at 1 only rewrites a column with the data it holds or
+  writes an idle bank that the real load then overwrites. A least-magnitude
+  compare that takes an equal magnitude as new changes only the index of two
+  equal least magnitudes, which sends the same messages. The last two rest on
+  reasoning, and sign-off's own proof did not finish on them.
+* The retired_least case catches a retired least that is stored too small, not
+  one stored too large.
 * Only LANES = 32 is built and tested.
 * The schedule check models the port cycle table and the package, not the RTL.
   The workload run's step figure covers the RTL.
