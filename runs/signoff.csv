@@ -15,22 +15,22 @@ ldpc_edge,setup_slack_ns,0.04547
 ldpc_edge,synth_cells,7733
 ldpc_edge,timed_endpoints,7412
 ldpc_edge,wire_length_um,67869.1
-ldpc_engine,bench_cycles,6936
-ldpc_engine,bench_steady_from_ns,1046
-ldpc_engine,bench_steady_to_ns,5558
+ldpc_engine,bench_cycles,6238
+ldpc_engine,bench_steady_from_ns,1110
+ldpc_engine,bench_steady_to_ns,5526
 ldpc_engine,bench_step_cycles,96
-ldpc_engine,cell_area_um2,5837.28
-ldpc_engine,core_area_um2,14229.9
-ldpc_engine,die_area_um2,14751.6
+ldpc_engine,cell_area_um2,6194.4
+ldpc_engine,core_area_um2,14992.3
+ldpc_engine,die_area_um2,15527.7
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
-ldpc_engine,hold_slack_ns,0.010185
+ldpc_engine,hold_slack_ns,0.007963
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,43.023
-ldpc_engine,setup_slack_ns,0.044104
-ldpc_engine,synth_cells,31849
-ldpc_engine,timed_endpoints,28234
-ldpc_engine,wire_length_um,295853
+ldpc_engine,power_mw,44.0003
+ldpc_engine,setup_slack_ns,0.035254
+ldpc_engine,synth_cells,34585
+ldpc_engine,timed_endpoints,30306
+ldpc_engine,wire_length_um,323812
 ldpc_top,bench_cycles,6936
 ldpc_top,bench_steady_from_ns,1046
 ldpc_top,bench_steady_to_ns,5558
