@@ -20,3 +20,4 @@ synthesis_2,ldpc_engine,synth,4.0,,,,,6352.1,34590
 synthesis_2,ldpc_edge,synth,1.0,,,,,1834.7,7736
 synthesis_2,ldpc_top,synth,20.0,,,,,2157.4,14068
 edge_route_2,ldpc_edge,signoff,45.5,0.0,9.0,0,0,1380.6,10226
+engine_route_5,ldpc_engine,signoff,35.3,0.0,8.0,0,0,6194.4,43050
