@@ -49,6 +49,7 @@ $(foreach level,$(LEVELS), \
 
 include tools/tools.mk
 -include flow/layout.mk
+-include eco/eco.mk
 -include tests/checks.mk
 
 # Synthesis
@@ -88,13 +89,16 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_$(level)) ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --early $(EARLY_$(level)) --out build/signoff_early_$(level)))
 
 # Whole sign-off, partitions first, since the top needs their runs and views
-# The project's own checks follow, and every level runs even after one fails.
+# The reduced outline, the ECO on the routed top, follows the base top. The project's own
+# checks follow, and every level runs even after one fails.
 PARTITIONS := ldpc_engine ldpc_edge
+SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
-    $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner))))
+    $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner)))) \
+    ldpc_top_reduced-route
 	@failed=""; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \

@@ -48,3 +48,21 @@ ldpc_top,setup_slack_ns,0.162363
 ldpc_top,synth_cells,14047
 ldpc_top,timed_endpoints,19836
 ldpc_top,wire_length_um,318510
+ldpc_top_reduced,bench_cycles,6936
+ldpc_top_reduced,bench_steady_from_ns,1046
+ldpc_top_reduced,bench_steady_to_ns,5558
+ldpc_top_reduced,bench_step_cycles,96
+ldpc_top_reduced,cell_area_um2,2810.08
+ldpc_top_reduced,core_area_um2,74363.5
+ldpc_top_reduced,die_area_um2,75558.3
+ldpc_top_reduced,excepted_endpoints,356
+ldpc_top_reduced,exceptions,14
+ldpc_top_reduced,hold_slack_ns,0.006247
+ldpc_top_reduced,max_delays_ns,1
+ldpc_top_reduced,period_ns,1
+ldpc_top_reduced,power_mw,144.115
+ldpc_top_reduced,reduced_aspect,1.32933
+ldpc_top_reduced,setup_slack_ns,0.158809
+ldpc_top_reduced,synth_cells,14047
+ldpc_top_reduced,timed_endpoints,19836
+ldpc_top_reduced,wire_length_um,321203

@@ -89,9 +89,40 @@ check-flat-timing-test:
 	$(CHECK_PYTHON) tests/test_flat_timing.py --edge $(CHECK_SIGNOFF_ldpc_edge) --engine $(CHECK_SIGNOFF_ldpc_engine) \
 	  --sdc $(SDC_ldpc_edge_func) $(FLAT_CORNERS) --timer "$(FLAT_TIMER)" --work build/checks_flat_timing/cases
 
+# Reduced outline of the top, checked as the base top is, on its own layout and sign-off folder
+CHECK_NETLIST_ldpc_top_reduced ?= build/ldpc_top_reduced/route/ldpc_top.v
+CHECK_DEF_ldpc_top_reduced ?= build/ldpc_top_reduced/route/ldpc_top.def
+CHECK_SIGNOFF_ldpc_top_reduced ?= build/signoff/ldpc_top_reduced
+.PHONY: check-scan-ldpc_top_reduced check-vt-share-ldpc_top_reduced check-flat-timing-ldpc_top_reduced
+check-scan-ldpc_top_reduced:
+	$(CHECK_PYTHON) scripts/check_scan_shift.py ldpc_top --netlist $(CHECK_NETLIST_ldpc_top_reduced) \
+	  $(foreach netlist,$(CHECK_SCAN_PARTITIONS_ldpc_top),--partition $(netlist)) \
+	  --simulator "$(SIM_GATES)" $(foreach model,$(KIT_CELL_MODELS),--cell-models $(model)) \
+	  $(foreach model,$(MACRO_MODELS),--macro-models $(model)) --work build/checks_scan/ldpc_top_reduced
+
+check-vt-share-ldpc_top_reduced:
+	$(CHECK_PYTHON) scripts/check_vt_share.py ldpc_top=$(CHECK_DEF_ldpc_top_reduced)
+
+check-flat-timing-ldpc_top_reduced:
+	$(CHECK_PYTHON) scripts/check_flat_timing.py ldpc_top --layout $(CHECK_SIGNOFF_ldpc_top_reduced) $(FLAT_BLOCKS_ldpc_top) \
+	  --sdc $(SDC_ldpc_top_func) $(FLAT_CORNERS) --timer "$(FLAT_TIMER)" --work build/checks_flat_timing/ldpc_top_reduced
+
+# Pins that the reduced outline keeps: every pin but the east ones by layer and coordinate, and
+# the east ones on the new edge in their order
+.PHONY: check-kept-pins check-kept-pins-test
+check-kept-pins:
+	$(CHECK_PYTHON) scripts/check_kept_pins.py --base $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced)
+
+check-kept-pins-test:
+	$(CHECK_PYTHON) tests/test_check_kept_pins.py --base $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced) \
+	  --work build/checks_kept_pins/cases
+
+CHECKS_REDUCED := check-scan-ldpc_top_reduced check-vt-share-ldpc_top_reduced check-flat-timing-ldpc_top_reduced check-kept-pins
+
 # Groups
 # The quick checks need no layout and run in CI, with the tests that see them fail.
 .PHONY: checks checks-quick checks-test
 checks-quick: check-four-state check-schedule check-four-state-test check-schedule-test
-checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing
-checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test
+checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED)
+checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
+  check-kept-pins-test

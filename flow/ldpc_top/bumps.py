@@ -27,10 +27,10 @@ def read_straps(path):
         if start:
             net = start[1]
             continue
-        wire = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+        wire = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
         if wire and net in ("VDD", "VSS"):
-            x, low, _, high = (int(value) / units for value in wire.groups())
-            straps.setdefault(net, {})[x] = (low, high)
+            width, x, low, _, high = (int(value) / units for value in wire.groups())
+            straps.setdefault(net, {})[x] = (low, high, width)
     return die, straps
 
 
@@ -40,10 +40,12 @@ def feed_points(die, straps, origin):
     columns = sorted(straps)
     x = origin[0]
     while x < die[2]:
+        # A strap that a die edge cuts lies off the lattice but still under the bump
         column = min(columns, key=lambda centre: abs(centre - x))
-        if abs(column - x) > 0.01:
+        low, high, width = straps[column]
+        if abs(column - x) > width / 2:
             sys.exit(f"bumps: no M9 strap under the bump column at {x:.2f} um")
-        low, high = straps[column]
+        column = x
         y = origin[1]
         while y + PAD / 2 <= high:
             if y - PAD / 2 >= low:

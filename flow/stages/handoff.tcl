@@ -7,5 +7,5 @@ set ::env(VIEW_DIR) $::env(HANDOFF_DIR)
 source $::env(FLOW_DIR)/stages/views.tcl
 
 # Write the parasitics that the timing view was made from
-write_spef $::env(HANDOFF_DIR)/$::env(LEVEL).$corner.spef
-puts "Parasitics: $::env(HANDOFF_DIR)/$::env(LEVEL).$corner.spef"
+write_spef $view_file.$corner.spef
+puts "Parasitics: $view_file.$corner.spef"

@@ -15,5 +15,6 @@ read_constraints
 
 # Write the constraints as the timer holds them
 file mkdir $::env(HANDOFF_DIR)
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/$::env(LEVEL).$::env(HANDOFF_MODE).sdc
-puts "Constraints: $::env(HANDOFF_DIR)/$::env(LEVEL).$::env(HANDOFF_MODE).sdc"
+set sdc_file $::env(HANDOFF_DIR)/[setting VIEW_NAME $::env(LEVEL)].$::env(HANDOFF_MODE).sdc
+write_sdc -no_timestamp $sdc_file
+puts "Constraints: $sdc_file"

@@ -7,7 +7,8 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir [setting VIEW_DIR $::env(BUILD_DIR)/views]
-set view_file $view_dir/$::env(LEVEL)
+set view_name [setting VIEW_NAME $::env(LEVEL)]
+set view_file $view_dir/$view_name
 
 # Read the final database at one corner
 # Each corner's view is written in a session of its own, because a model written with
@@ -27,7 +28,7 @@ extract_routed
 
 # Write the timing view and the clock arrival that the top balances against
 file mkdir $view_dir
-write_timing_model -library_name "$::env(LEVEL)_[string tolower $corner]" $view_file.$corner.lib
+write_timing_model -library_name "${view_name}_[string tolower $corner]" $view_file.$corner.lib
 set file [open $view_file.$corner.latency w]
 puts $file [format "latency_ps %.1f" [mean_clock_arrival clk]]
 close $file

@@ -1,0 +1,47 @@
+# Reduced outline repair stage
+
+foreach script {lib/design.tcl lib/floorplan.tcl lib/pins.tcl lib/power.tcl lib/scan.tcl lib/report.tcl lib/closing.tcl plan.tcl} {
+  source $::env(FLOW_DIR)/$script
+}
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco.tcl
+source $::env(ECO_DIR)/lib.tcl
+set corners {SS FF}
+
+# Start from the routed reduced outline, timed on its extracted wires
+load_closing_stage drt $corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_routed
+
+# Repair what the extraction shows, with buffers and sizes alone
+file mkdir $::env(BUILD_DIR)/eco
+set before [cell_places]
+global_route -start_incremental
+repair_design
+repair_setup_by_buffers $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+set changed {}
+foreach inst [[current_block] getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isCore] && (![dict exists $before $name] || [lindex [dict get $before $name] 3] ne [[$inst getMaster] getName])} {
+    lappend changed $inst
+  }
+}
+puts "Repair: [llength $changed] cells added or resized"
+
+# Legalize and route the changed nets again
+legalize_only $changed
+global_route -end_incremental
+detailed_route -output_drc [stage_file eco drc] -verbose 1
+reroute_marked_nets [stage_file eco drc] 3
+
+# Save before extraction, which drops the router's patches
+check_placement
+save_stage eco
+
+# Time the extracted wires and report
+extract_routed
+report_paths eco
+report_closed eco $corners [concat [latency_figures clk $corners] [list router_violations [router_markers [stage_file eco drc]]]]
