@@ -32,7 +32,12 @@ make_die $core_width [expr {$die_height - 2 * $core_margin}] $core_margin $signa
 set die [[current_block] getDieArea]
 set die_width [to_microns [$die dx]]
 set die_height [to_microns [$die dy]]
-set column [expr {$east_strip_share * $die_width}]
+
+# Size the west column as the ECO sizes the east strip, in whole sites rounded up
+# The west engines then start on the first M4 and M5 track past it, so the mirrored east
+# engines end before the reduced outline's east edge.
+set column [snap_up [expr {$east_strip_share * $die_width}] $site_width]
+set engine_track_pitch 0.048
 
 # Place the engines around the ring
 # The west column goes first, and each east engine mirrors the place that the west one
@@ -45,12 +50,20 @@ foreach side {west east} {
     if {$column_side ne $side} {
       continue
     }
-    set x [expr {$side eq "west" ? $column : $die_width - $west_x - $engine_width}]
+    set x [expr {$side eq "west" ? [snap_up $column $engine_track_pitch] : $die_width - $west_x - $engine_width}]
     set y [expr {$row eq "north" ? $north_y : $core_margin}]
     fix_macro $engine $x $y $orientation 0
     if {$side eq "west"} {
       set west_x [to_microns [[[[current_block] findInst $engine] getBBox] xMin]]
     }
+  }
+}
+
+# Stop on an engine that reaches into the east strip
+foreach engine $engines {
+  set east_edge [to_microns [[[[current_block] findInst $engine] getBBox] xMax]]
+  if {$east_edge > $die_width - $column + 1e-6} {
+    error "$engine reaches [format %.3f $east_edge] um, into the east strip from [format %.3f [expr {$die_width - $column}]] um"
   }
 }
 
