@@ -109,7 +109,9 @@ they are, so you can plan both revisions from one floorplan.
      - From south to north: dec_valid, dec_ready, dec_data[0] to
        dec_data[63], dec_last, dec_uncorrected, from 92.6 to 151.7 um, which
        is 60 um centred on the die's height. In the reduced outline they move
-       to the new east edge in this order.
+       to the new east edge in this order. The east engines end 24 nm short of
+       that edge, so the pins keep M4 and stand in the centre channel's span,
+       from 117.3 to 127.0 um, 0.144 um apart.
    * - South
      - 98
      - M5

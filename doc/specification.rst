@@ -902,7 +902,8 @@ the decision output path (its second register rank) and the east pins. In the
 next revision the outer decoder takes the strip. The ECO works on the routed
 top.
 
-* The east pins move to the new east edge in their order.
+* The east pins move to the new east edge in their order. The east engines
+  end at that edge, so the pins gather on M4 in the centre channel's span.
 * The strip's top cells move west and may be re-buffered or resized. The top
   netlist is otherwise frozen.
 * The partitions are reused as signed off. They may move, but are not rebuilt,
@@ -911,7 +912,10 @@ top.
 
 South pins therefore lie in the west 92% of the south edge, and no pin is on the
 north edge. The outline is fixed at RTL freeze so that both revisions close,
-and the ECO reports how many top cells moved and how many were added.
+and the ECO reports how many top cells moved and how many were added. The
+strip is 8% of the die width rounded up to whole sites, 28.296 um, and the west
+column is sized by the same rule, so the east engines end before the new edge.
+``eco/README.rst`` describes the ECO's stages and ``make`` targets.
 
 RTL freeze
 ----------
