@@ -15,8 +15,11 @@ set macro_clock_pins {}
 set macro_clock_buffer BUFx6f_ASAP7_75t_R
 set partition_clock_pin clk
 
-# Delay the top's register branches by two buffers, about 45 ps at SS
-set register_branch_delay {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+# Delay the top's register branches by no buffer
+# On the die of 344.5 x 238.4 um two buffers, about 45 ps at SS, brought the partitions'
+# port registers within 20 ps of the top's. On the grown die the tree reaches the top's
+# registers later, and flat timing found them 50 ps after the partitions' with those buffers.
+set register_branch_delay {}
 
 # Repair margins
 # Placement estimates and global routes price the top's clock tree 35 to 75 ps later than its
