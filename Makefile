@@ -101,7 +101,7 @@ signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
 	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) -k --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every project check passed"
 
