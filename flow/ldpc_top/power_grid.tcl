@@ -12,15 +12,15 @@ set_voltage_domain -power VDD -ground VSS
 # band, whose obstructions the grid keeps clear of, so the rows of the centre channel
 # under a band reach M7 only along M6 straps that run out to the feed gaps. Without them
 # those rows hung on rails 27 um long and dropped 2% of the supply. M8 takes a pair of
-# straps every 5.4 um, as close as its 2 um greatest width allows, because the grown die's
-# corners lie up to 40 um from a bump of their net.
+# straps every 5.4 um, because the grown die's corners lie up to 40 um from a bump of their
+# net. They are 1.7 um wide, since M8 wider than 1 um needs 1 um of spacing along runs.
 define_pdn_grid -name top -voltage_domains Core -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.8 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
