@@ -211,7 +211,8 @@ build/ldpc_top/route/bands.log: build/ldpc_top/route/ldpc_top.gds build/ldpc_top
 build/ldpc_top/route/ldpc_top.ir: build/ldpc_top/route/ldpc_top.odb signoff/ldpc_top.bumps.toml signoff/ldpc_top.toml \
     flow/stages/ir.tcl $(CLOSING_LIBRARY) $(call closing_settings,ldpc_top)
 	$(call closing_environment,ldpc_top) IR_CONFIG=signoff/ldpc_top.toml IR_BUMPS=signoff/ldpc_top.bumps.toml \
-	  $(PNR) flow/stages/ir.tcl > build/ldpc_top/route/ir.log 2>&1 || { grep "^Drop" build/ldpc_top/route/ir.log; tail -5 build/ldpc_top/route/ir.log; exit 1; }
+	  $(PNR) flow/stages/ir.tcl > build/ldpc_top/route/ir.log 2>&1 \
+	  || { grep "^Drop" build/ldpc_top/route/ir.log; tail -5 build/ldpc_top/route/ir.log; rm -f $@; exit 1; }
 	@grep -h "^Drop\|^Figure" build/ldpc_top/route/ir.log
 
 ldpc_top-ir: build/ldpc_top/route/ldpc_top.ir
