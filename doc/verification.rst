@@ -239,7 +239,8 @@ placed level and brings its placement up to date first.
        10 ns and matches each output to its traced length and polarity.
      - An engine netlist with one scan input cut, and one with the scan inputs
        of two chains swapped
-     - Passes on the routed engine (11 items), edge unit (7) and top (21)
+     - Passes on the routed engine (11 items), edge unit (7), top (21) and
+       reduced top (21)
    * - Schedule
      - ``check-schedule`` (``check-schedule-test``)
      - Models the window step cycle by cycle for four engines over three
@@ -255,7 +256,7 @@ placed level and brings its placement up to date first.
        35%.
      - An edge unit netlist doctored to 40% SLVT, and a DEF with a component
        line it cannot read
-     - Routed engine 5.6%, edge unit 0.1%, top 0.1%
+     - Routed engine 5.9%, edge unit 0.2%, top 0.0%, reduced top 0.0%
    * - Flat timing
      - ``check-flat-timing``, ``check-flat-timing-LEVEL``
        (``check-flat-timing-test``)
@@ -271,10 +272,12 @@ placed level and brings its placement up to date first.
        than 30 ps apart.
      - The edge unit with its fast-corner SPEF missing, with the engine's
        SPEF in place of its own, and with the skew limit set to 0 ps
-     - Top with every partition, all pass. Mean insertion at SS is top
-       417 ps, engines 442 ps, edge unit 417 ps, and 3,840 boundary
-       registers lie within 27.8 ps of their mean. At FF it is 226, 242 to
-       247 and 244 ps, within 17.5 ps. Level means differ by 25.7 and 21.5 ps
+     - Top with every partition, 30 items pass: setup +50.9 ps at SS, hold
+       +8.1 ps at FF. Mean insertion at SS is top 433 ps, engines 451 ps,
+       edge unit 441 ps, and 4,671 boundary registers lie within 20.9 ps of
+       their mean. At FF it is 236, 250 and 255 ps, within 16.3 ps. Level
+       means differ by 18.3 and 18.4 ps. The reduced top also passes its 30
+       items, with hold +8.1 ps at FF
    * - Floorplan
      - ``LEVEL-check-floorplan`` (``check-floorplan-test``)
      - Holds the placed level to the floorplan and scan targets: utilization
@@ -289,11 +292,29 @@ placed level and brings its placement up to date first.
      - Every M7 shape of the merged GDS of the top, partitions included,
        outside the reserved bands.
      - A copy of the GDS with one M7 box inside a band (commit 633f808)
-     - Passed on the first routed top, with no M7 shape in a band
+     - Passed on both revisions, with no M7 shape in a band
+   * - Kept pins
+     - ``check-kept-pins`` (``check-kept-pins-test``)
+     - Compares the reduced top's DEF with the base's: the west, south and
+       north edges, every signal pin but the east ones in place on its layer,
+       the east pins on the new edge in the base's order and layer, and the
+       supply pins inside the new die.
+     - Six copies of the reduced DEF, each with one pin spoiled
+     - 9 items pass
+   * - Drop estimate
+     - ``ldpc_top-ir``, ``ldpc_top_reduced-ir`` (no test target)
+     - Solves each top's grid from its bumps with each partition's current
+       spread along its supply pins, which sign-off draws from one node a pin
+       (a ``tool:`` row), and fails over the top's 2% share.
+     - The reduced top of ldpc_top_reduced_2, and the base top before its
+       M8 change
+     - Fails: base top 2.02% on VDD and 1.94% on VSS, reduced top 2.18% and
+       1.94%, both listed in ``signoff/pending``
 
-The results in the last column come from runs made for this guide at commit
-2690a4a, on the layouts then built, except the reserved bands' check, which ran
-when the top was first routed. ``runs/`` holds no record of these runs. The
+The results in the last column come from ``make -k checks`` on the layouts of
+engine_route_5, edge_route_2, top_route_5 and ldpc_top_reduced_2, and the
+floorplan results from the placements before them. ``runs/`` holds no record
+of the check runs themselves. The
 schedule check and its test need no layout and took under a second, the
 four-state check a few seconds, and each scan, SLVT and floorplan check
 seconds on the routed or placed layouts.
@@ -351,12 +372,10 @@ checks take about 40 seconds in all. CI runs coverage since the RTL freeze.
 What is not covered
 ===================
 
-* The top's whole sign-off run (top_route_1) misses on static drop, DRC and
-  the level check, which ``signoff/pending`` lists. The flat timing check on
-  that run passes, but it reads partition runs made apart from the top's, so
-  a partition netlist may not be the one the top was routed against.
-* The ECO that gives up the east strip is not written, so nothing checks the
-  reduced outline or that the kept pins match by coordinate.
+* Sign-off's drop at both tops is a ``tool:`` row, and the project's estimate
+  that stands in for it reads over the top's 2% share in both revisions.
+* The drop estimate has no test that feeds it a bad input on purpose. It was
+  seen failing on the real layouts only.
 * The register files run on the project's own models, and their Liberty view is
   typical-only, so timing, power and drop through them are estimates.
 * Only the scan shift is simulated. No capture or test pattern is checked, and

@@ -28,9 +28,9 @@ foreach inst [[current_block] getInsts] {
 
 # Delay each branch that leaves those nets for the top's own registers
 # The tree builder balances a partition's pin by the earliest register of its view, on
-# placement estimates that price the top's deeper tree slower than its extraction, so the
-# partitions' port registers came 28 to 46 ps after the top's at SS. The delay on the top's
-# branches brings them within 20 ps.
+# placement estimates that price the top's deeper tree slower than its extraction. The clock
+# settings list the delay cells, if any, that bring the top's registers back to the
+# partitions' in flat timing.
 set delayed 0
 foreach name [dict keys $partition_trunk] {
   foreach iterm [[[current_block] findNet $name] getITerms] {
