@@ -31,23 +31,23 @@ ldpc_engine,setup_slack_ns,0.035254
 ldpc_engine,synth_cells,34585
 ldpc_engine,timed_endpoints,30306
 ldpc_engine,wire_length_um,323812
-ldpc_top,bench_cycles,6936
-ldpc_top,bench_steady_from_ns,1046
-ldpc_top,bench_steady_to_ns,5558
+ldpc_top,bench_cycles,6238
+ldpc_top,bench_steady_from_ns,1110
+ldpc_top,bench_steady_to_ns,5526
 ldpc_top,bench_step_cycles,96
-ldpc_top,cell_area_um2,2804.89
-ldpc_top,core_area_um2,80882.6
-ldpc_top,die_area_um2,82137
+ldpc_top,cell_area_um2,2814.64
+ldpc_top,core_area_um2,85008.7
+ldpc_top,die_area_um2,86294.6
 ldpc_top,excepted_endpoints,356
 ldpc_top,exceptions,14
-ldpc_top,hold_slack_ns,0.006247
+ldpc_top,hold_slack_ns,0.008051
 ldpc_top,max_delays_ns,1
 ldpc_top,period_ns,1
-ldpc_top,power_mw,144.074
-ldpc_top,setup_slack_ns,0.162363
-ldpc_top,synth_cells,14047
-ldpc_top,timed_endpoints,19836
-ldpc_top,wire_length_um,318510
+ldpc_top,power_mw,144.536
+ldpc_top,setup_slack_ns,0.147784
+ldpc_top,synth_cells,14063
+ldpc_top,timed_endpoints,19852
+ldpc_top,wire_length_um,326354
 ldpc_top_reduced,bench_cycles,6936
 ldpc_top_reduced,bench_steady_from_ns,1046
 ldpc_top_reduced,bench_steady_to_ns,5558
