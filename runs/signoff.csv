@@ -48,21 +48,21 @@ ldpc_top,setup_slack_ns,0.147784
 ldpc_top,synth_cells,14063
 ldpc_top,timed_endpoints,19852
 ldpc_top,wire_length_um,326354
-ldpc_top_reduced,bench_cycles,6936
-ldpc_top_reduced,bench_steady_from_ns,1046
-ldpc_top_reduced,bench_steady_to_ns,5558
+ldpc_top_reduced,bench_cycles,6238
+ldpc_top_reduced,bench_steady_from_ns,1110
+ldpc_top_reduced,bench_steady_to_ns,5526
 ldpc_top_reduced,bench_step_cycles,96
-ldpc_top_reduced,cell_area_um2,2810.08
-ldpc_top_reduced,core_area_um2,74363.5
-ldpc_top_reduced,die_area_um2,75558.3
+ldpc_top_reduced,cell_area_um2,2814.73
+ldpc_top_reduced,core_area_um2,78155.7
+ldpc_top_reduced,die_area_um2,79380.5
 ldpc_top_reduced,excepted_endpoints,356
 ldpc_top_reduced,exceptions,14
-ldpc_top_reduced,hold_slack_ns,0.006247
+ldpc_top_reduced,hold_slack_ns,0.008053
 ldpc_top_reduced,max_delays_ns,1
 ldpc_top_reduced,period_ns,1
-ldpc_top_reduced,power_mw,144.115
-ldpc_top_reduced,reduced_aspect,1.32933
-ldpc_top_reduced,setup_slack_ns,0.158809
-ldpc_top_reduced,synth_cells,14047
-ldpc_top_reduced,timed_endpoints,19836
-ldpc_top_reduced,wire_length_um,321203
+ldpc_top_reduced,power_mw,144.571
+ldpc_top_reduced,reduced_aspect,1.3295
+ldpc_top_reduced,setup_slack_ns,0.062511
+ldpc_top_reduced,synth_cells,14063
+ldpc_top_reduced,timed_endpoints,19852
+ldpc_top_reduced,wire_length_um,329157
