@@ -286,7 +286,9 @@ placed level and brings its placement up to date first.
        layers and the chains.
      - Engine placements with a macro turned to face its back, a macro lying
        on its side, and a chain ending on a synchronizer
-     - Passes on the placed engine (15 items), edge unit (14) and top (14)
+     - Passes on the placed engine (15 items), edge unit (14) and top (14).
+       The strip's edge is 8% of the width rounded up to whole sites, as the
+       ECO cuts it
    * - Reserved bands
      - ``ldpc_top-route`` (no test target)
      - Every M7 shape of the merged GDS of the top, partitions included,

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import pathlib
 import re
 import sys
@@ -18,6 +19,7 @@ M7_BAND_MAX = 25.0
 M7_BAND_COUNT_MIN = 4
 M7_SHARE_MIN = 1.0 / 3.0
 EAST_STRIP_SHARE = 0.08
+SITE_WIDTH = 0.054
 TOP_CHAIN_SPREAD = 0.05
 SCAN_CHAIN_PARAMETER = {
     "ldpc_engine": "ENGINE_SCAN_CHAINS",
@@ -69,6 +71,11 @@ class Master:
         self.cell_class = ""
         self.pin_boxes = []
         self.named_pins = {}
+
+
+# Size the east strip as the ECO cuts it, in whole sites rounded up
+def strip_width(width):
+    return math.ceil(EAST_STRIP_SHARE * width / SITE_WIDTH - 1e-9) * SITE_WIDTH
 
 
 def read_lefs(paths):
@@ -464,7 +471,7 @@ def check_top_floorplan(placed, masters, results):
     # East strip for the decision path alone
     # Besides the east rank, the strip may hold buffers that placement put on the rank's own
     # nets or on the decision ports' nets.
-    strip_x = die[0] + (1.0 - EAST_STRIP_SHARE) * width
+    strip_x = die[2] - strip_width(width)
     rank = {name for name in placed.components if name.replace("\\", "").startswith("u_output_pipe.u_east_rank.")}
     path_nets = {net for net, connections in placed.nets.items()
                  if any(inst in rank or (inst == "PIN" and pin.startswith("dec_")) for inst, pin in connections)}
@@ -583,7 +590,7 @@ def check_level(level, placed, floorplan, masters, layer_directions, results):
                   f"{counted} signal pins" + ("" if not misplaced else f", {len(misplaced)} misplaced: " + ", ".join(misplaced[:5])))
     if level == "ldpc_top":
         width = die[2] - die[0]
-        limit = die[0] + (1.0 - EAST_STRIP_SHARE) * width
+        limit = die[2] - strip_width(width)
         east_of = [name for name, shapes in placed.pins.items() if shapes[0][2] and side_of(shapes[0][2][:2], die) == "south" and shapes[0][2][0] > limit]
         results.check("south pins west of the strip", not east_of, f"{len(east_of)} south pins in the east 8%")
 
