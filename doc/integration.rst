@@ -20,9 +20,11 @@ take any view as final.
 What you receive
 ================
 
-``make handoff`` writes the views of the whole block into ``build/handoff/``
-from the routed top as it stands, in about half a minute. It never reruns the
-top's layout, so run ``make ldpc_top-route`` first. Each corner's views come from
+``make handoff`` writes the views of both revisions into ``build/handoff/``
+from the routed tops as they stand, the base as ``ldpc_top.*`` and the reduced
+outline as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top. It never
+reruns a layout, so run ``make ldpc_top-route ldpc_top_reduced-route``
+first. Each corner's views come from
 a session of its own, with the constraints' port driver left out, since the
 timing model would count it into every arc.
 
@@ -40,9 +42,8 @@ timing model would count it into every arc.
        only.
    * - LEF
      - ``ldpc_top.lef``
-     - The whole block as one cell. M1 to M9 are blocked over the whole
-       outline, the reserved M7 bands included, so you open the bands
-       yourself from `Layers`_.
+     - The whole block as one cell. M1 to M6, M8 and M9 are blocked over the
+       whole outline, and M7 everywhere but the reserved bands of `Layers`_.
    * - Liberty
      - ``ldpc_top.SS.lib``, ``.TT.lib``, ``.FF.lib``
      - One cell, timed on the extracted wires with the partitions' own views
@@ -75,8 +76,8 @@ Before it finishes, the target holds the LEF and all three Liberty files to the
 netlist's ports, and fails on a pin that one of them lacks or adds, or on an
 empty file. PART is ``ldpc_engine`` or ``ldpc_edge``. The partitions' own views
 are ``build/PART/views/PART.lef`` and ``PART.CORNER.lib`` (``make PART-views``).
-The views of the reduced outline do not exist yet, since its ECO has not been
-written. The flow's stages and files are described in ``flow/README.rst``, and
+The ECO that makes the reduced outline is described in ``eco/README.rst``.
+The flow's stages and files are described in ``flow/README.rst``, and
 the tools that run each step in ``tools/README.rst``.
 
 
@@ -150,30 +151,30 @@ they hold 37.4% of its width.
      - From (um east of the west edge)
      - To
    * - 1
-     - 45.70
-     - 65.45
+     - 46.88
+     - 67.13
    * - 2
-     - 83.55
-     - 103.30
+     - 85.70
+     - 105.95
    * - 3
-     - 121.40
-     - 141.15
+     - 124.51
+     - 144.76
    * - 4
-     - 203.37
-     - 223.12
+     - 208.40
+     - 228.65
    * - 5
-     - 241.22
-     - 260.97
+     - 247.22
+     - 267.47
    * - 6
-     - 279.07
-     - 298.82
+     - 286.03
+     - 306.28
 
 No shape of the block, signal or power, lies on M7 inside a band. The top's
 floorplan places a routing obstruction over each band, the power grid keeps its
 M7 straps outside them, and the partitions end at M5. ``make ldpc_top-route``
 then reads every M7 shape of the merged GDS and fails if one reaches into a
 band. You can route the lane buses through the bands without any keep-out
-from the block.
+from the block, and the hand-off LEF leaves them open.
 
 
 Power
@@ -181,7 +182,7 @@ Power
 
 The supply nets are VDD and VSS. The top's mesh is M9 straps 2 um wide in
 the north-south direction, with 16 straps of each net 21.6 um apart, over M8
-straps 2 um wide in the east-west direction, each net every 10.8 um. The mesh
+straps 1.7 um wide in the east-west direction, each net every 5.4 um. The mesh
 drops onto the partitions' M5 supply straps. An engine is fed only in the feed
 gaps between the reserved bands, and the top's rows in the centre channel under
 a band reach M7 along M6 straps that run out to the feed gaps. The M9 straps
@@ -202,9 +203,9 @@ each partition 1% inside it. The analysis at the top assumes the following.
 * Each engine counts as 30.1 mW and the edge unit as 21.8 mW, their own logic
   plus 3 mW a register file.
 
-At the sustained workload an engine draws 42.8 mW (engine_route_1) and the edge
-unit 20.6 mW (edge_route_1), both estimates on the register files' typical-only
-view. The top draws 153 mW in all in its sign-off run (top_route_1). Run names are rows of
+At the sustained workload an engine draws 44.0 mW (engine_route_5) and the edge
+unit 20.6 mW (edge_route_2), both estimates on the register files' typical-only
+view. The top draws 144.5 mW in all in its sign-off run (top_route_5). Run names are rows of
 ``runs/runs.csv``, each described in a record of the same name in ``runs/``.
 
 
@@ -346,26 +347,25 @@ The block is not signed off. Every miss of a sign-off run stands in
 
    * - Item
      - State
-   * - Engine static drop
-     - 1.7% on VDD (11.9 mV) and 2.1% on VSS (14.9 mV) in engine_route_3,
-       against the engine's 1% share, in the macro channel under the second
-       band, listed in ``signoff/pending``.
+   * - Top static drop
+     - Sign-off's drop at both tops reads 6.8% on VDD at the edge unit's pins,
+       because its solver draws each partition's current from one node on
+       each narrow M5 supply pin. This stands as a ``tool:`` row in
+       ``signoff/pending``. The project's estimate, which spreads that current
+       along the pins, reads 2.02% at the base top (top_route_5) and 2.18% at
+       the reduced one (ldpc_top_reduced_2), over the top's 2% share.
    * - Top sign-off
-     - The whole run of top_route_1 passes timing, LVS, crossings and the
-       function checks, and misses on static drop (13.2% against 2%, at the
-       edge unit's feed), DRC (205 markers from the top's M6 straps and M7
-       landing vias) and the level check. ``signoff/pending`` lists them.
+     - Both tops pass every other check of their whole runs, DRC, LVS, timing
+       and the level check included, and the reduced top its frozen table
+       and outline goals.
    * - Flat timing
-     - Setup +48.7 ps at SS and hold +10.2 ps at FF across the hierarchy, on
-       partition runs made apart from the top's.
+     - Setup +50.9 ps at SS and hold +8.1 ps at FF across the hierarchy, with
+       20.9 ps of skew between boundary registers at SS, on the sign-off runs
+       of top_route_5 and the partitions.
    * - Reduced outline
-     - The ECO that gives up the east strip is not written, so the reduced
-       revision has no layout, views or sign-off configuration, and the kept
-       pins have not been compared by coordinate.
-   * - Hand-off views
-     - ``make handoff`` writes them from the routed top (see `What you
-       receive`_). Its LEF blocks M7 over the whole outline, reserved bands
-       included, so you must open the bands from the table in `Layers`_.
+     - The east pins keep their order and layer on the new east edge, but not
+       their heights: they stand in the centre channel's span, from 117.3 to
+       127.0 um.
    * - Register files
      - The kit has abstracts of them only, so the GDS leaves them empty. Their
        single Liberty view is typical-only, so every timing, power and drop
