@@ -192,8 +192,8 @@ The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The top has 2%, from the bumps to the partition pins, and
 each partition 1% inside it. The analysis at the top assumes the following.
 
-* Bumps on a square lattice of 43.2 um for each rail, 40 per rail, each on an
-  M9 strap of its own net and feeding it over a 12 um pad. The VSS lattice lies
+* Bumps on a square lattice of 43.2 um for each rail, 40 of VDD and 45 of
+  VSS, each on an M9 strap of its own net and feeding it over a 12 um pad. The VSS lattice lies
   32.4 um east and 21.6 um north of the VDD one. ``make ldpc_top-route``
   writes the feed points into ``signoff/ldpc_top.bumps.toml``. If your bumps
   are sparser or lie elsewhere, the top's drop has to be analysed again.
