@@ -179,10 +179,10 @@ and add no second bench.
      - Every run passes on the synthesized and on the final netlist, from three
        random starts and from all ones.
 
-The edge unit passed all four in its whole sign-off run (edge_route_1, SIGNOFF
-PASS). The engine passed them in its first whole run (engine_route_1), where
-only the static drop and the run record failed. The top's configuration has had no whole run, and
-CI runs its bench and mutants on every landing. ``runs/`` records the verdicts
+Every level passed all four in its whole sign-off run on the second review's
+RTL: engine_route_5 and edge_route_2 (SIGNOFF PASS), top_route_5 and
+ldpc_top_reduced_2 (SIGNOFF OPEN on the drop alone). CI runs the top's bench,
+coverage and mutants on every landing. ``runs/`` records the verdicts
 but not the coverage and mutant figures. Run names are rows of
 ``runs/runs.csv``, each described in a record of the same name in ``runs/``.
 
@@ -198,7 +198,8 @@ passes. ``runs/synthesis.rst`` records all three synthesized netlists and the
 placed engine proved, and a copy of the engine's netlist with one AND gate
 turned into an OR seen failing. Sign-off's own ``equiv`` and ``rtl`` checks
 compare each level's final netlist with its synthesized netlist and with its
-RTL, also with scan_en at 0, and passed in edge_route_1 and engine_route_1.
+RTL, also with scan_en at 0, and passed in every level's run of the second
+review's RTL.
 
 
 Project checks
