@@ -87,3 +87,37 @@ Not run
 
 No hold timing, which synthesis does not estimate. No timing of the top across
 the partitions, whose views come from their layouts.
+
+Synthesis 2
+-----------
+
+The second review's RTL (commit 9ab9344), synthesized by ``make synth`` with
+the settings of synthesis 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis 1
+     - Synthesis 2
+     - Estimated slack
+   * - ldpc_engine
+     - 31,854 cells
+     - 34,590 cells, 7,197 of them registers
+     - +4 ps
+   * - ldpc_edge
+     - 7,452 cells (commit 7eea1bf)
+     - 7,736 cells, 1,549 of them registers
+     - +1 ps
+   * - ldpc_top
+     - 14,052 cells
+     - 14,068 cells, 3,796 of them registers
+     - +20 ps
+
+The engine's 512 retired-least flops, their four row clock gates and the 32
+shared comparators cost 2,736 cells, 8.6%. Its floorplan keeps the 46%
+starting utilization, so the engine grew to 135.0 x 115.0 um and the die to
+353.2 x 244.4 um, and the specification's planned sizes were corrected to
+34,600 and 7,700 cells. Sign-off's equivalence and rtl checks passed on every
+level's final netlist in the whole runs that followed; ``make eqcheck`` was
+run by CI on the placed engine only.
