@@ -16,11 +16,13 @@ EQUIV_BUDGET_S := 1800
 
 # Synthesis of one level at the slow corner
 # The netlist goes where layout reads it; logs, reports, stages and the reference stay in build/synth_LEVEL.
+# A level whose top module has another name, such as an ECO's copy of the RTL, sets TOP_LEVEL.
+synth_top = $(or $(TOP_$(1)),$(1))
 define synth_rules
 $(NETLIST_$(1)): $(SOURCES_$(1)) $(SDC_$(1)_func) $(SYNTH_SCRIPT) flow/platform.mk tools/tools.mk
 	@mkdir -p $$(dir $$@) build/synth_$(1)
 	@echo "synthesis: $(1)"
-	@SYNTH_TOP=$(1) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	@SYNTH_TOP=$(call synth_top,$(1)) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	  SYNTH_SDC=$(SDC_$(1)_func) SYNTH_NETLIST=$$@ SYNTH_WORK=build/synth_$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	  $(SYNTH) $(SYNTH_SCRIPT) > build/synth_$(1)/synth.log 2>&1 \
@@ -30,14 +32,14 @@ $(NETLIST_$(1)): $(SOURCES_$(1)) $(SDC_$(1)_func) $(SYNTH_SCRIPT) flow/platform.
 
 build/synth_$(1)/equivalent: $(NETLIST_$(1)) $(EQUIV_SCRIPT)
 	@rm -f $$@
-	@EQ_TOP=$(1) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" EQ_WORK=build/synth_$(1)/eqcheck \
+	@EQ_TOP=$(call synth_top,$(1)) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" EQ_WORK=build/synth_$(1)/eqcheck \
 	  EQ_REFERENCE=build/synth_$(1)/reference.v EQ_FINDINGS=build/synth_$(1)/reference.findings \
 	  EQ_NETLIST=$(NETLIST_$(1)) EQ_STAGES=build/synth_$(1)/stages \
 	  EQ_LIBS="$(LIB_SS) $(MACRO_LIBS)" EQ_THREADS=$(EQUIV_THREADS) EQ_BUDGET_S=$(EQUIV_BUDGET_S) \
 	  bash $(EQUIV_SCRIPT)
 	@touch $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Equivalence of a placed netlist, with scan stitched
 # Scan enable is held low, and the scan outputs, which only the netlist drives, leave both designs.
