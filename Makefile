@@ -47,9 +47,22 @@ $(foreach level,$(LEVELS), \
   $(foreach corner,SS TT FF,$(eval VIEW_LIB_$(level)_$(corner) := build/$(level)/views/$(level).$(corner).lib)) \
   $(foreach mode,$(MODES),$(eval SDC_$(level)_$(mode) := constraints/$(level).$(mode).sdc)))
 
+# The snapshot ECO's copy of the RTL, with the patches of eco/snapshot, synthesized as a level
+# of its own into the ECO's netlist
+SNAPSHOT_SOURCE := build/ldpc_top_snapshot/source
+ECO_SYNTH_LEVELS := ldpc_top_snapshot
+TOP_ldpc_top_snapshot := ldpc_top
+SOURCES_ldpc_top_snapshot := $(addprefix $(SNAPSHOT_SOURCE)/,$(SOURCES_ldpc_top))
+BLACKBOXES_ldpc_top_snapshot := $(BLACKBOXES_ldpc_top)
+CLOCKS_ldpc_top_snapshot := $(CLOCKS_ldpc_top)
+RESETS_ldpc_top_snapshot := $(RESETS_ldpc_top)
+NETLIST_ldpc_top_snapshot := build/ldpc_top_snapshot/synth/ldpc_top.v
+SDC_ldpc_top_snapshot_func := $(SDC_ldpc_top_func)
+
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
+-include eco/snapshot.mk
 -include tests/checks.mk
 
 # Synthesis

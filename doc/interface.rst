@@ -428,6 +428,47 @@ reset.
      - RO
      - 0x0000_0000
      - Framing errors at the input
+   * - 0x20
+     - HOLD_INTERVAL
+     - RO
+     - 0x0000_0000
+     - [15:0] SNAP_INTERVAL at the access. A read copies the snapshot into
+       the read copy (see `Reading a coherent set`_).
+   * - 0x21
+     - HOLD_ZERO_TO_ONE
+     - RO
+     - 0x0000_0000
+     - Read copy of SNAP_ZERO_TO_ONE
+   * - 0x22
+     - HOLD_ONE_TO_ZERO
+     - RO
+     - 0x0000_0000
+     - Read copy of SNAP_ONE_TO_ZERO
+   * - 0x23
+     - HOLD_ADJACENT_PAIRS
+     - RO
+     - 0x0000_0000
+     - Read copy of SNAP_ADJACENT_PAIRS
+   * - 0x24
+     - HOLD_UNCORRECTED
+     - RO
+     - 0x0000_0000
+     - Read copy of SNAP_UNCORRECTED
+   * - 0x25
+     - HOLD_POSITIONS
+     - RO
+     - 0x0000_0000
+     - Read copy of SNAP_POSITIONS
+   * - 0x26
+     - HOLD_FRAMING_ERRORS
+     - RO
+     - 0x0000_0000
+     - Read copy of SNAP_FRAMING_ERRORS
+   * - 0x27
+     - HOLD_CHECK
+     - RO
+     - 0x0000_0000
+     - [15:0] interval number of the read copy. A read takes no copy.
 
 The offset (0 to 3) and the shift (0 to 7) are defined in the specification's
 number formats.
@@ -482,6 +523,55 @@ These counters cannot overflow. The framing error counter has 32 bits and
 saturates at 2\ :sup:`32` - 1, since a stream that never completes a position
 never ends an interval and its framing errors stay in the running counter.
 
+Reading a coherent set
+----------------------
+
+A transfer takes about 100 ns, and at the sustained rate a position is counted
+every 96 ns, so an interval can end between any two reads. SNAP_INTERVAL to
+SNAP_FRAMING_ERRORS (0x10 to 0x16) always show the snapshot as it stands at
+each read. Seven separate reads of them can therefore come from two intervals:
+about 0.6% of sets at the reset INTERVAL of 1,024, and nearly every set at an
+INTERVAL of 1.
+
+To take a coherent set, you read:
+
+1. HOLD_INTERVAL (0x20). In the clk cycle of this access the decoder copies
+   SNAP_INTERVAL and the six counters into the read copy, and the read returns
+   the interval number that it copied.
+2. HOLD_ZERO_TO_ONE to HOLD_FRAMING_ERRORS (0x21 to 0x26), in any order. Each
+   returns its counter from the read copy, in the order of 0x11 to 0x16, with the
+   same upper bits at 0.
+3. HOLD_CHECK (0x27). It returns the interval number of the read copy and
+   takes no copy.
+
+When HOLD_CHECK equals the value that HOLD_INTERVAL returned, every counter read
+in between belongs to that interval. When they differ, the read copy changed
+during the set, and you read the whole set again. Two things change it:
+
+- A core reset clears the read copy to 0, as it clears the snapshot. A set
+  that began before the reset ends with HOLD_CHECK at 0, unless another read of
+  HOLD_INTERVAL followed the reset.
+- Any read of HOLD_INTERVAL takes a new copy. There is one read copy, so when
+  two requesters take sets at once, the later copy replaces the earlier. The
+  first requester then sees a later interval number at HOLD_CHECK, or the same
+  number when no interval ended between the two copies, in which case its
+  counters are still those of its interval.
+
+A HOLD_CHECK equal to HOLD_INTERVAL is therefore a proof that the set is
+coherent at any INTERVAL, whatever other requesters do. The converse does not
+hold: a second requester's copy of the same interval leaves the check equal, and
+the set is still coherent. When an interval number wraps past 65,535 back to a
+value that a requester last read 65,536 intervals earlier, the check can pass on a
+set taken across those intervals. At the shortest interval that takes over 6 ms,
+far longer than a set.
+
+A register-port reset alone keeps the read copy. Writes to 0x20 to 0x27 are
+acknowledged and ignored, take no copy, and read 0 like every other write.
+
+Release 1.0 has no read copy: 0x20 to 0x27 read 0 there, like every address
+outside its map. A reader written for release 1.0 reads 0x10 to 0x16 and sees
+exactly the behaviour that it saw there.
+
 
 Resets at the ports
 ===================
@@ -513,7 +603,7 @@ it acts at the ports a few cycles after the pin changes.
      - Unaffected
      - 0 from at most 4 reg_clk cycles after reg_rst_n falls
    * - Registers
-     - Reset values, running counters and snapshot cleared
+     - Reset values, running counters, snapshot and read copy cleared
      - Unaffected
 
 A core reset drops every position in flight and every decision not yet sent. A
@@ -531,11 +621,32 @@ Where requests meet
    * - Situation
      - Outcome
    * - You read several snapshot registers while an interval ends
-     - Each read returns one whole 32-bit value of one snapshot. Read
-       SNAP_INTERVAL before and after the counters. When both reads agree, every
-       counter between them is from that interval. Otherwise read them again.
-       The default interval of 1,024 positions lasts about 98 us, far longer
-       than the eight transfers of such a read.
+     - Each read of 0x10 to 0x16 returns one whole 32-bit value of the
+       snapshot as it stands at that access, so a set read there may mix two
+       intervals. Read a coherent set from the read copy (see `Reading a
+       coherent set`_).
+   * - An interval ends in the clk cycle of a HOLD_INTERVAL access
+     - The read copy takes the snapshot from before that edge, the completed
+       interval before the one that ends, and HOLD_INTERVAL returns its number.
+       The snapshot registers change at the same edge, all together.
+   * - A core reset comes between HOLD_INTERVAL and HOLD_CHECK
+     - The reset clears the read copy. HOLD_CHECK reads 0, or the number of a
+       later copy, and differs from the HOLD_INTERVAL value unless that value
+       was 0, in which case every counter in the set was 0 too and the set is
+       coherent.
+   * - A register-port reset comes between HOLD_INTERVAL and HOLD_CHECK
+     - The read copy is kept. A transfer cut by the reset may have been
+       performed, and a read of HOLD_INTERVAL that was performed took a copy.
+       HOLD_CHECK tells whether the set is still coherent.
+   * - Two requesters take sets at once
+     - The register port serves one transfer at a time, so the reads of both
+       sets interleave in some order. Each read of HOLD_INTERVAL replaces the
+       read copy. A requester whose HOLD_CHECK equals its HOLD_INTERVAL value
+       has a coherent set.
+   * - You read HOLD_INTERVAL or HOLD_CHECK in the first cycle after a reset
+     - After a core reset, both read 0 until the first interval completes and
+       is copied. After a register-port reset alone, HOLD_CHECK returns the
+       copy taken before it.
    * - A framing error and an interval end fall close together
      - Framing errors are counted as the beats arrive, six positions or more
        ahead of the position that ends an interval. Which of two neighbouring
