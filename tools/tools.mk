@@ -46,22 +46,23 @@ $(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval $(call synth_rules,$(level)
 define placed_rules
 build/synth_$(1)/reference_scan.v: $(SOURCES_$(1)) tools/tools.mk
 	@mkdir -p $$(dir $$@)
-	@$(SYNTH) ref --top $(1) $(foreach lib,$(LIB_SS) $(MACRO_LIBS),--lib $(lib)) \
+	@$(SYNTH) ref --top $(call synth_top,$(1)) $(foreach lib,$(LIB_SS) $(MACRO_LIBS),--lib $(lib)) \
 	  $(foreach module,$(BLACKBOXES_$(1)),--blackbox $(module)) --remove-port scan_out \
 	  --findings build/synth_$(1)/reference_scan.findings -o $$@ $(SOURCES_$(1)) > build/synth_$(1)/reference_scan.log 2>&1 \
 	  || { tail -20 build/synth_$(1)/reference_scan.log; exit 1; }
 
 build/synth_$(1)/placed_equivalent: $(PLACED_NETLIST_$(1)) build/synth_$(1)/reference_scan.v $(EQUIV_SCRIPT)
 	@rm -f $$@
-	@EQ_TOP=$(1) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" EQ_WORK=build/synth_$(1)/eqcheck_placed \
+	@EQ_TOP=$(call synth_top,$(1)) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" EQ_WORK=build/synth_$(1)/eqcheck_placed \
 	  EQ_REFERENCE=build/synth_$(1)/reference_scan.v EQ_FINDINGS=build/synth_$(1)/reference_scan.findings \
 	  EQ_NETLIST=$(PLACED_NETLIST_$(1)) \
-	  EQ_STAGES=build/synth_$(1)/stages EQ_CONSTANTS="{scan_en: 0}" EQ_DROP_PORTS=scan_out \
+	  EQ_STAGES=build/synth_$(or $(SYNTH_LEVEL_$(1)),$(1))/stages EQ_CONSTANTS="{scan_en: 0}" EQ_DROP_PORTS=scan_out \
 	  EQ_LIBS="$(LIB_SS) $(MACRO_LIBS)" EQ_THREADS=$(EQUIV_THREADS) EQ_BUDGET_S=$(EQUIV_BUDGET_S) \
 	  bash $(EQUIV_SCRIPT)
 	@touch $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
+# A level that shares another's synthesis, such as a second revision of an ECO, sets SYNTH_LEVEL_LEVEL.
+$(foreach level,$(LEVELS) $(ECO_PLACED_LEVELS),$(eval $(call placed_rules,$(level))))
 
 # Placement and routing
 # The layout scripts take OpenROAD's commands, which the place-and-route tool runs as they are.
