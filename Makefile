@@ -59,6 +59,13 @@ RESETS_ldpc_top_snapshot := $(RESETS_ldpc_top)
 NETLIST_ldpc_top_snapshot := build/ldpc_top_snapshot/synth/ldpc_top.v
 SDC_ldpc_top_snapshot_func := $(SDC_ldpc_top_func)
 
+# Both revisions of the snapshot ECO are held to the patched RTL with their routed netlists
+ECO_PLACED_LEVELS := ldpc_top_snapshot ldpc_top_reduced_snapshot
+PLACED_NETLIST_ldpc_top_snapshot := build/ldpc_top_snapshot/route/ldpc_top.v
+PLACED_NETLIST_ldpc_top_reduced_snapshot := build/ldpc_top_reduced_snapshot/route/ldpc_top.v
+SYNTH_LEVEL_ldpc_top_reduced_snapshot := ldpc_top_snapshot
+$(foreach name,TOP SOURCES BLACKBOXES CLOCKS RESETS,$(eval $(name)_ldpc_top_reduced_snapshot := $($(name)_ldpc_top_snapshot)))
+
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
@@ -76,8 +83,8 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval equivalence-$(level): build/synth_$(level)/equivalent))
 
 # Equivalence of a placed netlist
-.PHONY: $(addprefix equivalence-placed-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval equivalence-placed-$(level): build/synth_$(level)/placed_equivalent))
+.PHONY: $(addprefix equivalence-placed-,$(LEVELS) $(ECO_PLACED_LEVELS))
+$(foreach level,$(LEVELS) $(ECO_PLACED_LEVELS),$(eval equivalence-placed-$(level): build/synth_$(level)/placed_equivalent))
 
 # Sign-off of sources
 SIGNOFF_JOBS ?= 4

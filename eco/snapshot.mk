@@ -87,8 +87,22 @@ build/$(1)/route/ldpc_top.gds: build/$(1)/route/ldpc_top.def flow/stages/gds.py 
 	  $(PYTHON_EXE) flow/stages/gds.py > build/$(1)/route/gds.log 2>&1 \
 	  || { tail -20 build/$(1)/route/gds.log; exit 1; }
 
+# Count the top cells that were added, moved, resized and removed, and where the spares stand
+build/$(1)/route/changes.txt: $(SNAPSHOT_FROM_$(1)).def build/$(1)/route/ldpc_top.def eco/snapshot/changes.py
+	python3 eco/snapshot/changes.py --start $(SNAPSHOT_FROM_$(1)).def --final build/$(1)/route/ldpc_top.def \
+	  --fill FILLER --tap TAPCELL --spare 'spare_' --tie TIE $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),--block $(block)) --out $$@.new \
+	  || { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+
+# Hold every M7 shape out of the reserved bands of the base floorplan
+build/$(1)/route/bands.log: build/$(1)/route/ldpc_top.gds build/ldpc_top/floorplan/ldpc_top.def flow/ldpc_top/check_bands.py
+	$(PYTHON_EXE) flow/ldpc_top/check_bands.py build/ldpc_top/floorplan/ldpc_top.def $$< > $$@.new 2>&1 \
+	  || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@tail -1 $$@
+
 $(1)-patch: build/$(1)/patch/ldpc_top.odb
-$(1)-route: build/$(1)/route/ldpc_top.gds
+$(1)-route: build/$(1)/route/ldpc_top.gds build/$(1)/route/changes.txt build/$(1)/route/bands.log
 .PHONY: $(1)-patch $(1)-route
 endef
 $(foreach revision,$(SNAPSHOT_REVISIONS),$(eval $(call snapshot_revision,$(revision))))
