@@ -375,8 +375,9 @@ def chain_length(chain):
 
 # Checks
 
-def check_top_floorplan(placed, masters, results):
-    die = placed.die
+def check_top_floorplan(placed, masters, results, base_die=None):
+    # A reduced outline keeps the base's frame: the centre line, the bands and the strip
+    die = base_die or placed.die
     width = die[2] - die[0]
     centre_x = (die[0] + die[2]) / 2
     centre_y = (die[1] + die[3]) / 2
@@ -468,10 +469,19 @@ def check_top_floorplan(placed, masters, results):
                   and any(shape[2][0] + shape[1][0] < high and shape[2][0] + shape[1][2] > low for low, high in bands)]
     results.check("M7 bands clear", bands and not intruders, f"{len(intruders)} supply shapes or pins on M7 inside the bands")
 
+    # East strip given up by the reduced outline
+    strip_x = die[2] - strip_width(width)
+    if base_die:
+        edges = placed.die
+        cut = abs(edges[2] - strip_x) < 1e-3 and all(abs(edges[i] - die[i]) < 1e-3 for i in (0, 1, 3))
+        results.check("east strip cut", cut,
+                      f"die {edges[0]:.3f} {edges[1]:.3f} {edges[2]:.3f} {edges[3]:.3f}, the base's less its strip ends at "
+                      f"{strip_x:.3f} um")
+        return
+
     # East strip for the decision path alone
     # Besides the east rank, the strip may hold buffers that placement put on the rank's own
-    # nets or on the decision ports' nets.
-    strip_x = die[2] - strip_width(width)
+    # nets or on the decision ports' nets. Taps and fillers are not counted.
     rank = {name for name in placed.components if name.replace("\\", "").startswith("u_output_pipe.u_east_rank.")}
     path_nets = {net for net, connections in placed.nets.items()
                  if any(inst in rank or (inst == "PIN" and pin.startswith("dec_")) for inst, pin in connections)}
@@ -490,7 +500,7 @@ def check_top_floorplan(placed, masters, results):
     strangers = []
     east_rank = 0
     for name, (master_name, place) in placed.components.items():
-        if place is None or masters[master_name].cell_class.startswith("CORE WELLTAP"):
+        if place is None or masters[master_name].cell_class.startswith(("CORE WELLTAP", "CORE SPACER")):
             continue
         inside = place[0] >= strip_x - 1e-3
         in_rank = name in rank
@@ -502,7 +512,7 @@ def check_top_floorplan(placed, masters, results):
                   + ("" if not strangers else ": " + ", ".join(strangers[:5])))
 
 
-def check_level(level, placed, floorplan, masters, layer_directions, results):
+def check_level(level, placed, floorplan, masters, layer_directions, results, base_die=None):
     settings = tcl_settings(ROOT / f"flow/{level}/setup.tcl")
     plan = tcl_settings(ROOT / "flow/plan.tcl")
     limits = tomllib.loads((ROOT / f"signoff/{level}.limits.toml").read_text())
@@ -513,6 +523,7 @@ def check_level(level, placed, floorplan, masters, layer_directions, results):
     # Utilization after the scan swap
     if level in UTILIZATION_TARGET:
         target = UTILIZATION_TARGET[level]
+        floorplan = floorplan()
         core = rows_box(floorplan)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         area = 0.0
@@ -589,13 +600,13 @@ def check_level(level, placed, floorplan, masters, layer_directions, results):
     results.check("pin sides", not misplaced,
                   f"{counted} signal pins" + ("" if not misplaced else f", {len(misplaced)} misplaced: " + ", ".join(misplaced[:5])))
     if level == "ldpc_top":
-        width = die[2] - die[0]
-        limit = die[2] - strip_width(width)
+        frame = base_die or die
+        limit = frame[2] - strip_width(frame[2] - frame[0])
         east_of = [name for name, shapes in placed.pins.items() if shapes[0][2] and side_of(shapes[0][2][:2], die) == "south" and shapes[0][2][0] > limit]
         results.check("south pins west of the strip", not east_of, f"{len(east_of)} south pins in the east 8%")
 
     if level == "ldpc_top":
-        check_top_floorplan(placed, masters, results)
+        check_top_floorplan(placed, masters, results, base_die)
 
     # Routing layers
     top_layer = limits.get("routing", {}).get("top_layer")
@@ -653,8 +664,9 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to the floorplan and scan targets")
     parser.add_argument("level")
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--placed")
+    parser.add_argument("--placed", help="placed DEF, or the final DEF of a finished layout")
     parser.add_argument("--floorplan")
+    parser.add_argument("--base", help="final DEF of the base top, when the level is a reduced outline of it")
     args = parser.parse_args()
     placed_path = args.placed or ROOT / f"build/{args.level}/place/{args.level}.def"
     floorplan_path = args.floorplan or ROOT / f"build/{args.level}/floorplan/{args.level}.def"
@@ -665,9 +677,17 @@ def main():
         masters, layer_directions = read_lefs(args.lef)
         print(f"Reading {placed_path}", flush=True)
         placed = read_def(placed_path)
-        print(f"Reading {floorplan_path}", flush=True)
-        floorplan = read_def(floorplan_path)
-        check_level(args.level, placed, floorplan, masters, layer_directions, results)
+        base_die = None
+        if args.base:
+            print(f"Reading {args.base} for the base die", flush=True)
+            base_die = read_def(args.base).die
+
+        # Read the floorplan only where utilization is measured, since a final layout has none beside it
+        def floorplan():
+            print(f"Reading {floorplan_path}", flush=True)
+            return read_def(floorplan_path)
+
+        check_level(args.level, placed, floorplan, masters, layer_directions, results, base_die)
     except (OSError, KeyError, ValueError, AttributeError, StopIteration) as error:
         results.check("inputs", False, f"the check could not run: {error!r}")
     print(f"{results.passed} passed, {results.failed} failed")
