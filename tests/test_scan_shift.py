@@ -4,6 +4,8 @@
 # Each case copies a partition's netlist with one scan input changed: a flop's scan input cut
 # from its chain, or the scan inputs of two flops on different chains swapped. The scan shift
 # check must fail on each, in its trace and in its simulation of the chains that the fault breaks.
+# A last case adds a spare scan flop on the clock tree but in no chain, with its data and scan
+# inputs tied low. The chains still trace and shift, and the check must fail on the flop count.
 
 import argparse
 import pathlib
@@ -43,9 +45,30 @@ def swap(text, first, second):
     return (text[:one.start()] + two.group(0) + text[one.end():two.start()] + one.group(0) + text[two.end():])
 
 
+def add_spare(text, first, _):
+    """Add a scan flop beside a chain's flop, on its clock and scan enable, with no chain through it."""
+    start = text.find(f" {first} ")
+    end = text.find(";", start)
+    statement = text[start:end]
+    clock = re.search(r"\.CLK\(([^)]*)\)", statement)
+    enable = re.search(r"\.SE\(([^)]*)\)", statement)
+    close = text.find("\nendmodule", end)
+    if start < 0 or clock is None or enable is None or close < 0:
+        raise ValueError(f"cannot copy the clock and scan enable of {first}")
+    spare = (f"\n SDFHx1_ASAP7_75t_R scan_test_spare (.CLK({clock.group(1)}),\n    .QN(),\n    .D(1'b0),\n"
+             f"    .SE({enable.group(1)}),\n    .SI(1'b0));")
+    return text[:close] + spare + text[close:]
+
+
+def chain_items(chains):
+    return [f"{item} chain {chain}" for chain in chains for item in ("trace", "shift")]
+
+
+# Each case names the items that must fail and those that must still pass
 CASES = [
-    ("scan input cut", cut, [1]),
-    ("scan inputs swapped across chains", swap, [1, 2]),
+    ("scan input cut", cut, chain_items([1]), []),
+    ("scan inputs swapped across chains", swap, chain_items([1, 2]), []),
+    ("spare scan flop in no chain", add_spare, ["flops in chains"], chain_items([1, 2])),
 ]
 
 
@@ -75,7 +98,7 @@ def main():
         picked[chain] = members[len(members) // 2]
         print(f"test: chain {chain} flop {picked[chain]}", flush=True)
 
-    for name, change, broken in CASES:
+    for name, change, must_fail, must_pass in CASES:
         # Write the broken copy
         folder = work / re.sub(r"\W+", "_", name)
         folder.mkdir(parents=True, exist_ok=True)
@@ -93,12 +116,14 @@ def main():
         run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         (folder / "check.log").write_text(run.stdout + run.stderr)
         failed = re.findall(r"^check (.+?): FAIL", run.stdout, re.M)
+        passed = re.findall(r"^check (.+?): PASS", run.stdout, re.M)
         print(f"test: {name}, the check exited {run.returncode} with failures {', '.join(failed) or 'none'}",
               flush=True)
         results.check(f"{name}: check fails", run.returncode != 0, f"exit code {run.returncode}")
-        for chain in broken:
-            for item in (f"trace chain {chain}", f"shift chain {chain}"):
-                results.check(f"{name}: {item} fails", item in failed, "failed" if item in failed else "passed")
+        for item in must_fail:
+            results.check(f"{name}: {item} fails", item in failed, "failed" if item in failed else "passed")
+        for item in must_pass:
+            results.check(f"{name}: {item} passes", item in passed, "passed" if item in passed else "failed")
     return results.finish()
 
 
