@@ -223,6 +223,20 @@ def read_def(path):
     return design
 
 
+def read_die(path):
+    """Read the die of a DEF alone."""
+    scale = None
+    with open(path) as layout:
+        for line in layout:
+            units = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if units:
+                scale = 1.0 / float(units.group(1))
+            die = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if die and scale:
+                return tuple(int(value) * scale for value in die.groups())
+    raise ValueError(f"no die in {path}")
+
+
 # Geometry
 
 def placed_box(master, place):
@@ -680,7 +694,7 @@ def main():
         base_die = None
         if args.base:
             print(f"Reading {args.base} for the base die", flush=True)
-            base_die = read_def(args.base).die
+            base_die = read_die(args.base)
 
         # Read the floorplan only where utilization is measured, since a final layout has none beside it
         def floorplan():
