@@ -172,6 +172,13 @@ check-frozen-pins-test:
 	$(CHECK_PYTHON) tests/test_check_frozen_pins.py --before $(CHECK_DEF_ldpc_top) --after $(CHECK_DEF_ldpc_top_snapshot) \
 	  --work build/checks_frozen_pins/cases
 
+# The floorplan check seen failing on bad copies of both 1.1 tops' final layouts
+.PHONY: check-floorplan-final-test
+check-floorplan-final-test:
+	$(CHECK_PYTHON) tests/test_check_floorplan_final.py --layout $(CHECK_DEF_ldpc_top_snapshot) \
+	  --reduced $(CHECK_DEF_ldpc_top_reduced_snapshot) --base $(CHECK_DEF_ldpc_top) \
+	  $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef))
+
 CHECKS_SNAPSHOT := check-four-state-ldpc_top_snapshot check-kept-pins-ldpc_top_reduced_snapshot \
   $(foreach top,$(SNAPSHOT_TOPS),check-scan-$(top) check-vt-share-$(top) check-flat-timing-$(top) \
   $(top)-check-floorplan check-frozen-pins-$(top))
@@ -183,4 +190,5 @@ checks-quick: check-four-state check-schedule check-four-state-test check-schedu
 checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) $(CHECKS_SNAPSHOT) \
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
-  check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test
+  check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
+  check-floorplan-final-test
