@@ -239,8 +239,9 @@ placed level and brings its placement up to date first.
      - Traces every chain of a level's netlist, through the partitions at the
        top, then shifts random bits through all chains in the simulator at
        10 ns and matches each output to its traced length and polarity.
-     - An engine netlist with one scan input cut, and one with the scan inputs
-       of two chains swapped
+     - An engine netlist with one scan input cut, one with the scan inputs
+       of two chains swapped, and one with a spare scan flop in no chain,
+       which fails the flop count alone
      - Passes on the routed engine (11 items), edge unit (7), top (21) and
        reduced top (21)
    * - Schedule
@@ -287,7 +288,10 @@ placed level and brings its placement up to date first.
        sides, channels, the M7 bands and supply pins, the east strip, routing
        layers and the chains.
      - Engine placements with a macro turned to face its back, a macro lying
-       on its side, and a chain ending on a synchronizer
+       on its side, and a chain ending on a synchronizer. Final layouts of the
+       top (``check-floorplan-final-test``) with a logic cell in the east
+       strip, a spare scan flop in no chain, two clk chains 25% apart, and a
+       reduced die one site too wide
      - Passes on the placed engine (15 items), edge unit (14) and top (14).
        The strip's edge is 8% of the width rounded up to whole sites, as the
        ECO cuts it
@@ -325,6 +329,54 @@ transfer and parity-beat cycles fixed as the port cycle table gives, only F
 has a cycle to spare. R = 6 fails, and so does every u other than 2, although
 F + R - 12 <= u <= 9 allows u from 1 to 9. You can try other values with
 ``--forward-latency``, ``--return-latency`` and ``--use-stage``.
+
+Release 1.1 tops
+----------------
+
+Release 1.1 is the snapshot ECO on each revision's routed release 1.0 top, so
+each 1.1 top is checked as its revision's 1.0 top is. The targets below read
+``build/ldpc_top_snapshot`` and ``build/ldpc_top_reduced_snapshot`` (route and
+sign-off folders), and ``CHECKS_SNAPSHOT`` in ``tests/checks.mk`` groups them
+into ``make checks``. Each fails while its layout is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Make target
+     - What it checks
+   * - ``check-scan-TOP``
+     - Scan shift through the nine chains of the 1.1 top with the partitions'
+       netlists. Every scan flop must be in a chain, so a spare scan flop left
+       out fails the flop count.
+   * - ``check-vt-share-TOP``
+     - SLVT share of the final DEF.
+   * - ``check-flat-timing-TOP``
+     - Flat timing and boundary skew from the 1.1 top's own sign-off folder
+       and the partitions' folders.
+   * - ``TOP-check-floorplan``
+     - The floorplan check on the final DEF. It runs every item of the top:
+       pin sides, engine placement, partition keep-out, channels, the M7 bands,
+       routing and pin layers, and the chains, among them the 5% spread of the
+       clk chains. Taps and fillers do not count in the east strip. The reduced
+       top is measured in the base's frame, and its east strip item becomes
+       ``east strip cut``, which holds its die to the base's less the strip.
+   * - ``check-frozen-pins-TOP``
+     - Every pin of the 1.1 top, supply pins included, on the layer and at the
+       coordinates of its revision's 1.0 top, with the same die and the
+       partitions in place (test: ``check-frozen-pins-test``, ten copies with
+       one pin, shape, die or partition spoiled).
+   * - ``check-kept-pins-ldpc_top_reduced_snapshot``
+     - The reduced 1.1 top's pins against the base 1.0 top's, as
+       ``check-kept-pins`` does for the reduced 1.0 top.
+   * - ``check-four-state-ldpc_top_snapshot``
+     - The four-state run on the patched copy of the RTL, which both 1.1 tops
+       share. It writes the copy first (``make snapshot-source``).
+
+TOP is ``ldpc_top_snapshot`` or ``ldpc_top_reduced_snapshot``. The 1.1 layouts
+are not built yet, so no 1.1 result is recorded here. Every target and test
+above passed on copies of the 1.0 layouts put in place of the 1.1 ones, and the
+four-state run passed its 24 items on the patched RTL.
 
 Drop estimate
 -------------
