@@ -29,8 +29,8 @@ def main():
     parser.add_argument("--after", required=True, help="final DEF of the ECO")
     args = parser.parse_args()
     results = Results()
-    before_die, before = read_layout(args.before)
-    after_die, after = read_layout(args.after)
+    before_die, before = read_layout(args.before, "frozen pins")
+    after_die, after = read_layout(args.after, "frozen pins")
 
     # Same die
     results.check("same die", before_die == after_die, f"before {before_die}, after {after_die}")

@@ -11,9 +11,9 @@ PLACEMENT = re.compile(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
 SHAPE = re.compile(r"\+ LAYER (\S+)(?: MASK \d+)?(?: (?:SPACING|DESIGNRULEWIDTH) \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 
 
-def read_layout(path):
+def read_layout(path, label="kept pins"):
     """Read the die and every pin's shapes from a DEF, in absolute coordinates."""
-    print(f"kept pins: reading {path}", flush=True)
+    print(f"{label}: reading {path}", flush=True)
     try:
         text = open(path).read()
     except OSError as error:
