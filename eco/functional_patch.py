@@ -332,6 +332,7 @@ def main():
     functions = read_functions(arguments.lib)
     old_values = Values(old, directions, functions, arguments.patterns)
     new_values = Values(new, directions, functions, arguments.patterns)
+    routed_values = Values(routed, directions, functions, arguments.patterns)
 
     # Find the sinks whose logic changed
     # A sink is a register or block input, or an output port. Synthesis maps unchanged logic
@@ -405,11 +406,15 @@ def main():
 
     cells = []
     connections = []
+    rejected = []
     reused = set()
     copied = {}
 
-    def routed_reference(old_net):
-        """Name the routed database's pin or port that carries an old net, or None."""
+    # Name the routed database's pin or port that carries a new net, or None
+    # Buffering in the routed database can move a gate's loads behind a new inverter and give
+    # the gate's own output the complement, so a pin serves only where its net in the routed
+    # netlist takes the new net's values.
+    def routed_reference(old_net, new_net):
         name, pin, index = old.drivers[old_net]
         if name == "port":
             return ("port", old_net)
@@ -419,6 +424,10 @@ def main():
         routed_master = routed.instances[name][0]
         if family(routed_master) != family(old_master) and not (
                 SEQUENTIAL.match(old_master) and SEQUENTIAL.match(routed_master)):
+            return None
+        routed_net = routed.instances[name][1][pin][index]
+        if routed_values.of(routed_net) != new_values.of(new_net):
+            rejected.append(routed_net)
             return None
         width = len(old.instances[name][1][pin])
         if width > 1:
@@ -434,7 +443,7 @@ def main():
         signature = new_signatures.of(net)
         old_net = old_by_signature.get(signature)
         if old_net is not None:
-            reference = routed_reference(old_net)
+            reference = routed_reference(old_net, net)
             if reference is not None:
                 reused.add(old_net)
                 copied[net] = reference
@@ -486,7 +495,7 @@ def main():
             f"  {{{{{n}}} {p} {tcl(r)}}}\n" for n, p, r in connections) + "}\n")
         out.write("set patch_sinks {\n" + "".join(f"  {{{{{n}}} {p} {tcl(r)}}}\n" for n, p, r in sinks) + "}\n")
     print(f"patch: {len(registers)} registers and {len(cells)} gates to add, {len(sinks)} pins to reconnect, "
-          f"{len(reused)} nets of the routed database reused")
+          f"{len(reused)} nets of the routed database reused, {len(rejected)} refused for their values")
     print(f"patch: written to {arguments.out}")
 
 
