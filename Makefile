@@ -66,6 +66,7 @@ PLACED_NETLIST_ldpc_top_reduced_snapshot := build/ldpc_top_reduced_snapshot/rout
 SYNTH_LEVEL_ldpc_top_reduced_snapshot := ldpc_top_snapshot
 $(foreach name,TOP SOURCES BLACKBOXES CLOCKS RESETS,$(eval $(name)_ldpc_top_reduced_snapshot := $($(name)_ldpc_top_snapshot)))
 
+include flow/content.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
