@@ -18,47 +18,57 @@ EQUIV_BUDGET_S := 1800
 # The netlist goes where layout reads it; logs, reports, stages and the reference stay in build/synth_LEVEL.
 # A level whose top module has another name, such as an ECO's copy of the RTL, sets TOP_LEVEL.
 synth_top = $(or $(TOP_$(1)),$(1))
+synth_command = SYNTH_TOP=$(call synth_top,$(1)) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+  SYNTH_SDC=$(SDC_$(1)_func) SYNTH_NETLIST=$(NETLIST_$(1)) SYNTH_WORK=build/synth_$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+  $(SYNTH) $(SYNTH_SCRIPT)
+equivalence_command = EQ_TOP=$(call synth_top,$(1)) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" \
+  EQ_WORK=build/synth_$(1)/eqcheck EQ_REFERENCE=build/synth_$(1)/reference.v EQ_FINDINGS=build/synth_$(1)/reference.findings \
+  EQ_NETLIST=$(NETLIST_$(1)) EQ_STAGES=build/synth_$(1)/stages \
+  EQ_LIBS="$(LIB_SS) $(MACRO_LIBS)" EQ_THREADS=$(EQUIV_THREADS) EQ_BUDGET_S=$(EQUIV_BUDGET_S) \
+  bash $(EQUIV_SCRIPT)
+
 define synth_rules
-$(NETLIST_$(1)): $(SOURCES_$(1)) $(SDC_$(1)_func) $(SYNTH_SCRIPT) flow/platform.mk tools/tools.mk
+$(NETLIST_$(1)): $(call content,$(SOURCES_$(1)) $(SDC_$(1)_func) $(SYNTH_SCRIPT)) \
+    $(call content_command,$(NETLIST_$(1)),$(call synth_command,$(1)))
 	@mkdir -p $$(dir $$@) build/synth_$(1)
 	@echo "synthesis: $(1)"
-	@SYNTH_TOP=$(call synth_top,$(1)) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
-	  SYNTH_SDC=$(SDC_$(1)_func) SYNTH_NETLIST=$$@ SYNTH_WORK=build/synth_$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
-	  $(SYNTH) $(SYNTH_SCRIPT) > build/synth_$(1)/synth.log 2>&1 \
+	@$(call synth_command,$(1)) > build/synth_$(1)/synth.log 2>&1 \
 	  || { tail -20 build/synth_$(1)/synth.log; echo "synthesis: $(1) FAIL"; exit 1; }
 	@grep -h "FLOW-040" build/synth_$(1)/synth.log || true
 	@echo "synthesis: $(1) done"
 
-build/synth_$(1)/equivalent: $(NETLIST_$(1)) $(EQUIV_SCRIPT)
+build/synth_$(1)/equivalent: $(call content,$(NETLIST_$(1)) $(EQUIV_SCRIPT)) \
+    $(call content_command,build/synth_$(1)/equivalent,$(call equivalence_command,$(1)))
 	@rm -f $$@
-	@EQ_TOP=$(call synth_top,$(1)) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" EQ_WORK=build/synth_$(1)/eqcheck \
-	  EQ_REFERENCE=build/synth_$(1)/reference.v EQ_FINDINGS=build/synth_$(1)/reference.findings \
-	  EQ_NETLIST=$(NETLIST_$(1)) EQ_STAGES=build/synth_$(1)/stages \
-	  EQ_LIBS="$(LIB_SS) $(MACRO_LIBS)" EQ_THREADS=$(EQUIV_THREADS) EQ_BUDGET_S=$(EQUIV_BUDGET_S) \
-	  bash $(EQUIV_SCRIPT)
+	@$(call equivalence_command,$(1))
 	@touch $$@
 endef
 $(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Equivalence of a placed netlist, with scan stitched
 # Scan enable is held low, and the scan outputs, which only the netlist drives, leave both designs.
+reference_scan_command = $(SYNTH) ref --top $(call synth_top,$(1)) $(foreach lib,$(LIB_SS) $(MACRO_LIBS),--lib $(lib)) \
+  $(foreach module,$(BLACKBOXES_$(1)),--blackbox $(module)) --remove-port scan_out \
+  --findings build/synth_$(1)/reference_scan.findings -o build/synth_$(1)/reference_scan.v $(SOURCES_$(1))
+placed_equivalence_command = EQ_TOP=$(call synth_top,$(1)) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" \
+  EQ_WORK=build/synth_$(1)/eqcheck_placed EQ_REFERENCE=build/synth_$(1)/reference_scan.v \
+  EQ_FINDINGS=build/synth_$(1)/reference_scan.findings EQ_NETLIST=$(PLACED_NETLIST_$(1)) \
+  EQ_STAGES=build/synth_$(or $(SYNTH_LEVEL_$(1)),$(1))/stages EQ_CONSTANTS="{scan_en: 0}" EQ_DROP_PORTS=scan_out \
+  EQ_LIBS="$(LIB_SS) $(MACRO_LIBS)" EQ_THREADS=$(EQUIV_THREADS) EQ_BUDGET_S=$(EQUIV_BUDGET_S) \
+  bash $(EQUIV_SCRIPT)
+
 define placed_rules
-build/synth_$(1)/reference_scan.v: $(SOURCES_$(1)) tools/tools.mk
+build/synth_$(1)/reference_scan.v: $(call content,$(SOURCES_$(1))) \
+    $(call content_command,build/synth_$(1)/reference_scan.v,$(call reference_scan_command,$(1)))
 	@mkdir -p $$(dir $$@)
-	@$(SYNTH) ref --top $(call synth_top,$(1)) $(foreach lib,$(LIB_SS) $(MACRO_LIBS),--lib $(lib)) \
-	  $(foreach module,$(BLACKBOXES_$(1)),--blackbox $(module)) --remove-port scan_out \
-	  --findings build/synth_$(1)/reference_scan.findings -o $$@ $(SOURCES_$(1)) > build/synth_$(1)/reference_scan.log 2>&1 \
+	@$(call reference_scan_command,$(1)) > build/synth_$(1)/reference_scan.log 2>&1 \
 	  || { tail -20 build/synth_$(1)/reference_scan.log; exit 1; }
 
-build/synth_$(1)/placed_equivalent: $(PLACED_NETLIST_$(1)) build/synth_$(1)/reference_scan.v $(EQUIV_SCRIPT)
+build/synth_$(1)/placed_equivalent: $(call content,$(PLACED_NETLIST_$(1)) build/synth_$(1)/reference_scan.v $(EQUIV_SCRIPT)) \
+    $(call content_command,build/synth_$(1)/placed_equivalent,$(call placed_equivalence_command,$(1)))
 	@rm -f $$@
-	@EQ_TOP=$(call synth_top,$(1)) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" EQ_WORK=build/synth_$(1)/eqcheck_placed \
-	  EQ_REFERENCE=build/synth_$(1)/reference_scan.v EQ_FINDINGS=build/synth_$(1)/reference_scan.findings \
-	  EQ_NETLIST=$(PLACED_NETLIST_$(1)) \
-	  EQ_STAGES=build/synth_$(or $(SYNTH_LEVEL_$(1)),$(1))/stages EQ_CONSTANTS="{scan_en: 0}" EQ_DROP_PORTS=scan_out \
-	  EQ_LIBS="$(LIB_SS) $(MACRO_LIBS)" EQ_THREADS=$(EQUIV_THREADS) EQ_BUDGET_S=$(EQUIV_BUDGET_S) \
-	  bash $(EQUIV_SCRIPT)
+	@$(call placed_equivalence_command,$(1))
 	@touch $$@
 endef
 # A level that shares another's synthesis, such as a second revision of an ECO, sets SYNTH_LEVEL_LEVEL.
