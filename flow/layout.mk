@@ -5,7 +5,7 @@ LAYOUT_PARTITIONS := ldpc_engine ldpc_edge
 LAYOUT_THREADS ?= 8
 LAYOUT_VIEWER ?= openroad
 CLOSING_LIBRARY := flow/lib/closing.tcl
-LAYOUT_LIBRARY := flow/layout.mk flow/plan.tcl $(filter-out $(CLOSING_LIBRARY),$(wildcard flow/lib/*.tcl))
+LAYOUT_LIBRARY := flow/plan.tcl $(filter-out $(CLOSING_LIBRARY),$(wildcard flow/lib/*.tcl))
 
 # Inputs of each level
 # Each can be pointed elsewhere on the command line, as LAYOUT_NETLIST_ldpc_engine=FILE.
@@ -41,37 +41,48 @@ layout_environment = \
   PNR_SETTINGS="$(PNR_SETTINGS_$(1))" \
   TAP_CELL=TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
 
+# Command of a layout stage
+# Arguments: level, script, settings beyond the level's own
+layout_command = $(call layout_environment,$(1)) $(3) $(PNR) $(2)
+picture_command = $(call layout_environment,$(1)) PICTURE_DEF=build/$(1)/place/$(1).def PICTURE=build/$(1)/place/$(1).png \
+  PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/stages/picture.tcl
+
 # Views that the floorplan check reads
 layout_lefs = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call block_lef,$(block)))
 
 # Stages of one level
 # Each stage restarts from the saved database of the one before it.
 define layout_level
-build/$(1)/floorplan/$(1).odb: $(LAYOUT_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) $(LAYOUT_LIBRARY) \
+build/$(1)/floorplan/$(1).odb: $(call content,$(LAYOUT_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) $(LAYOUT_LIBRARY) \
     flow/stages/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/power_grid.tcl \
-    $(call block_views,$(1))
+    $(call block_views,$(1))) \
+    $(call content_command,build/$(1)/floorplan/$(1).odb,$(call layout_command,$(1),flow/stages/floorplan.tcl))
 	@mkdir -p build/$(1)/floorplan
-	$(call layout_environment,$(1)) $(PNR) flow/stages/floorplan.tcl > build/$(1)/floorplan/$(1).log 2>&1 \
+	$(call layout_command,$(1),flow/stages/floorplan.tcl) > build/$(1)/floorplan/$(1).log 2>&1 \
 	  || { tail -20 build/$(1)/floorplan/$(1).log; exit 1; }
 
-build/$(1)/place/$(1).odb: build/$(1)/floorplan/$(1).odb flow/stages/place.tcl \
-    flow/$(1)/place.tcl flow/$(1)/scan.tcl $(PNR_SETTINGS_$(1))
+build/$(1)/place/$(1).odb: $(call content,build/$(1)/floorplan/$(1).odb flow/stages/place.tcl \
+    flow/$(1)/place.tcl flow/$(1)/scan.tcl $(PNR_SETTINGS_$(1))) \
+    $(call content_command,build/$(1)/place/$(1).odb,$(call layout_command,$(1),flow/stages/place.tcl))
 	@mkdir -p build/$(1)/place
-	$(call layout_environment,$(1)) $(PNR) flow/stages/place.tcl > build/$(1)/place/$(1).log 2>&1 \
+	$(call layout_command,$(1),flow/stages/place.tcl) > build/$(1)/place/$(1).log 2>&1 \
 	  || { tail -20 build/$(1)/place/$(1).log; exit 1; }
 
-build/$(1)/place/$(1).lib: build/$(1)/place/$(1).odb flow/stages/abstract.tcl
-	$(call layout_environment,$(1)) TIMING_VIEW=1 $(PNR) flow/stages/abstract.tcl > build/$(1)/place/abstract.log 2>&1 \
+build/$(1)/place/$(1).lib: $(call content,build/$(1)/place/$(1).odb flow/stages/abstract.tcl) \
+    $(call content_command,build/$(1)/place/$(1).lib,$(call layout_command,$(1),flow/stages/abstract.tcl,TIMING_VIEW=1))
+	$(call layout_command,$(1),flow/stages/abstract.tcl,TIMING_VIEW=1) > build/$(1)/place/abstract.log 2>&1 \
 	  || { tail -20 build/$(1)/place/abstract.log; exit 1; }
 
+build/$(1)/floorplan/$(1).def: build/$(1)/floorplan/$(1).odb ;
+build/$(1)/place/$(1).def build/$(1)/place/$(1).v: build/$(1)/place/$(1).odb ;
 build/$(1)/place/$(1).lef: build/$(1)/place/$(1).lib ;
 
 $(1)-floorplan: build/$(1)/floorplan/$(1).odb
 $(1)-place: build/$(1)/place/$(1).odb
 
-build/$(1)/place/$(1).png: build/$(1)/place/$(1).odb flow/stages/picture.tcl
-	$(call layout_environment,$(1)) PICTURE_DEF=build/$(1)/place/$(1).def PICTURE=$$@ PICTURE_RESOLUTION=0.15 \
-	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/stages/picture.tcl > build/$(1)/place/picture.log 2>&1 \
+build/$(1)/place/$(1).png: $(call content,build/$(1)/place/$(1).odb flow/stages/picture.tcl) \
+    $(call content_command,build/$(1)/place/$(1).png,$(call picture_command,$(1)))
+	$(call picture_command,$(1)) > build/$(1)/place/picture.log 2>&1 \
 	  || { tail -20 build/$(1)/place/picture.log; exit 1; }
 
 $(1)-picture: build/$(1)/place/$(1).png
@@ -97,13 +108,21 @@ CLOSING_CORNERS := SS TT FF
 GDS_ALLOW_EMPTY := fakeregfile_.*
 closing_environment = $(call layout_environment,$(1)) LIB_TT="$(LIB_TT)" LIB_FF="$(LIB_FF)"
 closing_settings = flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/eco.tcl)
+closing_command = $(call closing_environment,$(1)) $(3) $(PNR) $(2)
+
+# Merge the cells' layouts into a routed DEF
+# Arguments: level, DEF, GDS, LEF files, cell layouts
+gds_command = LEVEL=$(1) GDS_DEF=$(2) GDS_OUT=$(3) GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  GDS_LEFS="$(4)" GDS_CELLS="$(5)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" $(PYTHON_EXE) flow/stages/gds.py
+partition_gds_command = $(call gds_command,$(1),build/$(1)/route/$(1).def,build/$(1)/route/$(1).gds,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),$(SC_GDS))
 
 # Run one closing stage from the saved database of the stage before
 # Arguments: level, stage, stage before
 define closing_stage
-build/$(1)/$(2)/$(1).odb: build/$(1)/$(3)/$(1).odb $(CLOSING_LIBRARY) flow/stages/$(2).tcl $(call closing_settings,$(1))
+build/$(1)/$(2)/$(1).odb: $(call content,build/$(1)/$(3)/$(1).odb $(CLOSING_LIBRARY) flow/stages/$(2).tcl $(call closing_settings,$(1))) \
+    $(call content_command,build/$(1)/$(2)/$(1).odb,$(call closing_command,$(1),flow/stages/$(2).tcl))
 	@mkdir -p build/$(1)/$(2)
-	$(call closing_environment,$(1)) $(PNR) flow/stages/$(2).tcl > build/$(1)/$(2)/$(1).log 2>&1 \
+	$(call closing_command,$(1),flow/stages/$(2).tcl) > build/$(1)/$(2)/$(1).log 2>&1 \
 	  || { tail -20 build/$(1)/$(2)/$(1).log; exit 1; }
 	@grep -h "^Figure" build/$(1)/$(2)/$(1).log
 
@@ -117,27 +136,28 @@ $(call closing_stage,$(1),grt,cts)
 $(call closing_stage,$(1),drt,grt)
 $(call closing_stage,$(1),eco,drt)
 
-build/$(1)/route/$(1).odb: build/$(1)/eco/$(1).odb $(CLOSING_LIBRARY) flow/stages/finish.tcl $(call closing_settings,$(1))
+build/$(1)/route/$(1).odb: $(call content,build/$(1)/eco/$(1).odb $(CLOSING_LIBRARY) flow/stages/finish.tcl $(call closing_settings,$(1))) \
+    $(call content_command,build/$(1)/route/$(1).odb,$(call closing_command,$(1),flow/stages/finish.tcl))
 	@mkdir -p build/$(1)/route
-	$(call closing_environment,$(1)) $(PNR) flow/stages/finish.tcl > build/$(1)/route/$(1).log 2>&1 \
+	$(call closing_command,$(1),flow/stages/finish.tcl) > build/$(1)/route/$(1).log 2>&1 \
 	  || { tail -20 build/$(1)/route/$(1).log; exit 1; }
 	@grep -h "^Figure" build/$(1)/route/$(1).log
 
 build/$(1)/route/$(1).def build/$(1)/route/$(1).v: build/$(1)/route/$(1).odb ;
 
 # Merge the cells' layouts into the routed DEF
-build/$(1)/route/$(1).gds: build/$(1)/route/$(1).def flow/stages/gds.py
-	LEVEL=$(1) GDS_DEF=$$< GDS_OUT=$$@ GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  GDS_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" GDS_CELLS="$(SC_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
-	  $(PYTHON_EXE) flow/stages/gds.py > build/$(1)/route/gds.log 2>&1 \
+build/$(1)/route/$(1).gds: $(call content,build/$(1)/route/$(1).def flow/stages/gds.py) \
+    $(call content_command,build/$(1)/route/$(1).gds,$(call partition_gds_command,$(1)))
+	$(call partition_gds_command,$(1)) > build/$(1)/route/gds.log 2>&1 \
 	  || { tail -20 build/$(1)/route/gds.log; exit 1; }
 
 $(1)-route: build/$(1)/route/$(1).gds
 
 # Write the abstract and each corner's timing view from the routed layout
-build/$(1)/views/$(1).%.lib: build/$(1)/route/$(1).odb $(CLOSING_LIBRARY) flow/stages/views.tcl
+build/$(1)/views/$(1).%.lib: $(call content,build/$(1)/route/$(1).odb $(CLOSING_LIBRARY) flow/stages/views.tcl) \
+    $(call content_command,build/$(1)/views/$(1).lib,$(call closing_command,$(1),flow/stages/views.tcl,TIMING_VIEW=1 VIEW_CORNER=$$*))
 	@mkdir -p build/$(1)/views
-	$(call closing_environment,$(1)) TIMING_VIEW=1 VIEW_CORNER=$$* $(PNR) flow/stages/views.tcl \
+	$(call closing_command,$(1),flow/stages/views.tcl,TIMING_VIEW=1 VIEW_CORNER=$$*) \
 	  > build/$(1)/views/$(1).$$*.log 2>&1 || { tail -20 build/$(1)/views/$(1).$$*.log; exit 1; }
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1).SS.lib ;
@@ -153,10 +173,11 @@ $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call closing_level,$(level))))
 # views at each corner, and its GDS takes in the partitions' own. Its clock tree stage then
 # delays the top's own register branches to the partitions' port registers. Make reruns the
 # top from its floorplan when a partition's views change.
-build/ldpc_top/cts/ldpc_top.odb: build/ldpc_top/place/ldpc_top.odb $(CLOSING_LIBRARY) flow/stages/cts.tcl flow/stages/top_cts.tcl \
-    $(call closing_settings,ldpc_top)
+build/ldpc_top/cts/ldpc_top.odb: $(call content,build/ldpc_top/place/ldpc_top.odb $(CLOSING_LIBRARY) flow/stages/cts.tcl \
+    flow/stages/top_cts.tcl $(call closing_settings,ldpc_top)) \
+    $(call content_command,build/ldpc_top/cts/ldpc_top.odb,$(call closing_command,ldpc_top,flow/stages/top_cts.tcl))
 	@mkdir -p build/ldpc_top/cts
-	$(call closing_environment,ldpc_top) $(PNR) flow/stages/top_cts.tcl > build/ldpc_top/cts/ldpc_top.log 2>&1 \
+	$(call closing_command,ldpc_top,flow/stages/top_cts.tcl) > build/ldpc_top/cts/ldpc_top.log 2>&1 \
 	  || { tail -20 build/ldpc_top/cts/ldpc_top.log; exit 1; }
 	@grep -h "^Figure" build/ldpc_top/cts/ldpc_top.log | tail -14
 
@@ -165,21 +186,25 @@ ldpc_top-cts: build/ldpc_top/cts/ldpc_top.odb
 $(eval $(call closing_stage,ldpc_top,grt,cts))
 $(eval $(call closing_stage,ldpc_top,drt,grt))
 # The top's ECO ends with a hold repair timed at the fast corner alone, in a session of its own
-build/ldpc_top/eco/ldpc_top.odb: build/ldpc_top/drt/ldpc_top.odb $(CLOSING_LIBRARY) flow/stages/eco.tcl flow/stages/top_hold.tcl \
-    $(call closing_settings,ldpc_top)
+build/ldpc_top/eco/ldpc_top.odb: $(call content,build/ldpc_top/drt/ldpc_top.odb $(CLOSING_LIBRARY) flow/stages/eco.tcl \
+    flow/stages/top_hold.tcl $(call closing_settings,ldpc_top)) \
+    $(call content_command,build/ldpc_top/eco/ldpc_top.odb,$(call closing_command,ldpc_top,flow/stages/eco.tcl) \
+      $(call closing_command,ldpc_top,flow/stages/top_hold.tcl))
 	@mkdir -p build/ldpc_top/eco
-	$(call closing_environment,ldpc_top) $(PNR) flow/stages/eco.tcl > build/ldpc_top/eco/ldpc_top.log 2>&1 \
+	$(call closing_command,ldpc_top,flow/stages/eco.tcl) > build/ldpc_top/eco/ldpc_top.log 2>&1 \
 	  || { tail -20 build/ldpc_top/eco/ldpc_top.log; exit 1; }
-	$(call closing_environment,ldpc_top) $(PNR) flow/stages/top_hold.tcl > build/ldpc_top/eco/hold.log 2>&1 \
+	$(call closing_command,ldpc_top,flow/stages/top_hold.tcl) > build/ldpc_top/eco/hold.log 2>&1 \
 	  || { tail -20 build/ldpc_top/eco/hold.log; exit 1; }
 	@grep -h "^Figure" build/ldpc_top/eco/hold.log
 
 ldpc_top-eco: build/ldpc_top/eco/ldpc_top.odb
 .PHONY: ldpc_top-eco
 
-build/ldpc_top/route/ldpc_top.odb: build/ldpc_top/eco/ldpc_top.odb $(CLOSING_LIBRARY) flow/stages/finish.tcl $(call closing_settings,ldpc_top)
+build/ldpc_top/route/ldpc_top.odb: $(call content,build/ldpc_top/eco/ldpc_top.odb $(CLOSING_LIBRARY) flow/stages/finish.tcl \
+    $(call closing_settings,ldpc_top)) \
+    $(call content_command,build/ldpc_top/route/ldpc_top.odb,$(call closing_command,ldpc_top,flow/stages/finish.tcl))
 	@mkdir -p build/ldpc_top/route
-	$(call closing_environment,ldpc_top) $(PNR) flow/stages/finish.tcl > build/ldpc_top/route/ldpc_top.log 2>&1 \
+	$(call closing_command,ldpc_top,flow/stages/finish.tcl) > build/ldpc_top/route/ldpc_top.log 2>&1 \
 	  || { tail -20 build/ldpc_top/route/ldpc_top.log; exit 1; }
 	@grep -h "^Figure" build/ldpc_top/route/ldpc_top.log
 
@@ -188,19 +213,24 @@ build/ldpc_top/route/ldpc_top.def build/ldpc_top/route/ldpc_top.v: build/ldpc_to
 # Merge the cells' and the partitions' layouts into the routed DEF
 # The reader finds LEF files from the DEF's folder, so the partitions' abstracts go by full path.
 TOP_BLOCK_GDS := $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),build/$(block)/route/$(block).gds)
-build/ldpc_top/route/ldpc_top.gds: build/ldpc_top/route/ldpc_top.def flow/stages/gds.py $(TOP_BLOCK_GDS)
-	LEVEL=ldpc_top GDS_DEF=$< GDS_OUT=$@ GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  GDS_LEFS="$(abspath $(call layout_lefs,ldpc_top))" GDS_CELLS="$(SC_GDS) $(TOP_BLOCK_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
-	  $(PYTHON_EXE) flow/stages/gds.py > build/ldpc_top/route/gds.log 2>&1 \
+top_gds_command = $(call gds_command,ldpc_top,$(1),$(2),$(abspath $(call layout_lefs,ldpc_top)),$(SC_GDS) $(TOP_BLOCK_GDS))
+build/ldpc_top/route/ldpc_top.gds: $(call content,build/ldpc_top/route/ldpc_top.def flow/stages/gds.py $(TOP_BLOCK_GDS)) \
+    $(call content_command,build/ldpc_top/route/ldpc_top.gds,$(call top_gds_command,build/ldpc_top/route/ldpc_top.def,build/ldpc_top/route/ldpc_top.gds))
+	$(call top_gds_command,build/ldpc_top/route/ldpc_top.def,build/ldpc_top/route/ldpc_top.gds) > build/ldpc_top/route/gds.log 2>&1 \
 	  || { tail -20 build/ldpc_top/route/gds.log; exit 1; }
 
 # Place the bumps on the routed M9 straps, as feed points for the drop analysis
-signoff/ldpc_top.bumps.toml: build/ldpc_top/route/ldpc_top.def flow/ldpc_top/bumps.py
-	python3 flow/ldpc_top/bumps.py $< > $@
+bumps_command = python3 flow/ldpc_top/bumps.py $(1)
+signoff/ldpc_top.bumps.toml: $(call content,build/ldpc_top/route/ldpc_top.def flow/ldpc_top/bumps.py) \
+    $(call content_command,signoff/ldpc_top.bumps.toml,$(call bumps_command,build/ldpc_top/route/ldpc_top.def))
+	$(call bumps_command,build/ldpc_top/route/ldpc_top.def) > $@
 
 # Hold every M7 shape of the merged layout out of the reserved bands
-build/ldpc_top/route/bands.log: build/ldpc_top/route/ldpc_top.gds build/ldpc_top/floorplan/ldpc_top.def flow/ldpc_top/check_bands.py
-	$(PYTHON_EXE) flow/ldpc_top/check_bands.py build/ldpc_top/floorplan/ldpc_top.def $< > $@.new 2>&1 \
+bands_command = $(PYTHON_EXE) flow/ldpc_top/check_bands.py build/ldpc_top/floorplan/ldpc_top.def $(1)
+build/ldpc_top/route/bands.log: $(call content,build/ldpc_top/route/ldpc_top.gds build/ldpc_top/floorplan/ldpc_top.def \
+    flow/ldpc_top/check_bands.py) \
+    $(call content_command,build/ldpc_top/route/bands.log,$(call bands_command,build/ldpc_top/route/ldpc_top.gds))
+	$(call bands_command,build/ldpc_top/route/ldpc_top.gds) > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@
@@ -210,15 +240,15 @@ build/ldpc_top/route/bands.log: build/ldpc_top/route/ldpc_top.gds build/ldpc_top
 # after sign-off. Its solver lays each partition's current over all of the partition's supply
 # pins, where sign-off's draws it from one node of each, and reads the top's cells within 1 mV of it.
 IR_SETTINGS := flow/stages/ir.tcl flow/lib/design.tcl flow/ldpc_top/route.tcl
+ir_settings = IR_POWER=build/signoff/$(1)/power/instances.tsv IR_CONFIG=signoff/$(1).toml IR_BUMPS=signoff/$(1).bumps.toml
+ir_inputs = build/signoff/$(1)/power/instances.tsv signoff/$(1).bumps.toml signoff/$(1).toml $(IR_SETTINGS)
 
 build/signoff/%/power/instances.tsv:
 	@echo "ir: $@ is missing, a sign-off run of signoff/$*.toml writes it"; exit 1
 
-build/ldpc_top/route/ldpc_top.ir: build/ldpc_top/route/ldpc_top.odb build/signoff/ldpc_top/power/instances.tsv \
-    signoff/ldpc_top.bumps.toml signoff/ldpc_top.toml $(IR_SETTINGS)
-	$(call layout_environment,ldpc_top) IR_POWER=build/signoff/ldpc_top/power/instances.tsv \
-	  IR_CONFIG=signoff/ldpc_top.toml IR_BUMPS=signoff/ldpc_top.bumps.toml \
-	  $(PNR) flow/stages/ir.tcl > build/ldpc_top/route/ir.log 2>&1 \
+build/ldpc_top/route/ldpc_top.ir: $(call content,build/ldpc_top/route/ldpc_top.odb $(call ir_inputs,ldpc_top)) \
+    $(call content_command,build/ldpc_top/route/ldpc_top.ir,$(call layout_command,ldpc_top,flow/stages/ir.tcl,$(call ir_settings,ldpc_top)))
+	$(call layout_command,ldpc_top,flow/stages/ir.tcl,$(call ir_settings,ldpc_top)) > build/ldpc_top/route/ir.log 2>&1 \
 	  || { grep "^Drop" build/ldpc_top/route/ir.log; tail -5 build/ldpc_top/route/ir.log; rm -f $@; exit 1; }
 	@grep -h "^Drop\|^Figure" build/ldpc_top/route/ir.log
 
@@ -238,10 +268,13 @@ ldpc_top-ir-test: build/ldpc_top/route/ldpc_top.odb build/signoff/ldpc_top/power
 ldpc_top-route: build/ldpc_top/route/ldpc_top.gds signoff/ldpc_top.bumps.toml build/ldpc_top/route/bands.log
 
 # Draw the routed top: the partitions, the top's wires on M6 and M7, and the reserved bands
-build/ldpc_top/route/ldpc_top.png: build/ldpc_top/route/ldpc_top.odb flow/stages/route_picture.tcl
-	$(call layout_environment,ldpc_top) PICTURE_DEF=build/ldpc_top/route/ldpc_top.def PICTURE=$@ PICTURE_WIDTH=900 \
-	  PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/stages/route_picture.tcl \
-	  > build/ldpc_top/route/picture.log 2>&1 || { tail -20 build/ldpc_top/route/picture.log; exit 1; }
+route_picture_command = $(call layout_environment,ldpc_top) BUILD_DIR=$(1) PICTURE_DEF=$(1)/route/ldpc_top.def \
+  PICTURE=$(1)/route/ldpc_top.png PICTURE_WIDTH=900 PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+  $(LAYOUT_VIEWER) -exit flow/stages/route_picture.tcl
+build/ldpc_top/route/ldpc_top.png: $(call content,build/ldpc_top/route/ldpc_top.odb flow/stages/route_picture.tcl) \
+    $(call content_command,build/ldpc_top/route/ldpc_top.png,$(call route_picture_command,build/ldpc_top))
+	$(call route_picture_command,build/ldpc_top) > build/ldpc_top/route/picture.log 2>&1 \
+	  || { tail -20 build/ldpc_top/route/picture.log; exit 1; }
 
 ldpc_top-route-picture: build/ldpc_top/route/ldpc_top.png
 
@@ -265,20 +298,22 @@ $(HANDOFF_ROUTE).odb $(HANDOFF_ROUTE).def $(HANDOFF_ROUTE).v $(HANDOFF_ROUTE).gd
 	@echo "handoff: $@ is missing, make ldpc_top-route builds it"; exit 1
 
 # Copy the layout and the netlist
-$(HANDOFF_DIR)/ldpc_top.gds: $(HANDOFF_ROUTE).gds
+$(HANDOFF_DIR)/ldpc_top.gds: $(call content,$(HANDOFF_ROUTE).gds)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(HANDOFF_ROUTE).gds $@
 
-$(HANDOFF_DIR)/ldpc_top.v: $(HANDOFF_ROUTE).v
+$(HANDOFF_DIR)/ldpc_top.v: $(call content,$(HANDOFF_ROUTE).v)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(HANDOFF_ROUTE).v $@
 
 # Write the abstract, timing view, clock arrival and parasitics of each corner
-$(HANDOFF_DIR)/ldpc_top.%.lib: $(HANDOFF_ROUTE).odb $(SDC_ldpc_top_func) $(CLOSING_LIBRARY) \
-    flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)
+handoff_view_settings = TIMING_VIEW=1 VIEW_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR)
+$(HANDOFF_DIR)/ldpc_top.%.lib: $(call content,$(HANDOFF_ROUTE).odb $(SDC_ldpc_top_func) $(CLOSING_LIBRARY) \
+    flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)) \
+    $(call content_command,$(HANDOFF_DIR)/ldpc_top.lib,$(call closing_command,ldpc_top,flow/stages/handoff.tcl,$(call handoff_view_settings,$*)))
 	@mkdir -p $(HANDOFF_DIR)
-	$(call closing_environment,ldpc_top) TIMING_VIEW=1 VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(PNR) flow/stages/handoff.tcl > $(HANDOFF_DIR)/ldpc_top.$*.log 2>&1 \
+	$(call closing_command,ldpc_top,flow/stages/handoff.tcl,$(call handoff_view_settings,$*)) \
+	  > $(HANDOFF_DIR)/ldpc_top.$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/ldpc_top.$*.log; exit 1; }
 
 $(HANDOFF_DIR)/ldpc_top.%.latency $(HANDOFF_DIR)/ldpc_top.%.spef: $(HANDOFF_DIR)/ldpc_top.%.lib ;
@@ -287,18 +322,22 @@ $(HANDOFF_DIR)/ldpc_top.lef: $(HANDOFF_DIR)/ldpc_top.SS.lib ;
 
 # Write each mode's constraints as the timer reads them
 # The mode's file takes the place of the functional one that the layout stages read.
-$(HANDOFF_DIR)/ldpc_top.%.sdc: $(HANDOFF_ROUTE).odb constraints/ldpc_top.%.sdc $(CLOSING_LIBRARY) flow/stages/handoff_sdc.tcl
+handoff_sdc_settings = SDC=constraints/ldpc_top.$(1).sdc HANDOFF_MODE=$(1) HANDOFF_DIR=$(HANDOFF_DIR)
+$(HANDOFF_DIR)/ldpc_top.%.sdc: $(call content,$(HANDOFF_ROUTE).odb constraints/ldpc_top.%.sdc $(CLOSING_LIBRARY) \
+    flow/stages/handoff_sdc.tcl) \
+    $(call content_command,$(HANDOFF_DIR)/ldpc_top.sdc,$(call closing_command,ldpc_top,flow/stages/handoff_sdc.tcl,$(call handoff_sdc_settings,$*)))
 	@mkdir -p $(HANDOFF_DIR)
-	$(call closing_environment,ldpc_top) SDC=constraints/ldpc_top.$*.sdc HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(PNR) flow/stages/handoff_sdc.tcl > $(HANDOFF_DIR)/ldpc_top.$*.sdc.log 2>&1 \
+	$(call closing_command,ldpc_top,flow/stages/handoff_sdc.tcl,$(call handoff_sdc_settings,$*)) \
+	  > $(HANDOFF_DIR)/ldpc_top.$*.sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/ldpc_top.$*.sdc.log; exit 1; }
 
 # Write the pin order per edge, and hold the abstract and timing views to the netlist's ports
-$(HANDOFF_DIR)/ldpc_top.pins.csv: $(HANDOFF_ROUTE).def $(HANDOFF_DIR)/ldpc_top.v $(HANDOFF_DIR)/ldpc_top.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ldpc_top.$(corner).lib) flow/stages/handoff_pins.py
-	python3 flow/stages/handoff_pins.py --top ldpc_top --def $< --netlist $(HANDOFF_DIR)/ldpc_top.v \
-	  --lef $(HANDOFF_DIR)/ldpc_top.lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/ldpc_top.$(corner).lib) \
-	  --out $@.new
+handoff_pins_command = python3 flow/stages/handoff_pins.py --top ldpc_top --def $(2) --netlist $(HANDOFF_DIR)/$(1).v \
+  --lef $(HANDOFF_DIR)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/$(1).$(corner).lib)
+handoff_pins_inputs = $(2) $(addprefix $(HANDOFF_DIR)/$(1).,v lef $(addsuffix .lib,$(HANDOFF_CORNERS))) flow/stages/handoff_pins.py
+$(HANDOFF_DIR)/ldpc_top.pins.csv: $(call content,$(call handoff_pins_inputs,ldpc_top,$(HANDOFF_ROUTE).def)) \
+    $(call content_command,$(HANDOFF_DIR)/ldpc_top.pins.csv,$(call handoff_pins_command,ldpc_top,$(HANDOFF_ROUTE).def))
+	$(call handoff_pins_command,ldpc_top,$(HANDOFF_ROUTE).def) --out $@.new
 	@mv $@.new $@
 
 # Gather the views, and fail on any that is missing or empty
