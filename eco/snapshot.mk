@@ -6,16 +6,23 @@
 SNAPSHOT_PATCHES := $(sort $(wildcard eco/snapshot/*.patch))
 SNAPSHOT_FROZEN := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py model/*.json)) scripts/gen_cases.py
 
-$(SNAPSHOT_SOURCE)/patched: $(SNAPSHOT_FROZEN) $(SNAPSHOT_PATCHES) eco/snapshot.mk
-	@rm -rf $(SNAPSHOT_SOURCE)
-	@mkdir -p $(SNAPSHOT_SOURCE)/scripts
-	@cp -r rtl tb model $(SNAPSHOT_SOURCE)/
-	@cp scripts/gen_cases.py $(SNAPSHOT_SOURCE)/scripts/
-	@for patch in $(SNAPSHOT_PATCHES); do \
-	  echo "snapshot: applying $$patch"; \
-	  patch -p1 -s -d $(SNAPSHOT_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@touch $@
+define snapshot_copy
+@rm -rf $(SNAPSHOT_SOURCE)
+@mkdir -p $(SNAPSHOT_SOURCE)/scripts
+@cp -r rtl tb model $(SNAPSHOT_SOURCE)/
+@cp scripts/gen_cases.py $(SNAPSHOT_SOURCE)/scripts/
+@for patch in $(SNAPSHOT_PATCHES); do \
+  echo "snapshot: applying $$patch"; \
+  patch -p1 -s -d $(SNAPSHOT_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+done
+@touch $(SNAPSHOT_SOURCE)/patched
+endef
+
+# The copy's stamp holds its recipe and file lists, so that a file that leaves the list also
+# renews the copy
+$(SNAPSHOT_SOURCE)/patched: $(call content,$(SNAPSHOT_FROZEN) $(SNAPSHOT_PATCHES)) \
+    $(call content_command,$(SNAPSHOT_SOURCE)/patched,$(value snapshot_copy) $(SNAPSHOT_SOURCE) $(SNAPSHOT_FROZEN) $(SNAPSHOT_PATCHES))
+	$(snapshot_copy)
 
 $(SOURCES_ldpc_top_snapshot): $(SNAPSHOT_SOURCE)/patched ;
 
