@@ -38,7 +38,15 @@ FORCE:
 # commands it changes. Thread counts stay out, since they change how long a stage runs and not
 # what it writes.
 # Arguments: stamp name (the target, with no pattern), command
-content_command = $(CONTENT_DIR)/$(1).command$(call content_write,$(CONTENT_DIR)/$(1).command,$(call content_settings,$(2)))
+content_command = $(CONTENT_DIR)/$(1).command $(call content_write,$(CONTENT_DIR)/$(1).command,$(call content_settings,$(2)))
 content_settings = $(strip $(foreach word,$(1),$(if $(findstring THREADS=,$(word)),,$(word))))
-content_write = $(if $(call content_same,$(file <$(1)),$(2)),,$(shell mkdir -p $(dir $(1)))$(file >$(1),$(2)))
 content_same = $(and $(findstring x$(1)x,x$(2)x),$(findstring x$(2)x,x$(1)x))
+
+# A dry run (make -n or -q) leaves a changed stamp as it is and names FORCE instead, so that it
+# shows the rerun without deciding the next real run.
+content_flags := $(filter-out -%,$(firstword $(MAKEFLAGS)))
+content_dry_run := $(findstring n,$(content_flags))$(findstring q,$(content_flags))
+content_write = $(if $(call content_same,$(file <$(1)),$(2)),,$(if $(content_dry_run),FORCE, \
+  $(shell mkdir -p $(dir $(1)))$(file >$(1),$(2))))
+
+$(CONTENT_DIR)/%.command: ;

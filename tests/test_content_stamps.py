@@ -61,6 +61,8 @@ STEPS = [
     ("changed command", lambda work: None, ["SCALE=2"], {"first", "second"}),
     ("changed input dated back", lambda work: (append(work / "input.txt", "delta\n"),
                                                backdate(work / "input.txt", 3600)), ["SCALE=2"], {"first", "second"}),
+    ("dry run of another command", lambda work: None, ["-n", "SCALE=3"], set()),
+    ("build after the dry run", lambda work: None, ["SCALE=2"], set()),
 ]
 
 
