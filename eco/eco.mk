@@ -53,11 +53,11 @@ $(REDUCED_DIR)/route/ldpc_top.gds: $(call content,$(REDUCED_DIR)/route/ldpc_top.
 	  || { tail -20 $(REDUCED_DIR)/route/gds.log; exit 1; }
 
 # Count the top cells that moved, were added or resized, against the base by name and place
-changes_command = python3 eco/changes.py --base build/ldpc_top/route/ldpc_top.def --reduced $(REDUCED_DIR)/route/ldpc_top.def \
+reduced_changes_command = python3 eco/changes.py --base build/ldpc_top/route/ldpc_top.def --reduced $(REDUCED_DIR)/route/ldpc_top.def \
   --fill FILLER --tap TAPCELL $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),--block $(block))
 $(REDUCED_DIR)/route/changes.txt: $(call content,build/ldpc_top/route/ldpc_top.def $(REDUCED_DIR)/route/ldpc_top.def eco/changes.py) \
-    $(call content_command,$(REDUCED_DIR)/route/changes.txt,$(changes_command))
-	$(changes_command) --out $@.new || { rm -f $@.new; exit 1; }
+    $(call content_command,$(REDUCED_DIR)/route/changes.txt,$(reduced_changes_command))
+	$(reduced_changes_command) --out $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
 # Place the bumps on the reduced die's M9 straps, by the base's script

@@ -41,69 +41,81 @@ SNAPSHOT_FROM_ldpc_top_reduced_snapshot := build/ldpc_top_reduced/route/ldpc_top
 SNAPSHOT_SETTINGS := $(call closing_settings,ldpc_top) eco/lib.tcl eco/snapshot/lib.tcl $(CLOSING_LIBRARY)
 SNAPSHOT_LEFS := $(SC_LEFS) $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),$(call block_lef,$(block)))
 snapshot_environment = $(call closing_environment,ldpc_top) BUILD_DIR=build/$(1) ECO_DIR=eco
+snapshot_command = $(call snapshot_environment,$(1)) $(3) $(PNR) $(2)
+snapshot_patch_settings = ECO_START=$(SNAPSHOT_FROM_$(1)).odb PATCH_FILE=build/$(1)/patch/patch.tcl
+snapshot_patch_command = python3 eco/functional_patch.py --old build/ldpc_top/synth/ldpc_top.v --new $(NETLIST_ldpc_top_snapshot) \
+  --routed $(SNAPSHOT_FROM_$(1)).v $(foreach lef,$(SNAPSHOT_LEFS),--lef $(lef)) \
+  $(foreach lib,$(LIB_SS),--lib $(lib)) --prefix snapshot_
+snapshot_changes_command = python3 eco/snapshot/changes.py --start $(SNAPSHOT_FROM_$(1)).def --final build/$(1)/route/ldpc_top.def \
+  --fill FILLER --tap TAPCELL --spare 'spare_' --tie TIE $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),--block $(block))
 
 define snapshot_revision
 # Find the changed logic and what of the routed database it can reuse
-build/$(1)/patch/patch.tcl: build/ldpc_top/synth/ldpc_top.v $(NETLIST_ldpc_top_snapshot) $(SNAPSHOT_FROM_$(1)).v \
-    eco/functional_patch.py
+build/$(1)/patch/patch.tcl: $(call content,build/ldpc_top/synth/ldpc_top.v $(NETLIST_ldpc_top_snapshot) \
+    $(SNAPSHOT_FROM_$(1)).v eco/functional_patch.py) \
+    $(call content_command,build/$(1)/patch/patch.tcl,$(call snapshot_patch_command,$(1)))
 	@mkdir -p build/$(1)/patch
 	@echo "patch: $(1)"
-	@python3 eco/functional_patch.py --old build/ldpc_top/synth/ldpc_top.v --new $(NETLIST_ldpc_top_snapshot) \
-	  --routed $(SNAPSHOT_FROM_$(1)).v $$(foreach lef,$(SNAPSHOT_LEFS),--lef $$(lef)) \
-	  $$(foreach lib,$(LIB_SS),--lib $$(lib)) --prefix snapshot_ --out $$@.new > build/$(1)/patch/patch.log 2>&1 \
+	@$(call snapshot_patch_command,$(1)) --out $$@.new > build/$(1)/patch/patch.log 2>&1 \
 	  || { tail -5 build/$(1)/patch/patch.log; rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@grep -h "^patch:" build/$(1)/patch/patch.log
 
 # Add the patch and the spares, stitch the new flops, and take up the changed nets' wires
-build/$(1)/patch/ldpc_top.odb: build/$(1)/patch/patch.tcl $(SNAPSHOT_FROM_$(1)).odb eco/snapshot/patch.tcl $(SNAPSHOT_SETTINGS)
-	$(call snapshot_environment,$(1)) ECO_START=$(SNAPSHOT_FROM_$(1)).odb PATCH_FILE=build/$(1)/patch/patch.tcl \
-	  $(PNR) eco/snapshot/patch.tcl > build/$(1)/patch/ldpc_top.log 2>&1 \
+build/$(1)/patch/ldpc_top.odb: $(call content,build/$(1)/patch/patch.tcl $(SNAPSHOT_FROM_$(1)).odb eco/snapshot/patch.tcl \
+    $(SNAPSHOT_SETTINGS)) \
+    $(call content_command,build/$(1)/patch/ldpc_top.odb,$(call snapshot_command,$(1),eco/snapshot/patch.tcl,$(call snapshot_patch_settings,$(1))))
+	$(call snapshot_command,$(1),eco/snapshot/patch.tcl,$(call snapshot_patch_settings,$(1))) > build/$(1)/patch/ldpc_top.log 2>&1 \
 	  || { tail -20 build/$(1)/patch/ldpc_top.log; exit 1; }
 	@grep -h "^Figure" build/$(1)/patch/ldpc_top.log
 
 # Route the changed nets, globally with repair and then in detail
-build/$(1)/drt/ldpc_top.odb: build/$(1)/patch/ldpc_top.odb eco/snapshot/route.tcl $(SNAPSHOT_SETTINGS)
+build/$(1)/drt/ldpc_top.odb: $(call content,build/$(1)/patch/ldpc_top.odb eco/snapshot/route.tcl $(SNAPSHOT_SETTINGS)) \
+    $(call content_command,build/$(1)/drt/ldpc_top.odb,$(call snapshot_command,$(1),eco/snapshot/route.tcl))
 	@mkdir -p build/$(1)/drt
-	$(call snapshot_environment,$(1)) $(PNR) eco/snapshot/route.tcl > build/$(1)/drt/ldpc_top.log 2>&1 \
+	$(call snapshot_command,$(1),eco/snapshot/route.tcl) > build/$(1)/drt/ldpc_top.log 2>&1 \
 	  || { tail -20 build/$(1)/drt/ldpc_top.log; exit 1; }
 	@grep -h "^Figure" build/$(1)/drt/ldpc_top.log
 
 # Repair on extracted wires, then hold at the fast corner alone, as the reduced outline does
-build/$(1)/eco/ldpc_top.odb: build/$(1)/drt/ldpc_top.odb eco/repair.tcl flow/stages/top_hold.tcl $(SNAPSHOT_SETTINGS)
+build/$(1)/eco/ldpc_top.odb: $(call content,build/$(1)/drt/ldpc_top.odb eco/repair.tcl flow/stages/top_hold.tcl \
+    $(SNAPSHOT_SETTINGS)) \
+    $(call content_command,build/$(1)/eco/ldpc_top.odb,$(call snapshot_command,$(1),eco/repair.tcl) \
+      $(call snapshot_command,$(1),flow/stages/top_hold.tcl))
 	@mkdir -p build/$(1)/eco
-	$(call snapshot_environment,$(1)) $(PNR) eco/repair.tcl > build/$(1)/eco/ldpc_top.log 2>&1 \
+	$(call snapshot_command,$(1),eco/repair.tcl) > build/$(1)/eco/ldpc_top.log 2>&1 \
 	  || { tail -20 build/$(1)/eco/ldpc_top.log; exit 1; }
-	$(call snapshot_environment,$(1)) $(PNR) flow/stages/top_hold.tcl > build/$(1)/eco/hold.log 2>&1 \
+	$(call snapshot_command,$(1),flow/stages/top_hold.tcl) > build/$(1)/eco/hold.log 2>&1 \
 	  || { tail -20 build/$(1)/eco/hold.log; exit 1; }
 	@grep -h "^Figure" build/$(1)/eco/hold.log
 
 # Fill and save the final database, DEF and netlist
-build/$(1)/route/ldpc_top.odb: build/$(1)/eco/ldpc_top.odb eco/finish.tcl $(SNAPSHOT_SETTINGS)
+build/$(1)/route/ldpc_top.odb: $(call content,build/$(1)/eco/ldpc_top.odb eco/finish.tcl $(SNAPSHOT_SETTINGS)) \
+    $(call content_command,build/$(1)/route/ldpc_top.odb,$(call snapshot_command,$(1),eco/finish.tcl))
 	@mkdir -p build/$(1)/route
-	$(call snapshot_environment,$(1)) $(PNR) eco/finish.tcl > build/$(1)/route/ldpc_top.log 2>&1 \
+	$(call snapshot_command,$(1),eco/finish.tcl) > build/$(1)/route/ldpc_top.log 2>&1 \
 	  || { tail -20 build/$(1)/route/ldpc_top.log; exit 1; }
 	@grep -h "^Figure" build/$(1)/route/ldpc_top.log
 
 build/$(1)/route/ldpc_top.def build/$(1)/route/ldpc_top.v: build/$(1)/route/ldpc_top.odb ;
 
 # Merge the cells' and the partitions' layouts into the DEF
-build/$(1)/route/ldpc_top.gds: build/$(1)/route/ldpc_top.def flow/stages/gds.py $(TOP_BLOCK_GDS)
-	LEVEL=ldpc_top GDS_DEF=$$< GDS_OUT=$$@ GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  GDS_LEFS="$(abspath $(call layout_lefs,ldpc_top))" GDS_CELLS="$(SC_GDS) $(TOP_BLOCK_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
-	  $(PYTHON_EXE) flow/stages/gds.py > build/$(1)/route/gds.log 2>&1 \
+build/$(1)/route/ldpc_top.gds: $(call content,build/$(1)/route/ldpc_top.def flow/stages/gds.py $(TOP_BLOCK_GDS)) \
+    $(call content_command,build/$(1)/route/ldpc_top.gds,$(call top_gds_command,build/$(1)/route/ldpc_top.def,build/$(1)/route/ldpc_top.gds))
+	$(call top_gds_command,build/$(1)/route/ldpc_top.def,build/$(1)/route/ldpc_top.gds) > build/$(1)/route/gds.log 2>&1 \
 	  || { tail -20 build/$(1)/route/gds.log; exit 1; }
 
 # Count the top cells that were added, moved, resized and removed, and where the spares stand
-build/$(1)/route/changes.txt: $(SNAPSHOT_FROM_$(1)).def build/$(1)/route/ldpc_top.def eco/snapshot/changes.py
-	python3 eco/snapshot/changes.py --start $(SNAPSHOT_FROM_$(1)).def --final build/$(1)/route/ldpc_top.def \
-	  --fill FILLER --tap TAPCELL --spare 'spare_' --tie TIE $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),--block $(block)) --out $$@.new \
-	  || { rm -f $$@.new; exit 1; }
+build/$(1)/route/changes.txt: $(call content,$(SNAPSHOT_FROM_$(1)).def build/$(1)/route/ldpc_top.def eco/snapshot/changes.py) \
+    $(call content_command,build/$(1)/route/changes.txt,$(call snapshot_changes_command,$(1)))
+	$(call snapshot_changes_command,$(1)) --out $$@.new || { rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 
 # Hold every M7 shape out of the reserved bands of the base floorplan
-build/$(1)/route/bands.log: build/$(1)/route/ldpc_top.gds build/ldpc_top/floorplan/ldpc_top.def flow/ldpc_top/check_bands.py
-	$(PYTHON_EXE) flow/ldpc_top/check_bands.py build/ldpc_top/floorplan/ldpc_top.def $$< > $$@.new 2>&1 \
+build/$(1)/route/bands.log: $(call content,build/$(1)/route/ldpc_top.gds build/ldpc_top/floorplan/ldpc_top.def \
+    flow/ldpc_top/check_bands.py) \
+    $(call content_command,build/$(1)/route/bands.log,$(call bands_command,build/$(1)/route/ldpc_top.gds))
+	$(call bands_command,build/$(1)/route/ldpc_top.gds) > $$@.new 2>&1 \
 	  || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@tail -1 $$@
