@@ -14,7 +14,7 @@ recipe, so an unchanged stamp stops the rebuild of what follows it.
 Full build
 ----------
 
-The rules of commit a61f281 built ``make ldpc_top_reduced-route
+The rules, first written on commit 2277594, built ``make ldpc_top_reduced-route
 LAYOUT_THREADS=4 SYNTH_THREADS=4`` from an empty build folder in 7 min 8 s,
 with exit code 0. Both bump files came out identical
 to the committed ones. Before the build, ``make -n`` with the old and the new
@@ -90,6 +90,23 @@ top's merge and band check followed. Each script and setting was then
 reverted, which reran the same stages once more, and a last run ran nothing.
 None of these edits was committed.
 
+Snapshot ECO
+------------
+
+The branch was then moved onto the snapshot ECO's rules of release 1.1, and
+their stages were given the same stamps. A run of ``make
+ldpc_top_reduced-route`` on the moved branch ran nothing, and ``make -n``
+printed the same tool commands as the release 1.1 rules for both revisions'
+routes, their placed-netlist equivalence, ``checks``, ``checks-test`` and
+``handoff``. ``make ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route``
+then built the patched copy, its synthesis and both revisions in 5 min 7 s,
+with exit code 0 (1,071 cells added to the base revision, 0 M7 shapes in the
+reserved bands of either). A touch of an RTL file, ``eco/snapshot.mk``,
+``eco/snapshot/route.tcl``, ``eco/snapshot/rtl.patch``,
+``eco/functional_patch.py``, ``tools/tools.mk`` and ``flow/layout.mk`` together
+ran nothing on all three targets. A comment line in ``eco/snapshot/changes.py``
+reran the two change counts alone, and so did its revert.
+
 Costs and limits
 ----------------
 
@@ -102,10 +119,9 @@ hash it again (11 files after the cases above, the netlists and views).
 hang on ``FORCE``. Use ``make --trace`` and read the lines outside
 ``build/content``, or ``make -n``. A dry run (``make -n`` or ``-q``) leaves a
 changed command stamp alone and names ``FORCE`` instead, so that it shows the
-rerun without making the next real run repeat it. That rule, commit b3b3f05,
-came after the cases above and was checked with two runs that ran nothing, one
-of them after a dry run with another ``GDS_ALLOW_EMPTY``.
-``.NOTINTERMEDIATE`` keeps the built files that only a stamp names, and needs
+rerun without making the next real run repeat it. That rule came after the
+cases above and was checked with two runs that ran nothing, one of them after
+a dry run with another ``GDS_ALLOW_EMPTY``. ``.NOTINTERMEDIATE`` keeps the built files that only a stamp names, and needs
 GNU make 4.4 (4.4.1 is installed).
 
 Test
@@ -126,7 +142,9 @@ Not checked
 
 - ``make signoff``, any sign-off run and the check targets that read sign-off
   results were not run. They were only compared in a dry run, as above.
-- ``make handoff``, the equivalence checks, the drop estimates, the pictures
-  and the snapshot ECO's copy and synthesis were not run.
+- ``make handoff``, the equivalence checks, the drop estimates and the
+  pictures were not run.
+- The stamps were not tried on a change that alters a stage's output in the
+  middle of the layout chain, which would rerun the stages after it.
 - No parallel build (``make -j``) was tried.
 - A file that changes while make runs was not tried.
