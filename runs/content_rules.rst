@@ -107,6 +107,11 @@ reserved bands of either). A touch of an RTL file, ``eco/snapshot.mk``,
 ran nothing on all three targets. A comment line in ``eco/snapshot/changes.py``
 reran the two change counts alone, and so did its revert.
 
+The branch was moved once more onto a fix of ``eco/functional_patch.py``, a real
+change of content. The next run of the three targets reran the eight stages of
+each revision from its patch onwards, since each stage's output changed, and
+ran nothing of the base or reduced tops. The run after it ran nothing.
+
 Costs and limits
 ----------------
 
