@@ -14,11 +14,10 @@ recipe, so an unchanged stamp stops the rebuild of what follows it.
 Full build
 ----------
 
-The rules, first written on commit 2277594, built ``make ldpc_top_reduced-route
-LAYOUT_THREADS=4 SYNTH_THREADS=4`` from an empty build folder in 7 min 8 s,
-with exit code 0. Both bump files came out identical
-to the committed ones. Before the build, ``make -n`` with the old and the new
-rules printed the same tool commands for this target and for
+The rules, written on top of commit 2277594, built ``make
+ldpc_top_reduced-route LAYOUT_THREADS=4 SYNTH_THREADS=4`` from an empty build
+folder in 7 min 8 s, with exit code 0. Both bump files came out identical to
+the committed ones. Dry runs (``make -n``) with the old and the new rules printed the same tool commands for this target and for
 ``equivalence``, ``equivalence-placed-LEVEL``, ``snapshot-synth``,
 ``handoff``, ``checks`` and ``checks-test``. They differed only in the folder
 of the checkout and in one repeated ``BUILD_DIR`` of the same value in the
