@@ -21,7 +21,7 @@ the committed ones. Dry runs (``make -n``) with the old and the new rules printe
 ``equivalence``, ``equivalence-placed-LEVEL``, ``snapshot-synth``,
 ``handoff``, ``checks`` and ``checks-test``. They differed only in the folder
 of the checkout and in one repeated ``BUILD_DIR`` of the same value in the
-routed top's picture, and ``checks-test`` gained ``content-test``.
+routed top's picture.
 
 Touched and changed inputs
 --------------------------
@@ -131,8 +131,9 @@ GNU make 4.4 (4.4.1 is installed).
 Test
 ----
 
-``make content-test`` runs a chain of two stages in ``build/checks_content``
-with ``flow/content.mk``. It passed 14 of 14 checks: touched inputs, scripts
+A test that ran a chain of two stages with ``flow/content.mk`` was written
+while the rules were made, and then taken out of the repository, since the
+project does not keep tests of its build scripts. It passed 14 of 14 checks: touched inputs, scripts
 and make file, a comment in the make file and another thread count ran nothing.
 A comment in the input reran the first stage alone, and a changed input, a
 changed command and a changed input dated back an hour reran both. A dry run

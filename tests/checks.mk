@@ -183,12 +183,6 @@ CHECKS_SNAPSHOT := check-four-state-ldpc_top_snapshot check-kept-pins-ldpc_top_r
   $(foreach top,$(SNAPSHOT_TOPS),check-scan-$(top) check-vt-share-$(top) check-flat-timing-$(top) \
   $(top)-check-floorplan check-frozen-pins-$(top))
 
-# Content stamps on a dummy chain: a touched input rebuilds nothing and a changed one rebuilds
-# what follows it, and the same chain with plain prerequisites is seen failing
-.PHONY: content-test
-content-test:
-	$(CHECK_PYTHON) tests/test_content_stamps.py --content flow/content.mk --work build/checks_content
-
 # Groups
 # The quick checks need no layout and run in CI, with the tests that see them fail.
 .PHONY: checks checks-quick checks-test
@@ -197,4 +191,4 @@ checks: check-four-state check-schedule check-scan check-vt-share check-flat-tim
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
-  check-floorplan-final-test content-test
+  check-floorplan-final-test
