@@ -11,6 +11,12 @@ set spare_sites_channel 10
 set spare_sites_beside 5
 set spare_site_spread 6.0
 
+# Density of the new cells' placement
+# Placed by their neighbours alone, the patch crowded the strip west of the edge unit, and a
+# global route of the whole reduced top overflowed by 165 tracks there. Placed by the global
+# placer at this density, with every other cell locked, it overflowed by 4.
+set patch_density 0.5
+
 # Clock leaves take at most this many new flops each
 set clock_leaf_load_limit 6
 
@@ -212,6 +218,25 @@ proc spread_near_neighbours {insts fallback iterations} {
   }
 }
 
+# Place some cells by the global placer, with every other placed cell locked
+proc place_among_locked {insts density} {
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[current_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_placement -incremental -density $density -skip_io
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Follow a net through buffers and inverters to the next scan input, or to a scan output port
 # Returns {flop ITERM}, {port NAME} or nothing.
 proc next_chain_element {net} {
@@ -363,29 +388,72 @@ proc add_spare_cells {sites kinds tie_master} {
   return [dict create cells $cells flops $flops]
 }
 
-# Connect each flop's clock to the leaf of the nearest clk flop, a few new flops a leaf
+# Tell whether a net is driven from a port through plain buffers alone, so that a flop on it is
+# clocked as the port's own flops, behind no clock gate
+proc buffered_from_port {net port} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer [$driver getMaster]]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+# Connect each flop's clock to the nearest clk leaf, by the place of the leaf's buffer, a few new
+# flops a leaf
+# A leaf can spread its flops over 100 um of the strip west of the edge unit, so the nearest
+# flop's leaf may have its buffer far away.
 proc hang_on_clock_leaves {flops limit} {
-  set leaves {}
+  set leaves [dict create]
   foreach register [all_registers -clock [get_clocks clk] -edge_triggered] {
     set inst [[current_block] findInst [get_full_name $register]]
-    if {$inst eq "NULL" || [lsearch -exact $flops $inst] >= 0 || [$inst getMaster] eq "NULL"} {
+    if {$inst eq "NULL" || [lsearch -exact $flops $inst] >= 0} {
       continue
     }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
-    lassign [$inst getLocation] x y
-    lappend leaves [list $x $y [$clock getNet]]
+    set net [$clock getNet]
+    if {[dict exists $leaves [$net getName]]} {
+      continue
+    }
+    if {![buffered_from_port $net clk]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        dict set leaves [$net getName] [list $x $y $net]
+      }
+    }
   }
   set added [dict create]
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
+    dict for {name leaf} $leaves {
       lassign $leaf leaf_x leaf_y net
-      set name [$net getName]
       if {[dict exists $added $name] && [dict get $added $name] >= $limit} {
         continue
       }
@@ -401,7 +469,7 @@ proc hang_on_clock_leaves {flops limit} {
     [$inst findITerm CLK] connect $best
     dict incr added [$best getName]
   }
-  puts "Clock: [llength $flops] flops on [dict size $added] leaves"
+  puts "Clock: [llength $flops] flops on [dict size $added] of [dict size $leaves] leaves"
   return [dict keys $added]
 }
 

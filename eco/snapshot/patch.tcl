@@ -26,6 +26,8 @@ source $::env(PATCH_FILE)
 puts "Patch: [llength $patch_registers] registers, [llength $patch_cells] gates, [llength $patch_sinks] pins to reconnect"
 
 # Add the new registers as scan flops, and the new gates
+# A register's name holds brackets that are not a bus index, which the database keeps escaped as
+# it does for the registers read from the netlist.
 set added {}
 foreach entry $patch_registers {
   lassign $entry name master
@@ -33,7 +35,8 @@ foreach entry $patch_registers {
   if {$twin eq ""} {
     error "no scan twin for $master of $name"
   }
-  lappend added [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $name]
+  set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+  lappend added [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $escaped]
 }
 set registers $added
 foreach entry $patch_cells {
@@ -71,10 +74,11 @@ foreach entry $patch_sinks {
 }
 puts "Patch: [llength $removed] cells removed that drove only the changed pins"
 
-# Place the new gates near the cells that they connect
+# Place the new cells near the cells that they connect, then spread them
 set added [concat $added $patch_ties]
 set register_block [cells_centroid [instances_matching u_registers.*]]
 spread_near_neighbours $added $register_block 12
+place_among_locked $added $patch_density
 
 # Add the spares, hang every new flop on the clock tree and stitch it into a clk chain
 set chains [top_chain_flops $clk_scan_chains]
@@ -95,12 +99,16 @@ foreach inst $added {
     }
   }
 }
+# The old guides go too, or the router keeps to them and misses the new pins.
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
+  }
+  if {$net ne "NULL"} {
+    $net clearGuides
   }
 }
 
