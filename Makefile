@@ -110,14 +110,15 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_$(level)) ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --early $(EARLY_$(level)) --out build/signoff_early_$(level)))
 
 # Whole sign-off, partitions first, since the top needs their runs and views
-# The reduced outline, the ECO on the routed top, follows the base top. The project's own
-# checks follow, and every level runs even after one fails.
+# The reduced outline, the ECO on the routed top, follows the base top, and the snapshot ECO of
+# release 1.1 on both revisions comes last. The project's own checks follow, and every level
+# runs even after one fails.
 PARTITIONS := ldpc_engine ldpc_edge
-SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced
+SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_snapshot ldpc_top_reduced_snapshot
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
     $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner)))) \
-    ldpc_top_reduced-route
+    ldpc_top_reduced-route ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route
 	@failed=""; \
 	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \

@@ -949,6 +949,34 @@ strip is 8% of the die width rounded up to whole sites, 28.296 um, and the west
 column is sized by the same rule, so the east engines end before the new edge.
 ``eco/README.rst`` describes the ECO's stages and ``make`` targets.
 
+Release 1.1: snapshot read copy
+-------------------------------
+
+Release 1.1 changes the top's register block alone. A read of HOLD_INTERVAL
+(0x20) copies the interval number and the six counter snapshots into a read
+copy, and 0x21 to 0x27 read it back (*Mauritius-LDPC interface*, reading a
+coherent set). The copy keeps only the bits that the counters can set: three
+bit counters of 27 bits, two position counters of 17, the framing error
+counter of 32 and the interval number of 16, 163 flops. A core reset clears it
+and a register-port reset alone keeps it.
+
+The change is a functional ECO on the routed top of each revision of release
+1.0, made as the requirements describe one. The frozen RTL, model, testbench
+and scripts stay as they are, and make still rebuilds and signs off release
+1.0. The RTL, model and testbench changes are patches in ``eco/snapshot``,
+and synthesis of the patched copy gives the ECO's netlist of 14,673 cells, 605
+more than release 1.0's 14,068, of which 163 are the new registers. Partitions
+are not moved or rebuilt, and every pin of each revision stays where it is in
+release 1.0. The new flops are scan flops on the top's own clock tree, in the
+top's segments of clk chains 2 to 7, which grow from 4,220 and 4,221 flops to
+4,252 and 4,253 with the spare flops, within 3% of chains 0 and 1.
+
+The same ECO places spare cells in the top of both revisions, about 1% of the
+top's own cells, so that a later fix can be made in metal alone: 30 sites of
+one flop, NAND2, NOR2, AOI22, inverter and buffer each, inputs tied low, along
+the spine and the centre channel and beside the register block and the output
+pipe. ``eco/README.rst`` describes the stages and ``make`` targets.
+
 RTL freeze
 ----------
 

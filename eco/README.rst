@@ -1,5 +1,14 @@
-Reduced outline ECO
-===================
+====
+ECOs
+====
+
+Two ECOs start from routed databases that make rebuilds from the frozen RTL and
+scripts. The reduced outline gives up the east strip on the base top (release
+1.0). The snapshot read copy adds a register-block change and spare cells to the
+routed top of each revision (release 1.1).
+
+Reduced outline
+===============
 
 The outer decoder east of the block takes a full-height strip of 8% of the
 base width in its next revision. This ECO gives up that strip on the routed
@@ -97,3 +106,117 @@ DEF and sees the check fail on each.
 limits, the reduced bump file and a ``[frozen]`` table against the routed
 base. It keeps the ports, the logic, the pins but the east ones, and the pin
 order, and its goals hold the die to the reduced outline.
+
+Snapshot read copy
+==================
+
+Release 1.1 adds the read copy of the interval snapshot (0x20 to 0x27, see
+*Mauritius-LDPC interface*, register map) and spare cells to the top of both
+revisions, as a functional ECO on each revision's routed release 1.0 top. The
+frozen RTL, model, testbench and scripts stay as they are. The changes are
+patches in ``eco/snapshot/``, which make applies, in name order, to a copy in
+``build/ldpc_top_snapshot/source``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - What it does
+   * - ``make snapshot-source``
+     - Copies the RTL, testbench, model and case generator and applies the
+       patches.
+   * - ``make snapshot-synth``
+     - Synthesizes the patched RTL into the ECO's netlist,
+       ``build/ldpc_top_snapshot/synth/ldpc_top.v``.
+   * - ``make equivalence-ldpc_top_snapshot``
+     - Proves the ECO's netlist equal to the patched RTL.
+   * - ``make REVISION-patch``
+     - Adds the patch and the spares to the revision's routed release 1.0 top.
+   * - ``make REVISION-route``
+     - Routes, repairs, fills and merges the GDS, then counts the changed cells
+       and holds M7 out of the reserved bands.
+   * - ``make equivalence-placed-REVISION``
+     - Proves the routed netlist equal to the patched RTL, with scan_en held
+       low.
+
+REVISION is ``ldpc_top_snapshot`` for the base top, which starts from
+``build/ldpc_top/route/ldpc_top.odb``, or ``ldpc_top_reduced_snapshot`` for the
+reduced outline, which starts from ``build/ldpc_top_reduced/route/ldpc_top.odb``.
+Each stage saves ``build/REVISION/STAGE/ldpc_top.odb`` with its DEF, log and
+figures: ``patch`` (``snapshot/patch.tcl``), ``grt`` and ``drt``
+(``snapshot/route.tcl``), ``eco`` (the reduced outline's ``repair.tcl``, then
+the base's fast-corner hold repair) and ``route`` (the reduced outline's
+``finish.tcl``).
+
+Patch
+-----
+
+No tool computes a functional patch, so ``functional_patch.py`` finds it from
+three netlists: the release 1.0 synthesis, the ECO's synthesis and the
+revision's routed netlist. Registers, partition pins and ports are the leaves,
+matched by name.
+
+1. A register or partition input of the new netlist has changed when random
+   patterns on the leaves (8,192 of them) tell its new function from its old
+   one, or when it reads a new register. Synthesis maps unchanged logic
+   differently from run to run, so a difference of structure alone does not
+   count. Every output port must keep its function. For this RTL the 32 read
+   data registers change, and the 163 read copy registers are new.
+2. The fan-in of each changed pin is copied from the new netlist, gate by
+   gate, down to the leaves or to a net of the old netlist with the same
+   structure. Such a net is reused from the routed database only where its
+   net in the routed netlist takes the new net's values on every pattern.
+   Rebuffering in release 1.0 moved some gates' loads behind new inverters and
+   left the gates' own outputs complemented, and the first patch, which
+   trusted the structure alone, failed equivalence at ``reg_rdata[0]`` for
+   that reason (``runs/snapshot_1.rst``).
+3. New registers are placed as scan flops under their synthesized names, new
+   gates and nets take the prefix ``snapshot_``, and the changed pins move to
+   the new logic. Gates left with no load are removed, back to the registers.
+
+The new cells start at the mean place of the cells that they connect, and the
+global placer then spreads them at a density of 0.5 with every other cell
+locked. Placed by their neighbours alone, they crowded the strip west of the
+edge unit, beside the register block and the counters' pins, and the global
+route overflowed there.
+
+Spares
+------
+
+Thirty sites each hold one SDFHx1, NAND2x1, NOR2x1, AOI22x1, INVx2 and BUFx2,
+with every input on the site's own TIELOx1: ten along the spine, ten along the
+centre channel, and five each around the register block and the output pipe,
+found by query from the engines' outlines and those blocks' cells. The gates
+are marked dont_touch. The spare flop's D is tied low, and the flop is in a
+scan chain on the clk tree like every other flop.
+
+Clock and scan
+--------------
+
+Each new or spare flop joins the clk leaf whose buffer is nearest, among
+leaves that reach the clk port through buffers alone, and at most six new
+flops join one leaf. The top's clock tree keeps its buffers and places.
+
+Each spare flop goes into the chain just ahead of the nearest top flop of the
+clk chains that hold top flops (2 to 7). The new registers then fill those
+chains to even lengths, each chain's share in one group, in serpentine order,
+ahead of the chain's flop nearest to the group. The six chains grow from 4,220
+and 4,221 flops to 4,252 and 4,253, while chains 0 and 1 keep 4,374 and 4,372.
+
+Checks
+------
+
+``snapshot/changes.py`` compares the revision's final DEF with its release 1.0
+DEF and writes ``build/REVISION/route/changes.txt`` with the top cells added,
+moved, resized and removed, the spares and ties, and the place of each spare
+site. It fails if a partition moved or a tap changed.
+
+``signoff/ldpc_top_snapshot.toml`` and ``signoff/ldpc_top_reduced_snapshot.toml``
+sign off the two revisions with the base's limits and their own bump files.
+Their ``[frozen]`` table starts from the revision's routed release 1.0 DEF.
+The project's own checks on both 1.1 tops are listed in *Mauritius-LDPC
+verification*.

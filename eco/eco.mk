@@ -147,5 +147,5 @@ $(HANDOFF_DIR)/ldpc_top_reduced.pins.csv: $(call content,$(call handoff_pins_inp
 	$(call handoff_pins_command,ldpc_top_reduced,$(REDUCED_ROUTE).def) --out $@.new
 	@mv $@.new $@
 
-# Both revisions go into the hand-off
-handoff: $(REDUCED_HANDOFF_FILES)
+# Both revisions go into the hand-off of release 1.0
+handoff-1.0: $(REDUCED_HANDOFF_FILES)

@@ -125,3 +125,79 @@ $(1)-route: build/$(1)/route/ldpc_top.gds build/$(1)/route/changes.txt build/$(1
 .PHONY: $(1)-patch $(1)-route
 endef
 $(foreach revision,$(SNAPSHOT_REVISIONS),$(eval $(call snapshot_revision,$(revision))))
+
+# Hand-off views of release 1.1
+# Each revision's views go into build/handoff/1.1 under the revision's name, ldpc_top or
+# ldpc_top_reduced, and describe the same cell, ldpc_top. The views of release 1.0 stay in
+# build/handoff, written by make handoff-1.0.
+SNAPSHOT_HANDOFF_DIR := $(HANDOFF_DIR)/1.1
+SNAPSHOT_VIEW_ldpc_top_snapshot := ldpc_top
+SNAPSHOT_VIEW_ldpc_top_reduced_snapshot := ldpc_top_reduced
+snapshot_view_settings = VIEW_NAME=$(SNAPSHOT_VIEW_$(1)) HANDOFF_DIR=$(SNAPSHOT_HANDOFF_DIR) $(2)
+snapshot_handoff_files = $(addprefix $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).,gds v lef pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).latency $(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc))
+
+define snapshot_handoff
+$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).gds: $(call content,build/$(1)/route/ldpc_top.gds)
+	@mkdir -p $(SNAPSHOT_HANDOFF_DIR)
+	cp build/$(1)/route/ldpc_top.gds $$@
+
+$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).v: $(call content,build/$(1)/route/ldpc_top.v)
+	@mkdir -p $(SNAPSHOT_HANDOFF_DIR)
+	cp build/$(1)/route/ldpc_top.v $$@
+
+# Write the abstract, timing view, clock arrival and parasitics of each corner
+$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).%.lib: $(call content,build/$(1)/route/ldpc_top.odb $(SDC_ldpc_top_func) \
+    $(CLOSING_LIBRARY) flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)) \
+    $(call content_command,$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).lib,$(call snapshot_command,$(1),flow/stages/handoff.tcl,$(call snapshot_view_settings,$(1),TIMING_VIEW=1)))
+	@mkdir -p $(SNAPSHOT_HANDOFF_DIR)
+	$(call snapshot_command,$(1),flow/stages/handoff.tcl,$(call snapshot_view_settings,$(1),TIMING_VIEW=1 VIEW_CORNER=$$*)) \
+	  > $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).$$*.log 2>&1 \
+	  || { tail -20 $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).$$*.log; exit 1; }
+
+$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).%.latency $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).%.spef: \
+    $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).%.lib ;
+
+$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).lef: $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).SS.lib ;
+
+# Write each mode's constraints as the timer reads them
+$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).%.sdc: $(call content,build/$(1)/route/ldpc_top.odb constraints/ldpc_top.func.sdc \
+    constraints/ldpc_top.shift.sdc $(CLOSING_LIBRARY) flow/stages/handoff_sdc.tcl) \
+    $(call content_command,$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).sdc,$(call snapshot_command,$(1),flow/stages/handoff_sdc.tcl,$(call snapshot_view_settings,$(1))))
+	@mkdir -p $(SNAPSHOT_HANDOFF_DIR)
+	$(call snapshot_command,$(1),flow/stages/handoff_sdc.tcl,$(call snapshot_view_settings,$(1),SDC=constraints/ldpc_top.$$*.sdc HANDOFF_MODE=$$*)) \
+	  > $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).$$*.sdc.log 2>&1 \
+	  || { tail -20 $(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).$$*.sdc.log; exit 1; }
+
+# Write the pin order per edge, and hold the abstract and timing views to the netlist's ports
+$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).pins.csv: \
+    $(call content,$(call handoff_pins_inputs,1.1/$(SNAPSHOT_VIEW_$(1)),build/$(1)/route/ldpc_top.def)) \
+    $(call content_command,$(SNAPSHOT_HANDOFF_DIR)/$(SNAPSHOT_VIEW_$(1)).pins.csv,$(call handoff_pins_command,1.1/$(SNAPSHOT_VIEW_$(1)),build/$(1)/route/ldpc_top.def))
+	$(call handoff_pins_command,1.1/$(SNAPSHOT_VIEW_$(1)),build/$(1)/route/ldpc_top.def) --out $$@.new
+	@mv $$@.new $$@
+endef
+$(foreach revision,$(SNAPSHOT_REVISIONS),$(eval $(call snapshot_handoff,$(revision))))
+
+# Gather the views of release 1.1, both revisions, and fail on any that is missing or empty
+SNAPSHOT_HANDOFF_FILES := $(foreach revision,$(SNAPSHOT_REVISIONS),$(call snapshot_handoff_files,$(revision)))
+handoff: $(SNAPSHOT_HANDOFF_FILES)
+	@for file in $^; do \
+	  test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; \
+	done
+	@ls -l $^
+	@echo "handoff: $(words $^) files in $(SNAPSHOT_HANDOFF_DIR)"
+
+.PHONY: handoff
+
+# Draw each 1.1 top as the base's
+define snapshot_picture
+build/$(1)/route/ldpc_top.png: $(call content,build/$(1)/route/ldpc_top.odb flow/stages/route_picture.tcl) \
+    $(call content_command,build/$(1)/route/ldpc_top.png,$(call route_picture_command,build/$(1)))
+	$(call route_picture_command,build/$(1)) > build/$(1)/route/picture.log 2>&1 \
+	  || { tail -20 build/$(1)/route/picture.log; exit 1; }
+
+$(1)-route-picture: build/$(1)/route/ldpc_top.png
+.PHONY: $(1)-route-picture
+endef
+$(foreach revision,$(SNAPSHOT_REVISIONS),$(eval $(call snapshot_picture,$(revision))))

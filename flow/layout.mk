@@ -340,12 +340,12 @@ $(HANDOFF_DIR)/ldpc_top.pins.csv: $(call content,$(call handoff_pins_inputs,ldpc
 	$(call handoff_pins_command,ldpc_top,$(HANDOFF_ROUTE).def) --out $@.new
 	@mv $@.new $@
 
-# Gather the views, and fail on any that is missing or empty
-handoff: $(HANDOFF_FILES)
+# Gather the views of release 1.0, and fail on any that is missing or empty
+handoff-1.0: $(HANDOFF_FILES)
 	@for file in $^; do \
 	  test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; \
 	done
 	@ls -l $^
 	@echo "handoff: $(words $^) files in $(HANDOFF_DIR)"
 
-.PHONY: handoff
+.PHONY: handoff-1.0

@@ -11,10 +11,28 @@ def = "build/ldpc_top_snapshot/route/ldpc_top.def"
 gds = "build/ldpc_top_snapshot/route/ldpc_top.gds"
 
 # What the ECO keeps of its revision's routed release 1.0 top
+# The top's clock tree keeps its cells and places. The new registers and the spare flops join
+# its leaves, so they are excepted as sinks.
 [frozen]
 start = "build/ldpc_top/route/ldpc_top.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a functional ECO in the top alone, which moves no pin and keeps the die"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_registers.hold_*", "spare_*"]
+reason = "a functional ECO in the top alone, which moves no pin, keeps the die, and adds the new registers and the spare flops to the clk tree's leaves"
+
+# The change: about 780 cells of the patch and 240 spares and ties, with the repair's buffers
+# on the changed nets, and the old read multiplexer, about 200 cells, taken out. Only the cells
+# that the repair resizes may move.
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 100
 
 # Power of the partitions
 # The drop assumes 3 mW for each register file, where their typical Liberty gives 5.5 mW at

@@ -180,6 +180,7 @@ check-floorplan-final-test:
 	  $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef))
 
 CHECKS_SNAPSHOT := check-four-state-ldpc_top_snapshot check-kept-pins-ldpc_top_reduced_snapshot \
+  equivalence-ldpc_top_snapshot equivalence-placed-ldpc_top_snapshot equivalence-placed-ldpc_top_reduced_snapshot \
   $(foreach top,$(SNAPSHOT_TOPS),check-scan-$(top) check-vt-share-$(top) check-flat-timing-$(top) \
   $(top)-check-floorplan check-frozen-pins-$(top))
 
