@@ -139,3 +139,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Read copy runs, from the copy's testbench and the cases in eco/snapshot/cases
+[[extra_bench]]
+top = "ldpc_tb"
+files = ["build/ldpc_top_snapshot/source/tb/ldpc_tb_protocol.sv", "build/ldpc_top_snapshot/source/tb/ldpc_tb.sv"]
+plusargs = ["+test=hold_sets +case=hold_interval_1", "+test=hold_sets +case=hold_interval_2",
+            "+test=hold_resets +case=hold_interval_1", "+test=hold_readers +case=hold_interval_1"]
