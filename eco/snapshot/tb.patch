@@ -10,7 +10,7 @@
    string cases_folder = "tests/cases";
  
    function automatic string case_file(input string name);
-@@ -1193,6 +1194,445 @@
+@@ -1193,6 +1194,449 @@
      run_register_resets();
    endtask
  
@@ -401,22 +401,26 @@
 +    check(hold_retried == 1, $sformatf("%0d sets changed, only the one cut by the core reset should", hold_retried));
 +  endtask
 +
-+  // Writes to the read copy's addresses during traffic
++  // Writes to the read copy's addresses, and reads of addresses one bit away from HOLD_INTERVAL, during traffic
 +  task automatic hold_writes();
 +    logic [31:0] result;
 +    logic [31:0] discard;
 +    logic [15:0] number;
++    logic [7:0]  neighbours [0:4];
++    neighbours = '{8'h28, 8'h30, 8'h00, 8'h60, 8'hA0};
 +    snapshot_read(ADDRESS_HOLD_INTERVAL, result);
 +    number = result[15:0];
 +    for (int index = 0; index <= SNAP_COUNTERS + 1; index++) begin
 +      register_write(ADDRESS_HOLD_INTERVAL + 8'(index), 32'hFFFF_FFFF);
 +    end
-+    wait_cycles(300);
++    foreach (neighbours[index]) begin
++      register_expect(neighbours[index], neighbours[index] == ADDRESS_ID ? ID_VALUE : 32'h0, "address beside HOLD_INTERVAL");
++    end
 +    snapshot_read(ADDRESS_SNAP_INTERVAL, result);
 +    check(result[15:0] != number, "no interval ended while the read copy was written");
 +    snapshot_read(ADDRESS_HOLD_CHECK, result);
 +    for (int index = 1; index <= SNAP_COUNTERS; index++) snapshot_read(ADDRESS_HOLD_INTERVAL + 8'(index), discard);
-+    note($sformatf("writes to 0x20 to 0x27 took no copy: HOLD_CHECK still reads interval %0d", result[15:0]));
++    note($sformatf("writes to 0x20 to 0x27 and reads beside them took no copy: HOLD_CHECK still reads interval %0d", result[15:0]));
 +  endtask
 +
 +  // One reader taking sets until one is coherent
@@ -442,7 +446,7 @@
 +  // Two readers whose sets interleave through the port, and writes to the copy
 +  task automatic run_hold_readers();
 +    start_hold_case();
-+    wait_cycles(1500);
++    wait_cycles(800);
 +    hold_writes();
 +    fork
 +      hold_reader(0, 3, 0);
@@ -456,7 +460,7 @@
    // Watchdog
    localparam int WATCHDOG_CYCLES = 80000;
  
-@@ -1221,6 +1661,9 @@
+@@ -1221,6 +1665,9 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -466,7 +470,7 @@
      void'($value$plusargs("cases=%s", cases_folder));
      void'($value$plusargs("case=%s", chosen_case));
      void'($urandom(seed));
-@@ -1240,6 +1683,9 @@
+@@ -1240,6 +1687,9 @@
        "registers": run_registers();
        "interval": run_interval();
        "case": run_case_list(chosen_case);
