@@ -2,9 +2,9 @@ Read copy testbench runs
 ========================
 
 Release 1.1 adds a read copy of the interval snapshot at 0x20 to 0x27. The
-testbench runs below were written from the interface text alone, as a patch to
-the snapshot copy's testbench (``eco/snapshot/tb.patch``), with the cases in
-``eco/snapshot/cases``. The RTL patch was read only after they were written.
+testbench runs below were written from *Mauritius-LDPC interface* alone, as a
+patch to the snapshot copy's testbench (``eco/snapshot/tb.patch``), with the
+cases in ``eco/snapshot/cases``. The RTL patch was read only after they were written.
 Each run was simulated in Verilator on the release 1.0 RTL (``rtl/`` with the
 copy's testbench, from a hand-written file list in the build folder) and on the
 patched copy, and again in the project's simulator (``SIM_RTL``).
