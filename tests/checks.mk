@@ -161,6 +161,23 @@ $(foreach top,$(SNAPSHOT_TOPS),$(eval $(call check_snapshot_top,$(top))))
 check-kept-pins-ldpc_top_reduced_snapshot:
 	$(CHECK_PYTHON) scripts/check_kept_pins.py --base $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced_snapshot)
 
+# Read copy runs of the patched testbench, which sign-off simulates in coverage and mutants alone
+# The test runs them on the release 1.0 RTL, which has no read copy, and sees every run fail.
+HOLD_RUNS := --run "+test=hold_sets +case=hold_interval_1" --run "+test=hold_sets +case=hold_interval_2" \
+  --run "+test=hold_resets +case=hold_interval_1" --run "+test=hold_readers +case=hold_interval_1"
+SNAPSHOT_BENCH := $(addprefix $(SNAPSHOT_SOURCE)/tb/,ldpc_tb_protocol.sv ldpc_tb.sv)
+.PHONY: check-hold-runs check-hold-runs-test
+check-hold-runs: $(SNAPSHOT_SOURCE)/patched
+	$(CHECK_PYTHON) scripts/check_bench_runs.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_snapshot.json \
+	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) \
+	  $(HOLD_RUNS) --work build/checks_hold_runs
+
+check-hold-runs-test: $(SNAPSHOT_SOURCE)/patched
+	$(CHECK_PYTHON) scripts/check_bench_runs.py --simulator "$(SIM_RTL)" --design designs/ldpc_top.json \
+	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) \
+	  $(foreach file,$(SNAPSHOT_BENCH),--bench-file $(file)) $(HOLD_RUNS) --expect fail \
+	  --work build/checks_hold_runs/release_1_0
+
 # Four-state run of the patched copy of the RTL, which both 1.1 tops share
 .PHONY: check-four-state-ldpc_top_snapshot
 check-four-state-ldpc_top_snapshot: $(SNAPSHOT_SOURCE)/patched
@@ -179,7 +196,7 @@ check-floorplan-final-test:
 	  --reduced $(CHECK_DEF_ldpc_top_reduced_snapshot) --base $(CHECK_DEF_ldpc_top) \
 	  $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef))
 
-CHECKS_SNAPSHOT := check-four-state-ldpc_top_snapshot check-kept-pins-ldpc_top_reduced_snapshot \
+CHECKS_SNAPSHOT := check-four-state-ldpc_top_snapshot check-hold-runs check-kept-pins-ldpc_top_reduced_snapshot \
   equivalence-ldpc_top_snapshot equivalence-placed-ldpc_top_snapshot equivalence-placed-ldpc_top_reduced_snapshot \
   $(foreach top,$(SNAPSHOT_TOPS),check-scan-$(top) check-vt-share-$(top) check-flat-timing-$(top) \
   $(top)-check-floorplan check-frozen-pins-$(top))
@@ -192,4 +209,4 @@ checks: check-four-state check-schedule check-scan check-vt-share check-flat-tim
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
-  check-floorplan-final-test
+  check-floorplan-final-test check-hold-runs-test
