@@ -6,7 +6,10 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. They worked concrete cases through the plan,
 recomputed its budgets and kept only faults that they could show with a failing
 case. The plan was then fixed, and *Mauritius-LDPC specification* carries each
-fix. A later change to the architecture gets the same review.
+fix. A later change to the architecture gets the same review. R19 to R21 are
+the findings of the review of release 1.1, the read copy of the snapshot and
+the top's spare cells, and *Mauritius-LDPC interface* and the specification's
+section on release 1.1 carry their fixes.
 
 The last column names what covers each finding, which is testbench runs, the
 model and generator tests, the project's own checks (four-state, schedule model
@@ -256,6 +259,46 @@ and after its fix.
        ``test_zero_posterior_takes_channel_sign`` passed on the old model and
        fail on a copy with the tie rule changed. zero_posterior in the bench's
        case run matched every decision on the old RTL.
+   * - R19
+     - Release 1.1's plan first turned 0x11 to 0x16 into the read copy. A loop
+       that reads only SNAP_UNCORRECTED once an interval would then read 0
+       forever after a core reset, or one old copy forever, and a reader that
+       reads 0x11 to 0x16 before 0x10 would get the previous set under the
+       current interval number.
+     - Medium
+     - 0x10 to 0x16 stay live as in release 1.0. A read of 0x20 takes the
+       copy, which 0x21 to 0x26 read back.
+     - The release 1.0 runs ``registers`` and ``interval``, with the other ten,
+       pass unchanged on the patched RTL in the bench check of
+       ``signoff/ldpc_top_snapshot.toml``.
+   * - R20
+     - A core reset or a second reader in mid-set gives a mixed set that
+       nobody can detect: 0x10 returns 5, a core reset clears the copy, and
+       0x12 to 0x16 read 0; reader B's copy of interval N + 1 replaces reader
+       A's copy of N while A still reads. A closing read of the live 0x10 never
+       matches at INTERVAL 1.
+     - Medium
+     - The copy keeps its interval number (16 more flops, 163 in all), read
+       back at 0x27 without taking a copy. A set is 0x20, 0x21 to 0x26, 0x27,
+       read again when 0x27 differs.
+     - ``hold_sets`` at INTERVAL 1 and 2, ``hold_resets`` (a core reset and a
+       register-port reset each alone in mid-set, and 0x20 and 0x27 in the
+       first cycle after each reset) and ``hold_readers`` (two interleaved
+       readers, and writes to 0x20 to 0x27) pass on the patched RTL and fail
+       on the release 1.0 RTL (``make check-hold-runs check-hold-runs-test``,
+       ``runs/snapshot_bench.rst``).
+   * - R21
+     - Spare flops and the new flops break the project's scan checks. The scan
+       shift check counts every SDFH and SDFL cell as in a chain, so about 30
+       unstitched spare flops fail it on both 1.1 tops, and 147 new flops on
+       a 4,374-flop chain make the spread 6.7%, over the floorplan check's 5%.
+     - Medium
+     - Spare flops are scan flops in the chains with D tied low. The new flops
+       go on the 4,220- and 4,221-flop chains.
+     - The scan shift simulation through all nine chains and the floorplan
+       check on both 1.1 tops (``check-scan-TOP``, ``TOP-check-floorplan``):
+       3,989 of 3,989 scan flops in chains, clk chains 4,252 to 4,374, 2.8%
+       apart. ``check-scan-test`` sees the check fail on a spare flop left out.
 
 Noted for the specification
 ===========================

@@ -546,7 +546,7 @@ To take a coherent set, you read:
 
 When HOLD_CHECK equals the value that HOLD_INTERVAL returned, every counter read
 in between belongs to that interval. When they differ, the read copy changed
-during the set, and you read the whole set again. Two things change it:
+during the set, and you read the whole set again. Only two things change it:
 
 - A core reset clears the read copy to 0, as it clears the snapshot. A set
   that began before the reset ends with HOLD_CHECK at 0, unless another read of
@@ -565,8 +565,9 @@ value that a requester last read 65,536 intervals earlier, the check can pass on
 set taken across those intervals. At the shortest interval that takes over 6 ms,
 far longer than a set.
 
-A register-port reset alone keeps the read copy. Writes to 0x20 to 0x27 are
-acknowledged and ignored, take no copy, and read 0 like every other write.
+A register-port reset alone keeps the read copy. A write to 0x20 to 0x27 is
+acknowledged with reg_rdata at 0, like every other write, and changes nothing:
+it takes no copy.
 
 Release 1.0 has no read copy: 0x20 to 0x27 read 0 there, like every address
 outside its map. A reader written for release 1.0 reads 0x10 to 0x16 and sees
@@ -644,9 +645,10 @@ Where requests meet
        read copy. A requester whose HOLD_CHECK equals its HOLD_INTERVAL value
        has a coherent set.
    * - You read HOLD_INTERVAL or HOLD_CHECK in the first cycle after a reset
-     - After a core reset, both read 0 until the first interval completes and
-       is copied. After a register-port reset alone, HOLD_CHECK returns the
-       copy taken before it.
+     - After a core reset, HOLD_INTERVAL reads 0 until the first interval
+       completes, and HOLD_CHECK reads 0 until a read of HOLD_INTERVAL copies
+       a completed interval. After a register-port reset alone, HOLD_CHECK
+       returns the copy taken before it.
    * - A framing error and an interval end fall close together
      - Framing errors are counted as the beats arrive, six positions or more
        ahead of the position that ends an interval. Which of two neighbouring
