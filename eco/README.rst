@@ -189,8 +189,9 @@ Spares
 
 Thirty sites each hold one SDFHx1, NAND2x1, NOR2x1, AOI22x1, INVx2 and BUFx2,
 with every input on the site's own TIELOx1: ten along the spine, ten along the
-centre channel, and five each around the register block and the output pipe,
-found by query from the engines' outlines and those blocks' cells. The gates
+centre channel, and five each beside the register block and the output pipe,
+found by query from the engines' outlines and the places of those blocks' own
+cells, picked evenly in the order of their height. The gates
 are marked dont_touch. The spare flop's D is tied low, and the flop is in a
 scan chain on the clk tree like every other flop.
 

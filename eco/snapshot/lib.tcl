@@ -9,7 +9,6 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_sites_spine 10
 set spare_sites_channel 10
 set spare_sites_beside 5
-set spare_site_spread 6.0
 
 # Density of the new cells' placement
 # Placed by their neighbours alone, the patch crowded the strip west of the edge unit, and a
@@ -335,16 +334,19 @@ proc spare_sites {} {
   for {set index 0} {$index < $::spare_sites_channel} {incr index} {
     lappend sites [list [expr {$west + ($east - $west) * $index / ($::spare_sites_channel - 1)}] $channel_y]
   }
+
+  # Beside a block, the sites are the places of its own cells, evenly picked in the order of
+  # their height, since the register block wraps around the edge unit's south-west corner and
+  # its centre lies inside the edge unit
   foreach pattern {u_registers.* u_output_pipe.*} {
-    lassign [cells_centroid [instances_matching $pattern]] x y
-    set step [to_dbu $::spare_site_spread]
+    set places {}
+    foreach inst [instances_matching $pattern] {
+      lappend places [$inst getLocation]
+    }
+    set places [lsort -integer -index 1 [lsort -integer -index 0 $places]]
+    set count [llength $places]
     for {set index 0} {$index < $::spare_sites_beside} {incr index} {
-      set angle [expr {2 * 3.14159265 * $index / $::spare_sites_beside}]
-      set site_x [expr {round($x + $step * cos($angle))}]
-      set site_y [expr {round($y + $step * sin($angle))}]
-      set site_x [expr {max([$die xMin] + [to_dbu 1], min([$die xMax] - [to_dbu 3], $site_x))}]
-      set site_y [expr {max([$die yMin] + [to_dbu 1], min([$die yMax] - [to_dbu 1], $site_y))}]
-      lappend sites [list $site_x $site_y]
+      lappend sites [lindex $places [expr {($count * (2 * $index + 1)) / (2 * $::spare_sites_beside)}]]
     }
   }
   return $sites
