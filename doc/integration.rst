@@ -14,18 +14,23 @@ resets and modes. These notes give what you need to place, connect and time
 the block in a chip.
 
 Release 1.0 (commit d4d3c2e) is signed off at every level in both revisions.
-See `Known limits and open items`_ for what its checks leave uncovered.
+Release 1.1 adds a read copy of the interval snapshot and spare cells to the
+top of both revisions, by a functional ECO that moves no pin (see
+`Revisions`_). See `Known limits and open items`_ for what the checks leave
+uncovered.
 
 
 What you receive
 ================
 
-``make handoff`` writes the views of both revisions into ``build/handoff/``
-from the routed tops as they stand (for release 1.0, those of
-``runs/release_1_0.rst``), the base as ``ldpc_top.*`` and the reduced
-outline as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top. It never
-reruns a layout, so run ``make ldpc_top-route ldpc_top_reduced-route``
-first. Each corner's views come from
+``make handoff`` writes the views of release 1.1 into ``build/handoff/1.1/``
+from the routed 1.1 tops as they stand, the base as ``ldpc_top.*`` and the
+reduced outline as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top.
+``make handoff-1.0`` writes release 1.0's views of both revisions into
+``build/handoff/`` under the same names (those of ``runs/release_1_0.rst``).
+Neither reruns a layout, so run ``make ldpc_top_snapshot-route
+ldpc_top_reduced_snapshot-route`` (or, for release 1.0, ``make ldpc_top-route
+ldpc_top_reduced-route``) first. Each corner's views come from
 a session of its own, with the constraints' port driver left out, since the
 timing model would count it into every arc.
 
@@ -119,6 +124,75 @@ south and north pins, and the reserved bands.
 ``build/ldpc_top_reduced/route/changes.txt`` names every moved cell and counts
 the added and resized ones. The netlist of the reduced revision keeps every
 cell and connection of the base but buffers and sizes.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read copy of the snapshot (registers 0x20 to 0x27 in
+*Mauritius-LDPC interface*) and spare cells to the top of each revision. It is
+made by a functional ECO on that revision's routed release 1.0 top
+(``eco/README.rst``). The partitions, their places and clock trees, the power
+grid, the outline and every pin are those of the revision's release 1.0 top,
+so a chip floorplanned for release 1.0 takes release 1.1 as it is. A reader
+written for release 1.0 sees no change at 0x00 to 0x16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base
+     - Reduced
+   * - Top cells added
+     - 1,091 and 240 spares and ties
+     - 1,088 and 240 spares and ties
+   * - Top cells removed, resized, moved
+     - 203, 145, 18
+     - 203, 147, 20
+   * - Read copy
+     - 163 scan flops in the strip west of the edge unit and along its
+       south side
+     - The same
+   * - Scan chains
+     - Chains 2 to 7 grow from 4,220 and 4,221 flops to 4,252 and 4,253
+     - The same
+
+The removed cells are the old read multiplexer's. The added ones are the read
+copy, its multiplexer, the ties of the spares and the buffers that repair
+added on the changed nets.
+
+Spare cells
+~~~~~~~~~~~
+
+Thirty sites each hold one SDFHx1_ASAP7_75t_R, NAND2x1, NOR2x1, AOI22x1, INVx2
+and BUFx2, all RVT, with every gate input on a TIELOx1 of the site. The spare
+flop's D has a tie of its own, its clock is a clk leaf and its scan input and
+output are in a clk chain, so you rewire a spare flop by its D and QN alone.
+The gates are marked dont_touch. A fix in metal alone can use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Sites
+     - Base (um)
+     - Reduced (um)
+   * - spare_0 to spare_9
+     - Along the spine at x 176.5, from y 10.0 to 234.4, 25 um apart
+     - The same
+   * - spare_10 to spare_19
+     - Along the centre channel at y 122, from x 38.3 to 314.5
+     - The same
+   * - spare_20 to spare_24
+     - Beside the register block: (22.7, 9.5), (1.8, 53.4), (3.1, 72.8),
+       (2.7, 92.8), (30.9, 120.3)
+     - Beside the register block, as listed in ``changes.txt``
+   * - spare_25 to spare_29
+     - Beside the output pipe, from (302.0, 121.6) to (323.8, 122.7)
+     - Beside the output pipe, moved west with it
+
+``build/REVISION/route/changes.txt`` lists every site's place and cells, where
+REVISION is ``ldpc_top_snapshot`` or ``ldpc_top_reduced_snapshot``.
 
 Outline and pins
 ================

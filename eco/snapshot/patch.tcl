@@ -74,22 +74,25 @@ foreach entry $patch_sinks {
 }
 puts "Patch: [llength $removed] cells removed that drove only the changed pins"
 
-# Place the new cells near the cells that they connect, then spread them
+# Place the new cells near the cells that they connect, spread them and legalize them alone
 set added [concat $added $patch_ties]
 set register_block [cells_centroid [instances_matching u_registers.*]]
 spread_near_neighbours $added $register_block 12
 place_among_locked $added $patch_density
+legalize_only $added
 
-# Add the spares, hang every new flop on the clock tree and stitch it into a clk chain
+# Add the spares and legalize them alone
+# Clock leaves and chain places are chosen from legal places, since the legalizer can carry
+# a cell tens of microns in the crowded strip west of the edge unit.
 set chains [top_chain_flops $clk_scan_chains]
 set spares [add_spare_cells [spare_sites] $spare_kinds $spare_tie]
+legalize_only [dict get $spares cells]
+set added [concat $added [dict get $spares cells]]
+
+# Hang every new flop on the clock tree and stitch it into a clk chain
 set leaves [hang_on_clock_leaves [concat $registers [dict get $spares flops]] $clock_leaf_load_limit]
 set stitched [stitch_into_chains $registers [dict get $spares flops] $chains]
 set touched [concat $touched $leaves [dict get $stitched nets]]
-
-# Legalize the new cells alone
-set added [concat $added [dict get $spares cells]]
-legalize_only $added
 
 # Take up the wires of every net that changed
 foreach inst $added {
