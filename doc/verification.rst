@@ -151,6 +151,53 @@ cycles between two dec_last beats of its unstalled stream, and fails above
 hold to at most 96. It reads 96 in ``runs/signoff.csv``.
 
 
+Read copy runs of release 1.1
+-----------------------------
+
+Release 1.1's testbench is a patch to a copy of the testbench
+(``eco/snapshot/tb.patch``), and its two cases, ``hold_interval_1`` and
+``hold_interval_2``, 60 positions at INTERVAL 1 and 2 with one framing error
+in interval 1, are written by a patch to the case generator and stand in
+``eco/snapshot/cases``. The runs below were written from the interface text
+alone. Every read of 0x21 to 0x27 is held to the model's record of the interval
+that the last read of HOLD_INTERVAL returned, or to 0 after a core reset, and
+every read of 0x10 or 0x20 must return an interval number between the
+positions counted before the request and those counted at the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Covers
+   * - hold_sets, case hold_interval_1
+     - Sets of 0x20, 0x21 to 0x26 in a random order and 0x27, back to back at
+       full rate at INTERVAL 1. A set whose 0x27 equals its 0x20 is checked
+       against the model. With one reader and no reset none may be read again,
+       and at least one live set of 0x10 to 0x16 must mix intervals.
+   * - hold_sets, case hold_interval_2
+     - The same at INTERVAL 2.
+   * - hold_resets
+     - A register-port reset alone in mid-set, with a read cut by it and
+       HOLD_CHECK in the first cycle after it, a HOLD_INTERVAL read held
+       through a register-port reset, a core reset alone in mid-set with
+       HOLD_CHECK in the first cycle after it, and HOLD_INTERVAL in the first
+       cycle after a core reset.
+   * - hold_readers
+     - Writes to 0x20 to 0x27, which take no copy, reads of neighbouring
+       addresses, which take none either, and two readers whose sets
+       interleave through the one port, each until it has three coherent sets.
+
+Sign-off's bench check runs the twelve runs of the design file, so the four run
+as an ``[[extra_bench]]`` of both release 1.1 configurations, in coverage and
+mutants, where each must pass with no mutant on. ``make check-hold-runs`` runs
+them in the project's simulator, and ``make check-hold-runs-test`` runs them on
+release 1.0's RTL, where each fails (8, 8, 15 and 10 errors).
+``runs/snapshot_bench.rst`` records both, with the hand changes of the read
+copy that the runs catch. The twelve runs of release 1.0 pass unchanged on the
+patched RTL in the bench check of ``signoff/ldpc_top_snapshot.toml``.
+
+
 Sign-off's function checks
 ==========================
 
