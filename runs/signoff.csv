@@ -66,3 +66,37 @@ ldpc_top_reduced,setup_slack_ns,0.144035
 ldpc_top_reduced,synth_cells,14063
 ldpc_top_reduced,timed_endpoints,19852
 ldpc_top_reduced,wire_length_um,330412
+ldpc_top_reduced_snapshot,bench_cycles,6238
+ldpc_top_reduced_snapshot,bench_steady_from_ns,1110
+ldpc_top_reduced_snapshot,bench_steady_to_ns,5526
+ldpc_top_reduced_snapshot,bench_step_cycles,96
+ldpc_top_reduced_snapshot,cell_area_um2,2940.23
+ldpc_top_reduced_snapshot,core_area_um2,78155.7
+ldpc_top_reduced_snapshot,die_area_um2,79380.5
+ldpc_top_reduced_snapshot,excepted_endpoints,1008
+ldpc_top_reduced_snapshot,exceptions,14
+ldpc_top_reduced_snapshot,hold_slack_ns,0.00986
+ldpc_top_reduced_snapshot,max_delays_ns,1
+ldpc_top_reduced_snapshot,period_ns,1
+ldpc_top_reduced_snapshot,power_mw,149.872
+ldpc_top_reduced_snapshot,setup_slack_ns,0.152749
+ldpc_top_reduced_snapshot,synth_cells,14668
+ldpc_top_reduced_snapshot,timed_endpoints,20564
+ldpc_top_reduced_snapshot,wire_length_um,344492
+ldpc_top_snapshot,bench_cycles,6238
+ldpc_top_snapshot,bench_steady_from_ns,1110
+ldpc_top_snapshot,bench_steady_to_ns,5526
+ldpc_top_snapshot,bench_step_cycles,96
+ldpc_top_snapshot,cell_area_um2,2935.45
+ldpc_top_snapshot,core_area_um2,85008.7
+ldpc_top_snapshot,die_area_um2,86294.6
+ldpc_top_snapshot,excepted_endpoints,1008
+ldpc_top_snapshot,exceptions,14
+ldpc_top_snapshot,hold_slack_ns,0.009467
+ldpc_top_snapshot,max_delays_ns,1
+ldpc_top_snapshot,period_ns,1
+ldpc_top_snapshot,power_mw,149.828
+ldpc_top_snapshot,setup_slack_ns,0.161138
+ldpc_top_snapshot,synth_cells,14668
+ldpc_top_snapshot,timed_endpoints,20564
+ldpc_top_snapshot,wire_length_um,342703
