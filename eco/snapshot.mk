@@ -47,7 +47,8 @@ snapshot_patch_command = python3 eco/functional_patch.py --old build/ldpc_top/sy
   --routed $(SNAPSHOT_FROM_$(1)).v $(foreach lef,$(SNAPSHOT_LEFS),--lef $(lef)) \
   $(foreach lib,$(LIB_SS),--lib $(lib)) --prefix snapshot_
 snapshot_changes_command = python3 eco/snapshot/changes.py --start $(SNAPSHOT_FROM_$(1)).def --final build/$(1)/route/ldpc_top.def \
-  --fill FILLER --tap TAPCELL --spare 'spare_' --tie TIE $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),--block $(block))
+  --fill FILLER --tap TAPCELL --spare 'spare_' --tie TIE $(foreach block,$(LAYOUT_BLOCKS_ldpc_top),--block $(block)) \
+  --png build/$(1)/route/changes.png
 
 define snapshot_revision
 # Find the changed logic and what of the routed database it can reuse
@@ -105,7 +106,8 @@ build/$(1)/route/ldpc_top.gds: $(call content,build/$(1)/route/ldpc_top.def flow
 	$(call top_gds_command,build/$(1)/route/ldpc_top.def,build/$(1)/route/ldpc_top.gds) > build/$(1)/route/gds.log 2>&1 \
 	  || { tail -20 build/$(1)/route/gds.log; exit 1; }
 
-# Count the top cells that were added, moved, resized and removed, and where the spares stand
+# Count the top cells that were added, moved, resized and removed, and where the spares stand,
+# and draw them on a map
 build/$(1)/route/changes.txt: $(call content,$(SNAPSHOT_FROM_$(1)).def build/$(1)/route/ldpc_top.def eco/snapshot/changes.py) \
     $(call content_command,build/$(1)/route/changes.txt,$(call snapshot_changes_command,$(1)))
 	$(call snapshot_changes_command,$(1)) --out $$@.new || { rm -f $$@.new; exit 1; }

@@ -30,3 +30,11 @@ top_route_6,ldpc_top,signoff,149.0,0.0,10.5,54,0,2785.4,18649
 ldpc_top_reduced_3,ldpc_top_reduced,signoff,143.6,0.0,9.9,13,0,2790.6,18681
 top_route_7,ldpc_top,signoff,149.2,0.0,10.5,54,0,2785.3,18648
 ldpc_top_reduced_4,ldpc_top_reduced,signoff,144.0,0.0,9.9,13,0,2790.6,18681
+snapshot_1,ldpc_top_snapshot,route,100.4,0.0,11.1,416,,,
+snapshot_1,ldpc_top_reduced_snapshot,route,139.4,0.0,11.3,,,,
+snapshot_2,ldpc_top_snapshot,route,127.8,0.0,11.3,246,,,
+snapshot_2,ldpc_top_reduced_snapshot,signoff,117.3,0.0,2.3,751,0,2940.8,
+snapshot_3,ldpc_top_snapshot,signoff,182.8,0.0,9.7,19,,,
+snapshot_3,ldpc_top_reduced_snapshot,signoff,167.5,0.0,9.9,39,,,
+snapshot_4,ldpc_top_snapshot,signoff,161.1,0.0,9.5,1,0,2935.5,19766
+snapshot_4,ldpc_top_reduced_snapshot,signoff,152.7,0.0,9.9,26,0,2940.2,19795
