@@ -144,11 +144,14 @@ written for release 1.0 sees no change at 0x00 to 0x16.
      - Base
      - Reduced
    * - Top cells added
-     - 1,091 and 240 spares and ties
-     - 1,088 and 240 spares and ties
+     - 1,081, and 240 spares and ties
+     - 1,077, and 240 spares and ties
    * - Top cells removed, resized, moved
-     - 203, 145, 18
-     - 203, 147, 20
+     - 203, 137, 20
+     - 203, 144, 19
+   * - Nets rerouted
+     - 2,373
+     - 2,391
    * - Read copy
      - 163 scan flops in the strip west of the edge unit and along its
        south side
@@ -181,18 +184,22 @@ The gates are marked dont_touch. A fix in metal alone can use them.
      - Along the spine at x 176.5, from y 10.0 to 234.4, 25 um apart
      - The same
    * - spare_10 to spare_19
-     - Along the centre channel at y 122, from x 38.3 to 314.5
+     - Along the centre channel at y 122, from x 38.3 to 314.5, 30.7 um apart
      - The same
    * - spare_20 to spare_24
-     - Beside the register block: (22.7, 9.5), (1.8, 53.4), (3.1, 72.8),
-       (2.7, 92.8), (30.9, 120.3)
-     - Beside the register block, as listed in ``changes.txt``
+     - Beside the register block and the read copy: (23.2, 9.2),
+       (4.8, 54.7), (4.8, 72.6), (1.5, 93.7), (28.7, 120.3)
+     - (23.1, 9.2), (1.8, 53.8), (4.4, 72.9), (1.6, 94.3), (34.0, 120.7)
    * - spare_25 to spare_29
-     - Beside the output pipe, from (302.0, 121.6) to (323.8, 122.7)
-     - Beside the output pipe, moved west with it
+     - Beside the output pipe: (323.0, 120.4), (312.8, 119.5),
+       (302.0, 121.6), (323.8, 122.6), (323.5, 124.4)
+     - (297.3, 118.4), (295.1, 119.8), (318.0, 122.0), (309.7, 123.2),
+       (296.9, 125.2)
 
-``build/REVISION/route/changes.txt`` lists every site's place and cells, where
-REVISION is ``ldpc_top_snapshot`` or ``ldpc_top_reduced_snapshot``.
+Each place is the mean of the site's cells, in um from the die's south-west
+corner. ``build/REVISION/route/changes.txt`` lists every site's place and
+cells, where REVISION is ``ldpc_top_snapshot`` or
+``ldpc_top_reduced_snapshot``, and ``runs/snapshot_4.rst`` maps them.
 
 Outline and pins
 ================

@@ -228,6 +228,10 @@ and add no second bench.
 
 Every level passed all four in its whole sign-off run of release 1.0, and
 each of the four configurations ended in SIGNOFF PASS (``runs/release_1_0.rst``).
+Both configurations of release 1.1 run the same twelve runs on the patched RTL
+and add the read copy's four to coverage and mutants. They reach 100% of lines
+and branches, and catch 28 of 30 mutants and 19 of 20 in control logic
+(``runs/snapshot_4.rst``).
 CI runs the top's bench, coverage and mutants on every landing. ``runs/``
 records the verdicts, and the mutant figures of every level: 90% of all and 70%
 of the control mutants in the engine (engine_route_6), 96.7% and 90% in the
@@ -420,10 +424,17 @@ into ``make checks``. Each fails while its layout is missing.
      - The four-state run on the patched copy of the RTL, which both 1.1 tops
        share. It writes the copy first (``make snapshot-source``).
 
-TOP is ``ldpc_top_snapshot`` or ``ldpc_top_reduced_snapshot``. The 1.1 layouts
-are not built yet, so no 1.1 result is recorded here. Every target and test
-above passed on copies of the 1.0 layouts put in place of the 1.1 ones, and the
-four-state run passed its 24 items on the patched RTL.
+TOP is ``ldpc_top_snapshot`` or ``ldpc_top_reduced_snapshot``. On the layouts of
+``runs/snapshot_4.rst`` every target above passed: scan shift through all nine
+chains (21 of 21 items on each top, 3,989 scan flops in chains), the floorplan
+items (14 of 14, clk chains 4,252 to 4,374, 2.8% apart), the frozen pins (5 of
+5), the reduced top's kept pins (9 of 9), the SLVT share, flat timing (30 of
+30 on each top) and the four-state run (24 of 24). ``make
+equivalence-placed-ldpc_top_snapshot`` and
+``equivalence-placed-ldpc_top_reduced_snapshot`` prove both routed netlists
+equal to the patched RTL, and ``make equivalence-ldpc_top_snapshot`` the
+ECO's synthesized netlist. The tests of the new items were seen to fail on
+spoiled copies of the 1.0 layouts standing in for the 1.1 ones.
 
 Drop estimate
 -------------
@@ -509,24 +520,32 @@ when any step fails or a tool is missing.
      - Checks that the sign-off command, the four flow tools and Verilator are
        installed, and installs python3 and make if they are missing.
    * - signoff_bench
-     - ``signoff run signoff/ldpc_top.toml --only
-       lock,design,bench,mutants,coverage`` at eight jobs
+     - ``signoff run signoff/ldpc_top.toml --only lock,design,bench`` at eight
+       jobs, the frozen RTL of release 1.0
+   * - snapshot_source, signoff_bench_snapshot
+     - ``make snapshot-source``, then ``signoff run
+       signoff/ldpc_top_snapshot.toml --only lock,design,bench,mutants,coverage``
+       on the patched RTL of release 1.1, with the read copy's runs
+   * - hold_runs
+     - ``make check-hold-runs check-hold-runs-test``
    * - synth
      - ``make synth``, all three levels
    * - place_engine
      - ``make ldpc_engine-place``, which stops on an unconstrained endpoint, a
        constraint that matches nothing, an illegal macro or an unconnected
        supply
-   * - equivalence_engine
+   * - equivalence_engine, equivalence_snapshot
      - The equivalence check of the placed engine,
-       ``make equivalence-placed-ldpc_engine``
+       ``make equivalence-placed-ldpc_engine``, and of the ECO's synthesized
+       netlist against the patched RTL, ``make equivalence-ldpc_top_snapshot``
    * - early_engine, early_edge, early_top
      - ``signoff run --early`` on the placed engine's DEF and the other
        levels' synthesized netlists
    * - floorplan_engine
      - ``make ldpc_engine-check-floorplan``
    * - checks_quick
-     - The four-state and schedule checks and their tests
+     - The four-state and schedule checks and their tests, and the four-state
+       run of the patched RTL
    * - checks_engine
      - The scan shift and SLVT share checks on the placed engine, and the scan
        shift test
@@ -550,6 +569,14 @@ What is not covered
 * Only the scan shift is simulated. No capture or test pattern is checked, and
   equivalence holds scan_en at 0.
 * The four-state check runs on the RTL only, not on netlists.
+* The read copy's four runs are not in sign-off's bench and gatesim checks,
+  which run the design file's twelve, so they run on the RTL alone, in
+  coverage, mutants and the project's own check. Sign-off's mutant figure of
+  release 1.1 is 93.3% with them and 90.0% by the twelve alone, which is what
+  sign-off's release bars count.
+* The read copy's runs copy counts of at most 22 corrected bits, 2 adjacent
+  pairs and interval 54, so a copy bit held at 0 above those is not seen.
+  Equivalence covers those bits in the netlists.
 * No case reaches a saturated counter, and INTERVAL 0 is run for seven
   positions, not for a whole interval of 65,536.
 * Four mutants survive that no bench run can reach within its budget or see
