@@ -464,8 +464,14 @@ def check_top_floorplan(placed, masters, results, base_die=None):
                   f"{len(channels)} channels, widest {widest[0]:.2f} um between {widest[1]} and {widest[2]}, limit {CHANNEL_MAX:.0f} um; spine {spine or 0:.2f} um")
 
     # Reserved M7 bands
-    bands = sorted((box[0], box[2]) for layer, box in placed.blockages if layer == "M7"
-                   and box[1] <= die[1] + 1e-3 and box[3] >= die[3] - 1e-3)
+    # Overlapping blockages count as one band, so that a band laid twice adds nothing.
+    bands = []
+    for low, high in sorted((box[0], box[2]) for layer, box in placed.blockages if layer == "M7"
+                            and box[1] <= die[1] + 1e-3 and box[3] >= die[3] - 1e-3):
+        if bands and low <= bands[-1][1]:
+            bands[-1] = (bands[-1][0], max(bands[-1][1], high))
+        else:
+            bands.append((low, high))
     total = sum(high - low for low, high in bands)
     mirrored = all(any(abs(low + other_high - width) < 0.01 and abs(high + other_low - width) < 0.01
                        for other_low, other_high in bands) for low, high in bands)

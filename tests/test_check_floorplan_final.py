@@ -71,6 +71,22 @@ def widen_die(text, design):
     return text[:die.start()] + f"DIEAREA ( {x0} {y0} ) ( {x1 + 54} {y1} ) ;" + text[die.end():]
 
 
+def thin_bands_twice(text, design):
+    """Narrow every M7 band below a third of the width, and lay each band twice, 1 nm apart."""
+    header = re.search(r"^BLOCKAGES (\d+) ;", text, re.M)
+    lines = re.findall(r"^    - LAYER M7 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;\n", text, re.M)
+    if not header or not lines:
+        raise ValueError("no M7 blockages")
+    doubled = ""
+    for x0, y0, x1, y1 in lines:
+        x0, x1 = int(x0) + 2000, int(x1) - 2000
+        doubled += f"    - LAYER M7 RECT ( {x0} {y0} ) ( {x1} {y1} ) ;\n"
+        doubled += f"    - LAYER M7 RECT ( {x0 + 1} {y0} ) ( {x1 + 1} {y1} ) ;\n"
+    body = re.sub(r"^    - LAYER M7 RECT .*\n", "", text[header.end():], flags=re.M)
+    count = int(header.group(1)) + len(lines)
+    return text[:header.start()] + f"BLOCKAGES {count} ;\n" + doubled + body.lstrip("\n")
+
+
 def run_check(lefs, layout, base):
     command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "ldpc_top", "--placed", str(layout)]
     if base:
@@ -110,6 +126,7 @@ def main():
         ("spare scan flop in no chain", "base", add_spare_flop, "scan coverage"),
         ("clk chains trade tails", "base", trade_tails, "scan balance"),
         ("reduced die one site too wide", "reduced", widen_die, "east strip cut"),
+        ("bands under a third, each laid twice", "base", thin_bands_twice, "M7 bands"),
     ]
     for name, outline, fault, expected in cases:
         text, design = layouts[outline]
