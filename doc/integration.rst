@@ -467,9 +467,10 @@ verified, and the block comes with no test patterns.
 Known limits and open items
 ===========================
 
-Release 1.0 passed sign-off at every level of both revisions in one clean
-``make signoff`` (``runs/release_1_0.rst``), and ``signoff/pending`` is empty.
-The rest of this list comes from ``runs/``.
+Release 1.1 passed sign-off at every level of both revisions, with release
+1.0's four configurations, in one clean ``make signoff``
+(``runs/release_1_1.rst``), and ``signoff/pending`` is empty. The rest of this
+list comes from ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -478,19 +479,31 @@ The rest of this list comes from ``runs/``.
    * - Item
      - State
    * - Top static drop
-     - Sign-off reads 0.80% on VDD and 0.75% on VSS at the base top and 0.82%
-       and 0.74% at the reduced one, against the top's 2% share, with 3 mW for
-       each register file and the bumps of `Power`_. Its solver joins a
-       partition's supply pins at one node. The project's estimate, which
-       loads each pin alone, reads 1.22% / 1.06% and 1.27% / 1.36%.
+     - Sign-off reads 0.97% on VDD and 0.81% on VSS at the base 1.1 top and
+       0.82% and 0.83% at the reduced one (release 1.0: 0.80% / 0.75% and
+       0.82% / 0.74%), against the top's 2% share, with 3 mW for each register
+       file and the bumps of `Power`_. Its solver joins a partition's supply
+       pins at one node. The project's estimate, which loads each pin alone,
+       reads 1.22% / 1.06% and 1.27% / 1.36% on the 1.0 tops, and was not run
+       on the 1.1 tops.
    * - Flat timing
-     - Setup +36.4 ps at SS and hold +9.7 ps at FF across the hierarchy
-       (+9.8 ps on the reduced top), with 23.8 ps of skew between boundary
-       registers at SS and 16.1 ps at FF.
+     - Setup +36.4 ps at SS and hold +9.4 ps at FF across the hierarchy of the
+       base 1.1 top (+9.9 ps on the reduced one), with 22.4 ps of skew between
+       boundary registers at SS and 15.6 ps at FF.
    * - Hold margin
-     - Hold at FF is met by +9.9 to +10.5 ps at every level after the 10 ps
+     - Hold at FF is met by +9.5 to +10.5 ps at every level after the 10 ps
        uncertainty. The margin is thin, and rests on the extraction's single
        rule set.
+   * - Read copy runs
+     - Sign-off's bench and gate-level checks run the twelve runs of release
+       1.0, which pass unchanged on release 1.1. The read copy's four runs are
+       judged in coverage, mutants and a project check, on the RTL alone.
+   * - Spare cells
+     - The spares are placed, tied and checked for layout and scan alone. No
+       test uses them in a function.
+   * - Reserved M7 bands
+     - The top lays two of the east bands twice, 1 nm apart. The blocked span
+       is the band's, 1 nm wider.
    * - Extraction
      - The kit has one set of extraction rules, so the three SPEF files carry
        the same parasitics and only the cells differ between corners.

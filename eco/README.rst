@@ -214,7 +214,8 @@ Checks
 ``snapshot/changes.py`` compares the revision's final DEF with its release 1.0
 DEF and writes ``build/REVISION/route/changes.txt`` with the top cells added,
 moved, resized and removed, the spares and ties, and the place of each spare
-site. It fails if a partition moved or a tap changed.
+site, and ``changes.png``, a map of them. It fails if a partition moved or a
+tap changed.
 
 ``signoff/ldpc_top_snapshot.toml`` and ``signoff/ldpc_top_reduced_snapshot.toml``
 sign off the two revisions with the base's limits and their own bump files.
