@@ -24,7 +24,8 @@ What you receive
 ================
 
 ``make handoff`` writes the views of release 1.1 into ``build/handoff/1.1/``
-from the routed 1.1 tops as they stand, the base as ``ldpc_top.*`` and the
+from the routed 1.1 tops as they stand (for release 1.1, those of
+``runs/release_1_1.rst``), the base as ``ldpc_top.*`` and the
 reduced outline as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top.
 ``make handoff-1.0`` writes release 1.0's views of both revisions into
 ``build/handoff/`` under the same names (those of ``runs/release_1_0.rst``).
