@@ -11,10 +11,8 @@ Failure
 -------
 
 Both routed netlists differed from the patched RTL at the register port's read
-data::
-
-   [eqcheck] Found difference for PO: reg_rdata[0] (index 0)
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+data: the equivalence check found a difference at output ``reg_rdata[0]`` and
+ended with a verdict of not equivalent (exit code 1) on each revision.
 
 The patch script's own functions, run on 4,096 random patterns against the
 routed netlist, found four read data registers whose inputs differed from the
@@ -51,10 +49,10 @@ Figures
    * - Figure
      - Base
      - Reduced
-   * - Setup SS, laypnr, after the route
+   * - Setup SS, the layout timer, after the route
      - +100.4 ps
      - +139.4 ps
-   * - Hold FF, laypnr, after the route
+   * - Hold FF, the layout timer, after the route
      - +11.1 ps
      - +11.3 ps
    * - Global route overflow, ECO stage

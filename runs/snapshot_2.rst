@@ -65,10 +65,10 @@ Figures
    * - Figure
      - Base
      - Reduced
-   * - Setup SS, laypnr, after the route
+   * - Setup SS, the layout timer, after the route
      - +127.8 ps
      - +102.4 ps
-   * - Hold FF, laypnr, after the route
+   * - Hold FF, the layout timer, after the route
      - +11.3 ps
      - +11.3 ps
    * - Setup SS, sign-off
