@@ -22,6 +22,11 @@ set options {}
 foreach module $blackboxes {
     lappend options -blackbox $module
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend options -define $name=1
+    }
+}
 read_rtl -top $top {*}$options {*}$sources
 
 # Keep registers as written

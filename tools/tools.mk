@@ -16,9 +16,11 @@ EQUIV_BUDGET_S := 1800
 
 # Synthesis of one level at the slow corner
 # The netlist goes where layout reads it; logs, reports, stages and the reference stay in build/synth_LEVEL.
-# A level whose top module has another name, such as an ECO's copy of the RTL, sets TOP_LEVEL.
+# A level whose top module has another name, such as an ECO's copy of the RTL, sets TOP_LEVEL,
+# and one that defines macros for its sources sets DEFINES_LEVEL.
 synth_top = $(or $(TOP_$(1)),$(1))
 synth_command = SYNTH_TOP=$(call synth_top,$(1)) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+  $(if $(DEFINES_$(1)),SYNTH_DEFINES="$(DEFINES_$(1))") \
   SYNTH_SDC=$(SDC_$(1)_func) SYNTH_NETLIST=$(NETLIST_$(1)) SYNTH_WORK=build/synth_$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
   SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
   $(SYNTH) $(SYNTH_SCRIPT)
@@ -49,7 +51,7 @@ $(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval $(call synth_rules,$(level)
 # Equivalence of a placed netlist, with scan stitched
 # Scan enable is held low, and the scan outputs, which only the netlist drives, leave both designs.
 reference_scan_command = $(SYNTH) ref --top $(call synth_top,$(1)) $(foreach lib,$(LIB_SS) $(MACRO_LIBS),--lib $(lib)) \
-  $(foreach module,$(BLACKBOXES_$(1)),--blackbox $(module)) --remove-port scan_out \
+  $(foreach module,$(BLACKBOXES_$(1)),--blackbox $(module)) $(foreach name,$(DEFINES_$(1)),-D $(name)) --remove-port scan_out \
   --findings build/synth_$(1)/reference_scan.findings -o build/synth_$(1)/reference_scan.v $(SOURCES_$(1))
 placed_equivalence_command = EQ_TOP=$(call synth_top,$(1)) EQ_CLOCKS="$(CLOCKS_$(1))" EQ_RESETS="$(RESETS_$(1))" \
   EQ_WORK=build/synth_$(1)/eqcheck_placed EQ_REFERENCE=build/synth_$(1)/reference_scan.v \
