@@ -121,15 +121,16 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_$(level)) ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --early $(EARLY_$(level)) --out build/signoff_early_$(level)))
 
 # Whole sign-off, partitions first, since the top needs their runs and views
-# The reduced outline, the ECO on the routed top, follows the base top, and the snapshot ECO of
-# release 1.1 on both revisions comes last. The project's own checks follow, and every level
-# runs even after one fails.
+# The reduced outline, the ECO on the routed top, follows the base top, then the snapshot ECO of
+# release 1.1 on both revisions, and the metal change of release 1.2 on both comes last. The
+# project's own checks follow, and every level runs even after one fails.
 PARTITIONS := ldpc_engine ldpc_edge
-SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_snapshot ldpc_top_reduced_snapshot
+SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_snapshot ldpc_top_reduced_snapshot ldpc_top_metal ldpc_top_reduced_metal
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
     $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner)))) \
-    ldpc_top_reduced-route ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route
+    ldpc_top_reduced-route ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route ldpc_top_metal-route \
+    ldpc_top_reduced_metal-route
 	@failed=""; \
 	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \

@@ -104,5 +104,88 @@ $(1)-route: build/$(1)/route/ldpc_top.odb build/$(1)/route/ldpc_top.gds build/$(
 endef
 metal_changes_command = $(PYTHON_EXE) eco/metal/changes.py --start $(METAL_FROM_$(1)).def --final build/$(1)/route/ldpc_top.def \
   --start-gds $(METAL_FROM_$(1)).gds --final-gds build/$(1)/route/ldpc_top.gds \
-  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --assignment build/$(1)/plan/assignment.tsv
+  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --held M8 M9 V7 V8 --assignment build/$(1)/plan/assignment.tsv
 $(foreach revision,$(METAL_LEVELS),$(eval $(call metal_route,$(revision))))
+
+# Hand-off views of release 1.2
+# Each revision's views go into build/handoff/1.2 under the revision's name, as for release 1.1,
+# whose views make handoff-1.1 writes.
+METAL_HANDOFF_DIR := $(HANDOFF_DIR)/1.2
+METAL_VIEW_ldpc_top_metal := ldpc_top
+METAL_VIEW_ldpc_top_reduced_metal := ldpc_top_reduced
+metal_view_command = $(call closing_environment,ldpc_top) BUILD_DIR=build/$(1) ECO_DIR=eco $(3) $(PNR) $(2)
+metal_view_settings = VIEW_NAME=$(METAL_VIEW_$(1)) HANDOFF_DIR=$(METAL_HANDOFF_DIR) $(2)
+metal_handoff_files = $(addprefix $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).,gds v lef pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).latency $(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc))
+
+define metal_handoff
+$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).gds: $(call content,build/$(1)/route/ldpc_top.gds)
+	@mkdir -p $(METAL_HANDOFF_DIR)
+	cp build/$(1)/route/ldpc_top.gds $$@
+
+$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).v: $(call content,build/$(1)/route/ldpc_top.v)
+	@mkdir -p $(METAL_HANDOFF_DIR)
+	cp build/$(1)/route/ldpc_top.v $$@
+
+# Write the abstract, timing view, clock arrival and parasitics of each corner
+$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).%.lib: $(call content,build/$(1)/route/ldpc_top.odb $(SDC_ldpc_top_func) \
+    $(CLOSING_LIBRARY) flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)) \
+    $(call content_command,$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).lib,$(call metal_view_command,$(1),flow/stages/handoff.tcl,$(call metal_view_settings,$(1),TIMING_VIEW=1)))
+	@mkdir -p $(METAL_HANDOFF_DIR)
+	$(call metal_view_command,$(1),flow/stages/handoff.tcl,$(call metal_view_settings,$(1),TIMING_VIEW=1 VIEW_CORNER=$$*)) \
+	  > $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).$$*.log 2>&1 \
+	  || { tail -20 $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).$$*.log; exit 1; }
+
+$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).%.latency $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).%.spef: \
+    $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).%.lib ;
+
+$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).lef: $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).SS.lib ;
+
+# Write each mode's constraints as the timer reads them
+$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).%.sdc: $(call content,build/$(1)/route/ldpc_top.odb constraints/ldpc_top.func.sdc \
+    constraints/ldpc_top.shift.sdc $(CLOSING_LIBRARY) flow/stages/handoff_sdc.tcl) \
+    $(call content_command,$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).sdc,$(call metal_view_command,$(1),flow/stages/handoff_sdc.tcl,$(call metal_view_settings,$(1))))
+	@mkdir -p $(METAL_HANDOFF_DIR)
+	$(call metal_view_command,$(1),flow/stages/handoff_sdc.tcl,$(call metal_view_settings,$(1),SDC=constraints/ldpc_top.$$*.sdc HANDOFF_MODE=$$*)) \
+	  > $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).$$*.sdc.log 2>&1 \
+	  || { tail -20 $(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).$$*.sdc.log; exit 1; }
+
+# Write the pin order per edge, and hold the abstract and timing views to the netlist's ports
+$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).pins.csv: \
+    $(call content,$(call handoff_pins_inputs,1.2/$(METAL_VIEW_$(1)),build/$(1)/route/ldpc_top.def)) \
+    $(call content_command,$(METAL_HANDOFF_DIR)/$(METAL_VIEW_$(1)).pins.csv,$(call handoff_pins_command,1.2/$(METAL_VIEW_$(1)),build/$(1)/route/ldpc_top.def))
+	$(call handoff_pins_command,1.2/$(METAL_VIEW_$(1)),build/$(1)/route/ldpc_top.def) --out $$@.new
+	@mv $$@.new $$@
+endef
+$(foreach revision,$(METAL_LEVELS),$(eval $(call metal_handoff,$(revision))))
+
+# Gather the views of release 1.2, both revisions, and fail on any that is missing or empty
+METAL_HANDOFF_FILES := $(foreach revision,$(METAL_LEVELS),$(call metal_handoff_files,$(revision)))
+handoff: $(METAL_HANDOFF_FILES)
+	@for file in $^; do \
+	  test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; \
+	done
+	@ls -l $^
+	@echo "handoff: $(words $^) files in $(METAL_HANDOFF_DIR)"
+
+.PHONY: handoff
+
+# Draw each 1.2 top as the base's
+$(foreach revision,$(METAL_LEVELS),$(eval $(call snapshot_picture,$(revision))))
+
+# Draw each 1.2 top's west strip with the changed nets' wires alone
+metal_picture_command = $(call layout_environment,ldpc_top) PICTURE_DEF=build/$(1)/route/ldpc_top.def \
+  PICTURE_CHANGES=build/$(1)/route/changes.txt \
+  PICTURE=build/$(1)/route/changes.png PICTURE_WIDTH=700 PICTURE_AREA="0 0 40 125" QT_QPA_PLATFORM=offscreen \
+  $(LAYOUT_VIEWER) -exit eco/metal/picture.tcl
+define metal_picture
+build/$(1)/route/changes.png: $(call content,build/$(1)/route/ldpc_top.def build/$(1)/route/changes.txt eco/metal/picture.tcl) \
+    $(call content_command,build/$(1)/route/changes.png,$(call metal_picture_command,$(1)))
+	$(call metal_picture_command,$(1)) > build/$(1)/route/changes_picture.log 2>&1 \
+	  || { tail -20 build/$(1)/route/changes_picture.log; exit 1; }
+
+$(1)-changes-picture: build/$(1)/route/changes.png
+.PHONY: $(1)-changes-picture
+endef
+$(foreach revision,$(METAL_LEVELS),$(eval $(call metal_picture,$(revision))))

@@ -130,8 +130,8 @@ $(foreach revision,$(SNAPSHOT_REVISIONS),$(eval $(call snapshot_revision,$(revis
 
 # Hand-off views of release 1.1
 # Each revision's views go into build/handoff/1.1 under the revision's name, ldpc_top or
-# ldpc_top_reduced, and describe the same cell, ldpc_top. The views of release 1.0 stay in
-# build/handoff, written by make handoff-1.0.
+# ldpc_top_reduced, and describe the same cell, ldpc_top. make handoff-1.1 writes them. The
+# views of release 1.0 stay in build/handoff, written by make handoff-1.0.
 SNAPSHOT_HANDOFF_DIR := $(HANDOFF_DIR)/1.1
 SNAPSHOT_VIEW_ldpc_top_snapshot := ldpc_top
 SNAPSHOT_VIEW_ldpc_top_reduced_snapshot := ldpc_top_reduced
@@ -183,14 +183,14 @@ $(foreach revision,$(SNAPSHOT_REVISIONS),$(eval $(call snapshot_handoff,$(revisi
 
 # Gather the views of release 1.1, both revisions, and fail on any that is missing or empty
 SNAPSHOT_HANDOFF_FILES := $(foreach revision,$(SNAPSHOT_REVISIONS),$(call snapshot_handoff_files,$(revision)))
-handoff: $(SNAPSHOT_HANDOFF_FILES)
+handoff-1.1: $(SNAPSHOT_HANDOFF_FILES)
 	@for file in $^; do \
 	  test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; \
 	done
 	@ls -l $^
 	@echo "handoff: $(words $^) files in $(SNAPSHOT_HANDOFF_DIR)"
 
-.PHONY: handoff
+.PHONY: handoff-1.1
 
 # Draw each 1.1 top as the base's
 define snapshot_picture

@@ -201,12 +201,43 @@ CHECKS_SNAPSHOT := check-four-state-ldpc_top_snapshot check-hold-runs check-kept
   $(foreach top,$(SNAPSHOT_TOPS),check-scan-$(top) check-vt-share-$(top) check-flat-timing-$(top) \
   $(top)-check-floorplan check-frozen-pins-$(top))
 
+# Release 1.2 tops, the metal change on each revision's routed release 1.1 top
+# Each is checked as the 1.1 tops are, its pins against its 1.1 start's.
+METAL_TOPS := ldpc_top_metal ldpc_top_reduced_metal
+SNAPSHOT_START_ldpc_top_metal := ldpc_top_snapshot
+SNAPSHOT_START_ldpc_top_reduced_metal := ldpc_top_reduced_snapshot
+FLOORPLAN_BASE_ldpc_top_reduced_metal := --base $(CHECK_DEF_ldpc_top)
+$(foreach top,$(METAL_TOPS),$(eval CHECK_NETLIST_$(top) ?= build/$(top)/route/ldpc_top.v))
+$(foreach top,$(METAL_TOPS),$(eval CHECK_DEF_$(top) ?= build/$(top)/route/ldpc_top.def))
+$(foreach top,$(METAL_TOPS),$(eval CHECK_SIGNOFF_$(top) ?= build/signoff/$(top)))
+$(foreach top,$(METAL_TOPS),$(eval $(call check_snapshot_top,$(top))))
+
+.PHONY: check-kept-pins-ldpc_top_reduced_metal
+check-kept-pins-ldpc_top_reduced_metal:
+	$(CHECK_PYTHON) scripts/check_kept_pins.py --base $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced_metal)
+
+# Four-state run of the metal copy of the RTL, base outline
+.PHONY: check-four-state-ldpc_top_metal
+check-four-state-ldpc_top_metal: $(METAL_SOURCE)/patched
+	$(CHECK_PYTHON) scripts/check_four_state.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_metal.json \
+	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state/ldpc_top_metal
+
+# The change lists seen failing on layouts with a moved cell, a moved wire of a kept net, a
+# changed grid net and a changed M8 shape
+.PHONY: check-metal-changes-test
+check-metal-changes-test:
+	$(CHECK_PYTHON) tests/test_metal_changes.py --python $(PYTHON_EXE) --work build/checks_metal_changes
+
+CHECKS_METAL := check-four-state-ldpc_top_metal check-kept-pins-ldpc_top_reduced_metal \
+  $(foreach top,$(METAL_TOPS),equivalence-$(top) equivalence-placed-$(top) check-scan-$(top) check-vt-share-$(top) \
+  check-flat-timing-$(top) $(top)-check-floorplan check-frozen-pins-$(top) build/$(top)/route/changes.txt)
+
 # Groups
 # The quick checks need no layout and run in CI, with the tests that see them fail.
 .PHONY: checks checks-quick checks-test
 checks-quick: check-four-state check-schedule check-four-state-test check-schedule-test
-checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) $(CHECKS_SNAPSHOT) \
+checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) $(CHECKS_SNAPSHOT) $(CHECKS_METAL) \
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
-  check-floorplan-final-test check-hold-runs-test
+  check-floorplan-final-test check-hold-runs-test check-metal-changes-test

@@ -91,6 +91,18 @@ def compare_layouts(start, final):
     diff.on_instance_in_a_only(instance(0))
     diff.on_instance_in_b_only(instance(1))
     same = diff.compare(layouts[0], layouts[1], db.LayoutDiff.SmartCellMapping | db.LayoutDiff.Verbose)
+
+    # Count every shape of a layer that only one layout has
+    keys = [{f"{info.layer}/{info.datatype}": index for index, info in zip(layout.layer_indexes(), layout.layer_infos())}
+            for layout in layouts]
+    for side, other in ((0, 1), (1, 0)):
+        for layer, index in keys[side].items():
+            if layer in keys[other]:
+                continue
+            for cell in layouts[side].each_cell():
+                count = cell.shapes(index).size()
+                if count:
+                    differences[(layer, cell.name)] = differences.get((layer, cell.name), 0) + count
     return same, differences, instances, layouts
 
 
@@ -101,6 +113,7 @@ def main():
     parser.add_argument("--start-gds")
     parser.add_argument("--final-gds")
     parser.add_argument("--technology", help="KLayout technology, for the layers' names")
+    parser.add_argument("--held", nargs="*", default=[], help="layers, by name, that must not change")
     parser.add_argument("--assignment", required=True, help="the plan's table of spare gates")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -140,6 +153,8 @@ def main():
         report.append(f"net rerouted with its pins unchanged {name}")
     if removed:
         failures.append(f"nets removed: {' '.join(removed[:10])}")
+    if rerouted:
+        failures.append(f"nets rerouted that the patch does not touch: {' '.join(rerouted[:10])}")
 
     # List the spare gates used, by site
     sites = {}
@@ -170,6 +185,10 @@ def main():
         for layer in sorted(layers, key=lambda text: tuple(int(part) for part in text.split("/"))):
             cells = ", ".join(f"{cell} {count}" for cell, count in sorted(layers[layer].items()))
             report.append(f"layer {layer} {names.get(layer, '')}: {sum(layers[layer].values())} shapes differ ({cells})")
+            if names.get(layer) in args.held:
+                failures.append(f"held layer {names[layer]} changed")
+            if any(cell != layouts[0].top_cell().name for cell in layers[layer]):
+                failures.append(f"layer {layer} changed inside a cell")
         for cell, count in sorted(instances.items()):
             report.append(f"instance of {cell} differs {count}")
             if not cell.startswith("VIA_"):

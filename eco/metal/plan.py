@@ -22,20 +22,23 @@ METAL_BITS = (0, 1, 2, 3)
 
 # Spare gate of each function
 # The decode sits by the register block and drives the select to the west strip, where the
-# joins sit beside the read multiplexer's last gates, by sites 21 to 23. The term gates of
-# metal bits 1 to 3 have their level input on the tie, so their outputs are constant and they
-# take the select through a buffer of their own, which keeps their wire off the bit 0 path.
+# joins sit beside the read multiplexer's last gates, by sites 21 to 23. Bits 0 and 1 join at
+# site 21 and bits 2 and 3 at sites 22 and 23, beside their multiplexers, since a join that
+# stood a site away put 40 um of detour on bit 1's address path, the worst of the change. The
+# term gates of metal bits 1 to 3 have their level input on the tie, so their outputs are
+# constant and their places are free; they take the select through a buffer of their own,
+# which keeps their wire off the bit 0 path.
 ASSIGNMENT = [
     ("select_n", "spare_20", "NAND2x1"),
     ("select", "spare_20", "INVx2"),
-    ("term_0", "spare_21", "NAND2x1"),
     ("join_0", "spare_21", "AOI22x1"),
+    ("join_1", "spare_21", "NAND2x1"),
     ("plain_5", "spare_21", "NOR2x1"),
     ("plain_5_inverse", "spare_21", "INVx2"),
-    ("select_far", "spare_22", "BUFx2"),
-    ("high", "spare_22", "INVx2"),
-    ("join_1", "spare_22", "AOI22x1"),
+    ("term_0", "spare_22", "AOI22x1"),
     ("join_2", "spare_22", "NAND2x1"),
+    ("high", "spare_22", "INVx2"),
+    ("select_far", "spare_22", "BUFx2"),
     ("join_3", "spare_23", "NAND2x1"),
     ("term_3", "spare_23", "AOI22x1"),
     ("term_1", "spare_24", "AOI22x1"),
