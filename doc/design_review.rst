@@ -9,7 +9,9 @@ case. The plan was then fixed, and *Mauritius-LDPC specification* carries each
 fix. A later change to the architecture gets the same review. R19 to R21 are
 the findings of the review of release 1.1, the read copy of the snapshot and
 the top's spare cells, and *Mauritius-LDPC interface* and the specification's
-section on release 1.1 carry their fixes.
+section on release 1.1 carry their fixes. R22 to R25 are the findings of the
+review of release 1.2, the mask revision register made in metal alone, whose
+fixes the same two documents carry in their sections on release 1.2.
 
 The last column names what covers each finding, which is testbench runs, the
 model and generator tests, the project's own checks (four-state, schedule model
@@ -299,6 +301,49 @@ and after its fix.
        check on both 1.1 tops (``check-scan-TOP``, ``TOP-check-floorplan``):
        3,989 of 3,989 scan flops in chains, clk chains 4,252 to 4,374, 2.8%
        apart. ``check-scan-test`` sees the check fail on a spare flop left out.
+   * - R22
+     - Only spare_20 stands beside the register block, and spare_21 to
+       spare_24 are 45 to 110 um away. Eight tie-settable bits, an 8-bit decode
+       and a high net need about 22 gates, more than the 20 logic gates of the
+       five sites, with detours of 134 to 228 um a bit on a 1.0 ns path and no
+       new buffer allowed.
+     - High
+     - Only the metal revision [3:0] is tie-settable. [7:4] and [8] are plain
+       logic. Every gate is assigned to a named spare and each path is timed
+       at SS on its global route before detailed routing.
+     - The assignment table and the timing on global routes in
+       ``runs/metal_1.rst``: 14 gates on the base outline and 16 on the
+       reduced, the decode reused from two routed address nets, the joins
+       beside the read multiplexer's last gates at spare_21 to spare_23.
+       Setup, slew and capacitance of both metal tops in sign-off
+       (``runs/release_1_2.rst``).
+   * - R23
+     - Release 1.1 placed 60 TIELO cells and no TIEHI, so no spare site has
+       a high level at hand and no cell may be added.
+     - High
+     - The high net is spare_22's inverter with its input on the site's tie.
+     - Equivalence of both metal tops to the patched RTL (the equivalence check and
+       sign-off's equiv), the planner's simulation of all 16 metal revisions,
+       and the ``registers`` run reading 0x04.
+   * - R24
+     - Gated by the address alone at the read data flops, the term sets bits
+       0 and 5 on the clk edge after a write's access, so reg_rdata returns
+       0x21 for a write, and the crossing check loses the qualifier on the
+       request_address path.
+     - Medium
+     - The term joins where the read value is formed, ahead of the access
+       enable and the write zeroing.
+     - The ``registers`` run writes 0x04 and holds reg_rdata to 0, and
+       sign-off's crossings check passes on both metal tops.
+   * - R25
+     - The base and reduced outlines are different mask sets, but both would
+       read 0x21.
+     - Low
+     - Bit 8 is 1 in the reduced outline (0x121), from the define
+       LDPC_OUTLINE_REDUCED of the patched copy.
+     - The ``registers``, ``reset_core`` and ``reset_reg`` runs read 0x04 in
+       each revision's configuration, and fail with the other revision's value
+       and on the release 1.1 RTL (``runs/metal_bench.rst``).
 
 Noted for the specification
 ===========================

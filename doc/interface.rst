@@ -393,6 +393,13 @@ reset.
      - 0x0000_0000
      - [0] a retire has begun since the core reset. It is set before the
        first decision beat of that position leaves.
+   * - 0x04
+     - MASK_REVISION
+     - RO
+     - See content
+     - [3:0] metal revision, [7:4] base-layer revision, [8] outline (0 base,
+       1 reduced), other bits 0. Release 1.2 reads 0x0000_0021 on the base
+       outline and 0x0000_0121 on the reduced one (see `Mask revision`_).
    * - 0x10
      - SNAP_INTERVAL
      - RO
@@ -572,6 +579,43 @@ it takes no copy.
 Release 1.0 has no read copy: 0x20 to 0x27 read 0 there, like every address
 outside its map. A reader written for release 1.0 reads 0x10 to 0x16 and sees
 exactly the behaviour that it saw there.
+
+Mask revision
+-------------
+
+MASK_REVISION tells software which mask set it runs on. The base layers (cells
+and their places) are revision 1 in release 1.0 and 2 from release 1.1 on. The
+metal revision counts the changes made in metal alone on those base layers,
+from 0, so release 1.2, the first such change, reads metal revision 1. Bit 8
+tells the reduced outline, which is a mask set of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - Base outline
+     - Reduced outline
+     - Base layers
+   * - 1.0
+     - 0x0000_0000 (unmapped)
+     - 0x0000_0000 (unmapped)
+     - 1
+   * - 1.1
+     - 0x0000_0000 (unmapped)
+     - 0x0000_0000 (unmapped)
+     - 2
+   * - 1.2
+     - 0x0000_0021
+     - 0x0000_0121
+     - 2
+
+The value is a constant of the masks. No reset changes it, so it reads the
+same in the first access after either reset as at any other time. A write to
+0x04 is acknowledged with reg_rdata at 0, like every other write, and changes
+nothing. A later change in metal alone sets its own metal revision without any
+other logic change, since each of bits 0 to 3 is set by one gate input that
+sits either on a tie-low net or on a high net.
 
 
 Resets at the ports

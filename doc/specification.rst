@@ -977,6 +977,30 @@ one flop, NAND2, NOR2, AOI22, inverter and buffer each, inputs tied low, along
 the spine and the centre channel and beside the register block and the output
 pipe. ``eco/README.rst`` describes the stages and ``make`` targets.
 
+Release 1.2: mask revision, in metal alone
+-------------------------------------------
+
+Release 1.2 adds MASK_REVISION (0x04), a read-only register that tells the mask
+set (*Mauritius-LDPC interface*, mask revision). It reads 0x21 on the base
+outline and 0x121 on the reduced one, and its term joins where the register
+block forms its read value, ahead of the access enable and the write zeroing,
+so that a write to 0x04 returns 0 and the term passes the request's
+synchronized qualifier like every other read bit.
+
+The change is made in metal alone on the routed top of each revision of release
+1.1. Every cell of the base layers stays, with its master and place, fill
+included, and the grid above M7 is held. The logic uses only release 1.1's spare
+gates and ties at sites spare_20 to spare_24: 14 gates on the base outline and 16
+on the reduced one. Each of the four metal-revision bits is set by one gate
+input, on the site's tie-low net for 0 or on a high net for 1, and the high net
+is a spare inverter's output with its input on the tie. The base-layer revision
+and the outline bit are plain logic. The RTL change is a patch in
+``eco/metal``, applied after release 1.1's, and the reduced outline's bit 8
+comes from the define LDPC_OUTLINE_REDUCED of the same copy. Each revision's
+copy is synthesized only as the reference for equivalence: 14,670 cells for the
+base and 14,672 for the reduced outline. ``eco/README.rst`` describes the
+stages.
+
 RTL freeze
 ----------
 

@@ -198,6 +198,37 @@ copy that the runs catch. The twelve runs of release 1.0 pass unchanged on the
 patched RTL in the bench check of ``signoff/ldpc_top_snapshot.toml``.
 
 
+Mask revision checks of release 1.2
+-----------------------------------
+
+Release 1.2's testbench is a further patch to the copy (``eco/metal/tb.patch``),
+written from the interface text alone. The design file's twelve runs are all in
+use, so the checks of MASK_REVISION (0x04) join three of them. The bench
+expects 0x0000_0121 when built with LDPC_OUTLINE_REDUCED, the define of the
+reduced configuration, and 0x0000_0021 otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Covers
+   * - registers
+     - 0x04 read with the reset values, written with the inverse of its value
+       (reg_rdata must be 0) and read back unchanged, and the unmapped
+       addresses one bit away from it (0x06, 0x0C, 0x44, 0x84) reading 0.
+   * - reset_core
+     - 0x04 read after the mid-traffic core reset, and as the first access
+       after a short core reset at the end of the run.
+   * - reset_reg
+     - 0x04 as the first access after a register-port reset with the port
+       idle.
+
+All three fail on the release 1.1 RTL, where 0x04 reads 0, and on the base RTL
+with the reduced expectation, in Verilator and in the project's simulator
+(``runs/metal_bench.rst``).
+
+
 Sign-off's function checks
 ==========================
 
@@ -436,6 +467,32 @@ equal to the patched RTL, and ``make equivalence-ldpc_top_snapshot`` the
 ECO's synthesized netlist. The tests of the new items were seen to fail on
 spoiled copies of the 1.0 layouts standing in for the 1.1 ones.
 
+Release 1.2 tops
+----------------
+
+Release 1.2 is the metal change on each revision's routed release 1.1 top, so
+each 1.2 top takes the 1.1 tops' targets above, with TOP ``ldpc_top_metal`` or
+``ldpc_top_reduced_metal``, and its frozen pins are held to its revision's 1.1
+top. ``check-kept-pins-ldpc_top_reduced_metal`` holds the reduced 1.2 top's
+pins to the base 1.0 top's, and ``check-four-state-ldpc_top_metal`` runs the
+four-state check on the metal copy of the RTL. ``CHECKS_METAL`` groups them,
+with both revisions' equivalence targets and change lists, into ``make
+checks``.
+
+``build/REVISION/route/changes.txt``, which ``make REVISION-route`` writes, is a
+check of its own: it fails if a component, pin or grid net differs from the
+revision's 1.1 DEF, if a net that the patch does not touch was rerouted, if a
+cell other than a via differs in the GDS, if a layer changed inside a cell, or
+if M8, M9, V7 or V8 changed. ``make check-metal-changes-test`` sees it pass a
+clean small layout and fail on six doctored ones, each with its own message.
+
+On the layouts of ``runs/release_1_2.rst`` every target passed: scan shift
+through all nine chains (21 of 21 on each top), the floorplan items (14 of 14),
+the frozen pins (5 of 5), the reduced top's kept pins (9 of 9), the SLVT share
+and the four-state run (24 of 24). Both routed netlists are proved equal to
+their revision's patched RTL (``make equivalence-placed-REVISION``), and both
+change lists show only the nets that the patch touches.
+
 Drop estimate
 -------------
 
@@ -524,8 +581,13 @@ when any step fails or a tool is missing.
        jobs, the frozen RTL of release 1.0
    * - snapshot_source, signoff_bench_snapshot
      - ``make snapshot-source``, then ``signoff run
-       signoff/ldpc_top_snapshot.toml --only lock,design,bench,mutants,coverage``
-       on the patched RTL of release 1.1, with the read copy's runs
+       signoff/ldpc_top_snapshot.toml --only lock,design,bench`` on the
+       patched RTL of release 1.1
+   * - metal_source, signoff_bench_metal, signoff_bench_metal_reduced
+     - ``make metal-source``, then ``signoff run signoff/ldpc_top_metal.toml
+       --only lock,design,bench,mutants,coverage`` on the metal copy of release
+       1.2, with the read copy's runs, and the reduced configuration's bench
+       with its define
    * - hold_runs
      - ``make check-hold-runs check-hold-runs-test``
    * - synth
@@ -534,18 +596,20 @@ when any step fails or a tool is missing.
      - ``make ldpc_engine-place``, which stops on an unconstrained endpoint, a
        constraint that matches nothing, an illegal macro or an unconnected
        supply
-   * - equivalence_engine, equivalence_snapshot
+   * - equivalence_engine, equivalence_snapshot, equivalence_metal
      - The equivalence check of the placed engine,
-       ``make equivalence-placed-ldpc_engine``, and of the ECO's synthesized
-       netlist against the patched RTL, ``make equivalence-ldpc_top_snapshot``
+       ``make equivalence-placed-ldpc_engine``, and of the ECOs' synthesized
+       netlists against their patched RTL, ``make
+       equivalence-ldpc_top_snapshot``, ``equivalence-ldpc_top_metal`` and
+       ``equivalence-ldpc_top_reduced_metal``
    * - early_engine, early_edge, early_top
      - ``signoff run --early`` on the placed engine's DEF and the other
        levels' synthesized netlists
    * - floorplan_engine
      - ``make ldpc_engine-check-floorplan``
    * - checks_quick
-     - The four-state and schedule checks and their tests, and the four-state
-       run of the patched RTL
+     - The four-state and schedule checks and their tests, the four-state
+       runs of both patched copies, and the metal change list's test
    * - checks_engine
      - The scan shift and SLVT share checks on the placed engine, and the scan
        shift test

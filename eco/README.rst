@@ -2,10 +2,11 @@
 ECOs
 ====
 
-Two ECOs start from routed databases that make rebuilds from the frozen RTL and
-scripts. The reduced outline gives up the east strip on the base top (release
-1.0). The snapshot read copy adds a register-block change and spare cells to the
-routed top of each revision (release 1.1).
+Three ECOs start from routed databases that make rebuilds from the frozen RTL
+and scripts. The reduced outline gives up the east strip on the base top
+(release 1.0). The snapshot read copy adds a register-block change and spare
+cells to the routed top of each revision (release 1.1). The mask revision
+register rewires those spares in metal alone on both 1.1 tops (release 1.2).
 
 Reduced outline
 ===============
@@ -222,3 +223,110 @@ sign off the two revisions with the base's limits and their own bump files.
 Their ``[frozen]`` table starts from the revision's routed release 1.0 DEF.
 The project's own checks on both 1.1 tops are listed in *Mauritius-LDPC
 verification*.
+
+
+Mask revision, in metal alone
+=============================
+
+Release 1.2 adds MASK_REVISION (0x04, see *Mauritius-LDPC interface*, mask
+revision) to both revisions by rewiring release 1.1's spare gates and ties. No
+cell is added, removed, moved or resized, the fill stays, and only the changed
+nets are routed, below M8. The RTL and testbench changes are patches in
+``eco/metal/``, which make applies after release 1.1's to a copy in
+``build/ldpc_top_metal/source``. The reduced outline's copy is the same, with
+the define LDPC_OUTLINE_REDUCED, which sets bit 8.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - What it does
+   * - ``make metal-source``
+     - Copies the RTL, testbench, model and case generator and applies both
+       releases' patches.
+   * - ``make metal-synth``
+     - Synthesizes the copy once for each revision, as the reference that
+       equivalence compares against.
+   * - ``make REVISION-plan``
+     - Finds the decode and each bit's join on the revision's routed 1.1
+       netlist, assigns every gate to a named spare, and checks the patch by
+       simulation.
+   * - ``make REVISION-route``
+     - Rewires the spares and routes the changed nets, splices them into the
+       1.1 DEF, saves the database and netlist, merges the GDS and lists the
+       changes.
+   * - ``make REVISION-changes-picture``
+     - Draws the west strip with the changed nets' wires alone.
+   * - ``make equivalence-placed-REVISION``
+     - Proves the routed netlist equal to the patched RTL, with scan_en held
+       low.
+
+REVISION is ``ldpc_top_metal`` for the base outline, which starts from
+``build/ldpc_top_snapshot/route/ldpc_top``, or ``ldpc_top_reduced_metal``,
+which starts from ``build/ldpc_top_reduced_snapshot/route/ldpc_top``. The stages
+write ``build/REVISION/plan`` (``metal/plan.py``), ``rewire``
+(``metal/rewire.tcl``) and ``route`` (``metal/splice.py``, then
+``metal/finish.tcl``).
+
+Plan
+----
+
+``metal/plan.py`` first checks the reference: for every read data register,
+the reference's next state must be the routed netlist's with the register's
+value joined to the read value of a read access, on 2,048 random patterns of
+which half address 0x04. It then finds, among the routed nets that depend on
+the address alone, the pair nearest spare_20 whose product is the select of
+0x04: the page decode of 0x00 to 0x0F and the low nibble decode of 0x_4. Each
+bit joins at an input of the read multiplexer's last gates where forcing the
+input high forces the bit. Where an inverter drives that input, a NAND of the
+inverter's input and the bit's inverted term replaces it, so a metal bit takes
+two gates: a NAND of the select and the bit's level, and the join. The plain
+bits 5 and 8 take a NOR with the select and an inverter. Every other load of
+the joined nets is checked unchanged.
+
+The assignment is a table in the script. The decode stands beside the register
+block at spare_20 and drives the select to the west strip, where the read
+multiplexer's last gates lie beside spare_21 to spare_23. Bits 0 and 1 join at
+spare_21, bit 2 at spare_22 and bit 3 at spare_23. The term gates of bits 1 to
+3, whose level input is on the tie, have constant outputs, so they stand at
+spare_23 and spare_24 and take the select through spare_22's buffer, which
+keeps their wire off the bit 0 path. The script simulates the patched netlist
+as built and with each of the 16 metal revisions, moving the term gates' level
+inputs between the tie and the high net.
+
+Routing
+-------
+
+``metal/rewire.tcl`` moves the pins, destroys the wires of every net that gains
+or loses a pin and routes those nets globally. It times them there at both
+corners (``rewire/ldpc_top.grt_paths``), before any detailed routing. The
+detailed router moves other nets' wires to make way even when they are marked
+dont_touch: on the reduced outline it rerouted two nets that the patch does not
+touch. So every other routed net is held as a special net with its shapes as
+they stand, and the router then routes the changed nets alone.
+``metal/splice.py`` takes the changed nets from that DEF into the revision's 1.1
+DEF, and keeps every other line. ``metal/finish.tcl`` reads the result, checks
+the wiring, and saves the database and netlist with extracted timing.
+
+Checks
+------
+
+``metal/changes.py`` compares the final DEF and GDS with the revision's 1.1
+DEF and GDS. It lists the nets added and rewired and the spares used by site,
+and for each GDS layer the shapes and via instances that differ, which is the
+list of masks that the release remakes. It fails if a component, pin or grid
+net changed, if a net rerouted that the patch does not touch, if an instance
+other than a via differs, if a layer changed inside a cell, or if M8, M9, V7 or
+V8 changed. ``make check-metal-changes-test`` sees it fail on six doctored
+layouts.
+
+``signoff/ldpc_top_metal.toml`` and ``signoff/ldpc_top_reduced_metal.toml``
+sign off the two revisions with the base's limits. Their ``[frozen]`` table
+starts from the revision's routed 1.1 DEF and keeps the base layers, ports,
+pins, pin order, outline and clock tree, with M8, M9, V7 and V8 held, and their
+goals allow no cell added, removed, moved or resized.
+

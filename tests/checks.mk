@@ -226,7 +226,7 @@ check-four-state-ldpc_top_metal: $(METAL_SOURCE)/patched
 # changed grid net and a changed M8 shape
 .PHONY: check-metal-changes-test
 check-metal-changes-test:
-	$(CHECK_PYTHON) tests/test_metal_changes.py --python $(PYTHON_EXE) --work build/checks_metal_changes
+	$(CHECK_PYTHON) tests/test_metal_changes.py --python $(or $(PYTHON_EXE),python3) --work build/checks_metal_changes
 
 CHECKS_METAL := check-four-state-ldpc_top_metal check-kept-pins-ldpc_top_reduced_metal \
   $(foreach top,$(METAL_TOPS),equivalence-$(top) equivalence-placed-$(top) check-scan-$(top) check-vt-share-$(top) \

@@ -122,6 +122,12 @@ if {[cell_record] ne $start_cells} {
   error "a cell was added, removed, moved or resized"
 }
 write_def [stage_file rewire def]
+set file [open [stage_file rewire lengths] w]
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $touched_nets] {
+  set wire [$net getWire]
+  puts $file "[$net getName] [format %.1f [expr {$wire eq "NULL" ? 0.0 : [to_microns [$wire getLength]]}]]"
+}
+close $file
 set file [open [stage_file rewire figures] w]
 puts $file "nets_routed [llength $touched_nets]"
 puts $file "nets_held $held"
