@@ -15,7 +15,8 @@ the block in a chip.
 
 Release 1.0 (commit d4d3c2e) is signed off at every level in both revisions.
 Release 1.1 adds a read copy of the interval snapshot and spare cells to the
-top of both revisions, by a functional ECO that moves no pin (see
+top of both revisions, by a functional ECO that moves no pin, and release 1.2
+adds a mask revision register in metal alone on release 1.1's base layers (see
 `Revisions`_). See `Known limits and open items`_ for what the checks leave
 uncovered.
 
@@ -23,15 +24,16 @@ uncovered.
 What you receive
 ================
 
-``make handoff`` writes the views of release 1.1 into ``build/handoff/1.1/``
-from the routed 1.1 tops as they stand (for release 1.1, those of
-``runs/release_1_1.rst``), the base as ``ldpc_top.*`` and the
+``make handoff`` writes the views of release 1.2 into ``build/handoff/1.2/``
+from the routed 1.2 tops as they stand (for release 1.2, those of
+``runs/release_1_2.rst``), the base as ``ldpc_top.*`` and the
 reduced outline as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top.
-``make handoff-1.0`` writes release 1.0's views of both revisions into
-``build/handoff/`` under the same names (those of ``runs/release_1_0.rst``).
-Neither reruns a layout, so run ``make ldpc_top_snapshot-route
-ldpc_top_reduced_snapshot-route`` (or, for release 1.0, ``make ldpc_top-route
-ldpc_top_reduced-route``) first. Each corner's views come from
+``make handoff-1.1`` writes release 1.1's views into ``build/handoff/1.1/``, and
+``make handoff-1.0`` release 1.0's into ``build/handoff/``, under the same names
+(those of ``runs/release_1_1.rst`` and ``runs/release_1_0.rst``). None reruns a
+layout, so run ``make ldpc_top_metal-route ldpc_top_reduced_metal-route`` (for
+release 1.1, ``make ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route``,
+and for release 1.0, ``make ldpc_top-route ldpc_top_reduced-route``) first. Each corner's views come from
 a session of its own, with the constraints' port driver left out, since the
 timing model would count it into every arc.
 
@@ -201,6 +203,68 @@ Each place is the mean of the site's cells, in um from the die's south-west
 corner. ``build/REVISION/route/changes.txt`` lists every site's place and
 cells, where REVISION is ``ldpc_top_snapshot`` or
 ``ldpc_top_reduced_snapshot``, and ``runs/snapshot_4.rst`` maps them.
+
+Release 1.2
+-----------
+
+Release 1.2 adds MASK_REVISION (0x04 in *Mauritius-LDPC interface*), which
+reads 0x0000_0021 on the base and 0x0000_0121 on the reduced outline. It is made
+in metal alone on each revision's routed release 1.1 top (``eco/README.rst``):
+every cell of the base layers keeps its master and place, fill included, the
+grid keeps every shape, and M8, M9, V7 and V8 are unchanged. A chip built with
+release 1.1's base layers takes release 1.2 by new masks of the layers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base
+     - Reduced
+   * - Cells added, removed, moved, resized
+     - None
+     - None
+   * - Spare gates used
+     - 14 of the 150 spare gates, all at spare_20 to spare_24
+     - 16, at the same sites
+   * - Nets rerouted
+     - 30: 14 new, 16 that gain or lose a pin
+     - 33: 16 new, 17 that gain or lose a pin
+   * - Masks remade
+     - M1 to M7 and V1 to V6, 13 masks
+     - The same 13
+
+The spare gates that each revision uses, by site (the reduced outline also
+takes spare_22's NOR2 and spare_23's inverter for bit 8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Site
+     - Gates used
+   * - spare_20
+     - NAND2x1 and INVx2, the decode of 0x04 from two routed address nets
+   * - spare_21
+     - AOI22x1 and NAND2x1, the joins of bits 0 and 1; NOR2x1 and INVx2, bit 5
+   * - spare_22
+     - AOI22x1, bit 0's term; NAND2x1, bit 2's join; INVx2, the high net with
+       its input on the site's tie; BUFx2, the select of the other terms
+   * - spare_23
+     - NAND2x1, bit 3's join; AOI22x1, bit 3's term
+   * - spare_24
+     - AOI22x1 and NAND2x1, the terms of bits 1 and 2
+
+Each of bits 0 to 3 is set by the level input of its term gate: A2 of spare_22's
+AOI22 for bit 0, on the high net ``mask_high``, and A2 of spare_24's AOI22, B of
+spare_24's NAND2 and A2 of spare_23's AOI22 for bits 1, 2 and 3, each on its
+site's tie-low net. A later change in metal alone sets any metal revision by
+moving those four inputs, with no other logic change. The other spare gates (136
+on the base outline, 134 on the reduced) and all 30 spare flops are as release
+1.1 left them. The M1 changes stand only
+where the changed nets enter cell pins. ``build/REVISION/route/changes.txt``,
+where REVISION is ``ldpc_top_metal`` or ``ldpc_top_reduced_metal``, lists every
+changed net and layer.
 
 Outline and pins
 ================

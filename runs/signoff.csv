@@ -48,6 +48,23 @@ ldpc_top,setup_slack_ns,0.149171
 ldpc_top,synth_cells,14063
 ldpc_top,timed_endpoints,19852
 ldpc_top,wire_length_um,327437
+ldpc_top_metal,bench_cycles,6238
+ldpc_top_metal,bench_steady_from_ns,1110
+ldpc_top_metal,bench_steady_to_ns,5526
+ldpc_top_metal,bench_step_cycles,96
+ldpc_top_metal,cell_area_um2,2935.45
+ldpc_top_metal,core_area_um2,85008.7
+ldpc_top_metal,die_area_um2,86294.6
+ldpc_top_metal,excepted_endpoints,1008
+ldpc_top_metal,exceptions,14
+ldpc_top_metal,hold_slack_ns,0.009467
+ldpc_top_metal,max_delays_ns,1
+ldpc_top_metal,period_ns,1
+ldpc_top_metal,power_mw,149.829
+ldpc_top_metal,setup_slack_ns,0.130895
+ldpc_top_metal,synth_cells,14665
+ldpc_top_metal,timed_endpoints,20564
+ldpc_top_metal,wire_length_um,343122
 ldpc_top_reduced,bench_cycles,6238
 ldpc_top_reduced,bench_steady_from_ns,1110
 ldpc_top_reduced,bench_steady_to_ns,5526
