@@ -564,8 +564,11 @@ list comes from ``runs/``.
        1.0, which pass unchanged on release 1.1. The read copy's four runs are
        judged in coverage, mutants and a project check, on the RTL alone.
    * - Spare cells
-     - The spares are placed, tied and checked for layout and scan alone. No
-       test uses them in a function.
+     - Release 1.2 uses 14 spare gates on the base outline and 16 on the
+       reduced one, which equivalence and the bench cover in their function.
+       The other gates and the 30 spare flops are checked for layout and scan
+       alone, and spare_20, the one site beside the register block, has only
+       its AOI22, NOR2 and BUF left.
    * - Reserved M7 bands
      - The top lays two of the east bands twice, 1 nm apart. The blocked span
        is the band's, 1 nm wider.

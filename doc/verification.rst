@@ -262,7 +262,11 @@ each of the four configurations ended in SIGNOFF PASS (``runs/release_1_0.rst``)
 Both configurations of release 1.1 run the same twelve runs on the patched RTL
 and add the read copy's four to coverage and mutants. They reach 100% of lines
 and branches, and catch 28 of 30 mutants and 19 of 20 in control logic
-(``runs/snapshot_4.rst``).
+(``runs/snapshot_4.rst``). Both configurations of release 1.2 run the twelve
+runs, with the mask revision checks, on the metal copy, each with its
+revision's define, and the base one reached 100% of lines and branches and
+caught 28 of 30 mutants and 19 of 20 in control logic, with release 1.0's
+survivors (``runs/release_1_2.rst``).
 CI runs the top's bench, coverage and mutants on every landing. ``runs/``
 records the verdicts, and the mutant figures of every level: 90% of all and 70%
 of the control mutants in the engine (engine_route_6), 96.7% and 90% in the

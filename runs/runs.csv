@@ -38,3 +38,11 @@ snapshot_3,ldpc_top_snapshot,signoff,182.8,0.0,9.7,19,,,
 snapshot_3,ldpc_top_reduced_snapshot,signoff,167.5,0.0,9.9,39,,,
 snapshot_4,ldpc_top_snapshot,signoff,161.1,0.0,9.5,1,0,2935.5,19766
 snapshot_4,ldpc_top_reduced_snapshot,signoff,152.7,0.0,9.9,26,0,2940.2,19795
+metal_1,ldpc_top_metal,route neighbours free,111.0,0.0,11.3,,0,2935.4,19766
+metal_1,ldpc_top_reduced_metal,route neighbours free,85.1,0.0,11.2,,0,2940.2,19795
+metal_1,ldpc_top_metal,route neighbours held,66.6,0.0,11.3,,0,2935.4,19766
+metal_1,ldpc_top_reduced_metal,route neighbours held,53.7,0.0,11.1,,0,2940.2,19795
+metal_1,ldpc_top_metal,route,118.2,0.0,11.3,,0,2935.4,19766
+metal_1,ldpc_top_reduced_metal,route,71.7,0.0,11.2,,0,2940.2,19795
+metal_1,ldpc_top_metal,signoff,130.9,0.0,9.5,,0,2935.4,19766
+metal_1,ldpc_top_reduced_metal,signoff,87.4,0.0,9.9,,0,2940.2,19795

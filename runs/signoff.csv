@@ -83,6 +83,23 @@ ldpc_top_reduced,setup_slack_ns,0.144035
 ldpc_top_reduced,synth_cells,14063
 ldpc_top_reduced,timed_endpoints,19852
 ldpc_top_reduced,wire_length_um,330412
+ldpc_top_reduced_metal,bench_cycles,6238
+ldpc_top_reduced_metal,bench_steady_from_ns,1110
+ldpc_top_reduced_metal,bench_steady_to_ns,5526
+ldpc_top_reduced_metal,bench_step_cycles,96
+ldpc_top_reduced_metal,cell_area_um2,2940.23
+ldpc_top_reduced_metal,core_area_um2,78155.7
+ldpc_top_reduced_metal,die_area_um2,79380.5
+ldpc_top_reduced_metal,excepted_endpoints,1008
+ldpc_top_reduced_metal,exceptions,14
+ldpc_top_reduced_metal,hold_slack_ns,0.00986
+ldpc_top_reduced_metal,max_delays_ns,1
+ldpc_top_reduced_metal,period_ns,1
+ldpc_top_reduced_metal,power_mw,149.875
+ldpc_top_reduced_metal,setup_slack_ns,0.087353
+ldpc_top_reduced_metal,synth_cells,14667
+ldpc_top_reduced_metal,timed_endpoints,20564
+ldpc_top_reduced_metal,wire_length_um,345011
 ldpc_top_reduced_snapshot,bench_cycles,6238
 ldpc_top_reduced_snapshot,bench_steady_from_ns,1110
 ldpc_top_reduced_snapshot,bench_steady_to_ns,5526
