@@ -532,9 +532,10 @@ verified, and the block comes with no test patterns.
 Known limits and open items
 ===========================
 
-Release 1.1 passed sign-off at every level of both revisions, with release
-1.0's four configurations, in one clean ``make signoff``
-(``runs/release_1_1.rst``), and ``signoff/pending`` is empty. The rest of this
+Release 1.2 passed sign-off at every level of both revisions, with the six
+configurations of releases 1.0 and 1.1, in one clean ``make signoff`` and one
+further run of the reduced 1.2 top for its recorded figures
+(``runs/release_1_2.rst``), and ``signoff/pending`` is empty. The rest of this
 list comes from ``runs/``.
 
 .. list-table::
@@ -550,11 +551,16 @@ list comes from ``runs/``.
        file and the bumps of `Power`_. Its solver joins a partition's supply
        pins at one node. The project's estimate, which loads each pin alone,
        reads 1.22% / 1.06% and 1.27% / 1.36% on the 1.0 tops, and was not run
-       on the 1.1 tops.
+       on the 1.1 or 1.2 tops, whose sign-off drop is the 1.1 tops'.
    * - Flat timing
      - Setup +36.4 ps at SS and hold +9.4 ps at FF across the hierarchy of the
-       base 1.1 top (+9.9 ps on the reduced one), with 22.4 ps of skew between
-       boundary registers at SS and 15.6 ps at FF.
+       base 1.1 and 1.2 tops (+9.9 ps on the reduced ones), with 22.4 ps of
+       skew between boundary registers at SS and 15.6 ps at FF.
+   * - Register address crossing
+     - The worst setup path of both 1.2 tops runs from the request address
+       through the new joins: +130.9 ps on the base and +87.4 ps on the
+       reduced top against its 1.0 ns bound, where release 1.1 had +161.1 and
+       +152.7 ps.
    * - Hold margin
      - Hold at FF is met by +9.5 to +10.5 ps at every level after the 10 ps
        uncertainty. The margin is thin, and rests on the extraction's single

@@ -41,7 +41,9 @@ build::
 
   SIGNOFF PASS ldpc_top_reduced_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-Every project check in ``make -k checks`` passed, 46 runs of them. The routed
+Release 1.2 is therefore commit fe3a692: the code of 364a821, which the clean
+run built and signed off, with the reduced metal top's recorded figures. Every
+project check in ``make -k checks`` passed, 46 runs of them. The routed
 DEFs of both 1.2 tops are byte for byte those of the working build that
 ``runs/metal_1.rst`` describes, and their change lists are equal. The clone had
 no locked limits beside it, so each run gave ``lock`` as not applicable; the
