@@ -47,6 +47,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep the mask revision cells and their join gates
+# A tie and its join would otherwise fold into the read multiplexer as a constant.
+set revision [get_cells -hierarchical -quiet -filter {full_name =~ *u_revision_*}]
+puts "synthesis: [llength $revision] mask revision cells kept"
+if {[llength $revision]} {
+    set_dont_touch $revision
+}
+
 # Build
 synthesize -stages $work/stages
 
