@@ -48,6 +48,12 @@ RETIRED_WRONG_METRIC = 40
 ERASED_PER_CHECK = 2
 ZERO_TO_ONE_REACH = 1 << 14
 
+# Read copy cases, at intervals of one and two positions. Position 2 is cut and then sent whole,
+# so its framing error lands in interval 1, which ends at step 6 or 7, well after the error.
+HOLD_COUNT = 60
+HOLD_ERROR_RATE = 0.0115
+HOLD_PARTIAL = (2, 20)
+
 
 def control(shift, offset):
     return (shift << 4) | offset
@@ -526,6 +532,36 @@ def case_erased_ones(code, encoder):
               config_lines(RESET_SHIFT, offset, interval, count, result, beats, {}, (zero_to_one,)))
 
 
+def case_hold(code, encoder, name, interval, seed):
+    rng = np.random.default_rng(seed)
+    partial_position, partial_beats = HOLD_PARTIAL
+    _, codewords = encoder.encode_stream(rng, HOLD_COUNT)
+    positions = noisy_positions(codewords, HOLD_ERROR_RATE, rng)
+
+    # Cut one early position and send it again whole
+    beats = []
+    for number, values in enumerate(positions):
+        if number == partial_position:
+            beats.extend(position_beats(values, count=partial_beats))
+            framing_beat = len(beats)
+        beats.extend(position_beats(values))
+    result = decode(code, beats, RESET_SHIFT, RESET_OFFSET, interval)
+    summary(name, result, codewords)
+    if result.snapshots[0][6] != 1 or any(snapshot[6] for snapshot in result.snapshots[1:]):
+        raise ValueError("the framing error of the cut position is not counted in interval 1 alone")
+    extra = HOLD_PARTIAL + (framing_beat,)
+    save_case(name, beats, result,
+              config_lines(RESET_SHIFT, RESET_OFFSET, interval, HOLD_COUNT, result, beats, {}, extra))
+
+
+def case_hold_interval_1(code, encoder):
+    case_hold(code, encoder, "hold_interval_1", 1, 114)
+
+
+def case_hold_interval_2(code, encoder):
+    case_hold(code, encoder, "hold_interval_2", 2, 115)
+
+
 CASES = {
     "workload": case_workload,
     "clean": case_clean,
@@ -539,6 +575,8 @@ CASES = {
     "zero_posterior": case_zero_posterior,
     "retired_least": case_retired_least,
     "erased_ones": case_erased_ones,
+    "hold_interval_1": case_hold_interval_1,
+    "hold_interval_2": case_hold_interval_2,
 }
 
 
