@@ -45,23 +45,26 @@
       "tb/ldpc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "LDPC_MASK_REVISION=32'h0000_0030"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=clean",
       "+test=stalls",
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=misframe",
       "+test=config",
       "+test=config_exact",
       "+test=registers",
       "+test=interval",
-      "+test=case +case=faded,hidden_cycle,framing_break,zero_posterior,retired_least,erased_ones"
+      "+test=case +case=clean,misframe,faded,hidden_cycle,framing_break,zero_posterior,retired_least,erased_ones",
+      "+test=hold_sets +case=hold_interval_1,hold_interval_2",
+      "+test=hold_resets,hold_readers +case=hold_interval_1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,17 +1,17 @@
 {
   "top": "ldpc_top",
   "files": [
-    "build/ldpc_top_metal/source/rtl/common/ldpc_pkg.sv",
-    "build/ldpc_top_metal/source/rtl/common/ldpc_code_pkg.sv",
-    "build/ldpc_top_metal/source/rtl/common/ldpc_clock_gate.sv",
-    "build/ldpc_top_metal/source/rtl/common/ldpc_ram_128x64.sv",
-    "build/ldpc_top_metal/source/rtl/common/ldpc_ram_64x64.sv",
-    "build/ldpc_top_metal/source/rtl/common/ldpc_rotate.sv",
-    "build/ldpc_top_metal/source/rtl/common/ldpc_sync.sv",
-    "build/ldpc_top_metal/source/rtl/engine/ldpc_engine_pkg.sv",
-    "build/ldpc_top_metal/source/rtl/engine/*.sv",
-    "build/ldpc_top_metal/source/rtl/edge/*.sv",
-    "build/ldpc_top_metal/source/rtl/top/*.sv"
+    "rtl/common/ldpc_pkg.sv",
+    "rtl/common/ldpc_code_pkg.sv",
+    "rtl/common/ldpc_clock_gate.sv",
+    "rtl/common/ldpc_ram_128x64.sv",
+    "rtl/common/ldpc_ram_64x64.sv",
+    "rtl/common/ldpc_rotate.sv",
+    "rtl/common/ldpc_sync.sv",
+    "rtl/engine/ldpc_engine_pkg.sv",
+    "rtl/engine/*.sv",
+    "rtl/edge/*.sv",
+    "rtl/top/*.sv"
   ],
   "inc": [],
   "defines": [
@@ -44,35 +44,34 @@
   "bench": {
     "top": "ldpc_tb",
     "files": [
-      "build/ldpc_top_metal/source/tb/ldpc_tb_protocol.sv",
-      "build/ldpc_top_metal/source/tb/ldpc_tb.sv"
+      "tb/ldpc_tb_protocol.sv",
+      "tb/ldpc_tb.sv"
     ],
     "inc": [],
     "defines": [
-      "LDPC_OUTLINE_REDUCED"
+      "LDPC_MASK_REVISION=32'h0000_0130"
     ],
     "data": [
-      "tests/cases",
-      "eco/snapshot/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=clean",
       "+test=stalls",
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=misframe",
       "+test=config",
       "+test=config_exact",
       "+test=registers",
       "+test=interval",
-      "+test=case +case=faded,hidden_cycle,framing_break,zero_posterior,retired_least,erased_ones"
+      "+test=case +case=clean,misframe,faded,hidden_cycle,framing_break,zero_posterior,retired_least,erased_ones",
+      "+test=hold_sets +case=hold_interval_1,hold_interval_2",
+      "+test=hold_resets,hold_readers +case=hold_interval_1"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/ldpc_top_metal/source/model/decoder.py",
+  "model": "model/decoder.py",
   "macros": [
     "ldpc_engine",
     "ldpc_edge",
