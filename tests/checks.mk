@@ -5,9 +5,11 @@ CHECK_LEVELS := ldpc_engine ldpc_edge ldpc_top
 CHECK_PARTITIONS := ldpc_engine ldpc_edge
 
 # Kit cell models, of the RVT flavor only, which the scan check renames for the others
+# The RTL instantiates the clock gate and the mask revision's ties and AND gates, so its runs
+# take the sequential and the simple cells.
 KIT_CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 KIT_CELL_MODELS := $(sort $(wildcard $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
-KIT_SEQUENTIAL_MODELS := $(filter %_SEQ_RVT_TT_220101.v,$(KIT_CELL_MODELS))
+KIT_RTL_CELL_MODELS := $(filter %_SEQ_RVT_TT_220101.v %_SIMPLE_RVT_TT_201020.v,$(KIT_CELL_MODELS))
 
 # Final layout of each level
 # Each can be pointed elsewhere on the command line, as CHECK_NETLIST_ldpc_engine=FILE.
@@ -18,11 +20,11 @@ $(foreach level,$(CHECK_LEVELS),$(eval CHECK_DEF_$(level) ?= build/$(level)/rout
 .PHONY: check-four-state check-four-state-test
 check-four-state:
 	$(CHECK_PYTHON) scripts/check_four_state.py --simulator "$(SIM_RTL)" \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state
+	  $(foreach model,$(KIT_RTL_CELL_MODELS),--cell-models $(model)) --work build/checks_four_state
 
 check-four-state-test:
 	$(CHECK_PYTHON) tests/test_four_state.py --simulator "$(SIM_RTL)" \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state/cases
+	  $(foreach model,$(KIT_RTL_CELL_MODELS),--cell-models $(model)) --work build/checks_four_state/cases
 
 # Scan shift through every chain of a level's netlist
 # The top runs with the partitions' netlists, since its chains pass through them. No check names a
@@ -169,12 +171,12 @@ SNAPSHOT_BENCH := $(addprefix $(SNAPSHOT_SOURCE)/tb/,ldpc_tb_protocol.sv ldpc_tb
 .PHONY: check-hold-runs check-hold-runs-test
 check-hold-runs: $(SNAPSHOT_SOURCE)/patched
 	$(CHECK_PYTHON) scripts/check_bench_runs.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_snapshot.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) \
+	  $(foreach model,$(KIT_RTL_CELL_MODELS),--cell-models $(model)) \
 	  $(HOLD_RUNS) --work build/checks_hold_runs
 
 check-hold-runs-test: $(SNAPSHOT_SOURCE)/patched
 	$(CHECK_PYTHON) scripts/check_bench_runs.py --simulator "$(SIM_RTL)" --design designs/ldpc_top.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) \
+	  $(foreach model,$(KIT_RTL_CELL_MODELS),--cell-models $(model)) \
 	  $(foreach file,$(SNAPSHOT_BENCH),--bench-file $(file)) $(HOLD_RUNS) --expect fail \
 	  --work build/checks_hold_runs/release_1_0
 
@@ -182,7 +184,7 @@ check-hold-runs-test: $(SNAPSHOT_SOURCE)/patched
 .PHONY: check-four-state-ldpc_top_snapshot
 check-four-state-ldpc_top_snapshot: $(SNAPSHOT_SOURCE)/patched
 	$(CHECK_PYTHON) scripts/check_four_state.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_snapshot.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state/ldpc_top_snapshot
+	  $(foreach model,$(KIT_RTL_CELL_MODELS),--cell-models $(model)) --work build/checks_four_state/ldpc_top_snapshot
 
 .PHONY: check-frozen-pins-test
 check-frozen-pins-test:
@@ -220,7 +222,7 @@ check-kept-pins-ldpc_top_reduced_metal:
 .PHONY: check-four-state-ldpc_top_metal
 check-four-state-ldpc_top_metal: $(METAL_SOURCE)/patched
 	$(CHECK_PYTHON) scripts/check_four_state.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_metal.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state/ldpc_top_metal
+	  $(foreach model,$(KIT_RTL_CELL_MODELS),--cell-models $(model)) --work build/checks_four_state/ldpc_top_metal
 
 # The change lists seen failing on layouts with a moved cell, a moved wire of a kept net, a
 # changed grid net and a changed M8 shape
