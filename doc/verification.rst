@@ -70,10 +70,34 @@ or its last beat before six more.
 reg_clk runs at 9.97 ns from an odd phase, so that its edges sweep every phase
 of clk. A run ends with BENCH PASS or BENCH FAIL.
 
-Sign-off runs the twelve runs below and gives them 40 seconds together. When
-you run the bench in the simulator yourself, ``+test=NAME`` (and ``+seed=N``)
-selects a run, ``+test=case +case=NAME`` runs any case through the plain flow,
-and ``+cases=FOLDER`` reads the cases from another folder.
+The bench takes the value that MASK_REVISION (0x04) must read from the define
+``LDPC_MASK_REVISION``, which each design file sets among its bench defines, so
+that the bench text stays the same from one mask revision to the next. Without
+the define every run fails at its start, before the first reset ends, and a
+value with a bit set above the outline bit fails too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Design file
+     - RTL define
+     - Bench define
+   * - ``ldpc_top.json``, ``ldpc_engine.json``, ``ldpc_edge.json``
+     - none
+     - ``LDPC_MASK_REVISION=32'h0000_0030``
+   * - ``ldpc_top_reduced_metal.json``
+     - ``LDPC_OUTLINE_REDUCED``
+     - ``LDPC_MASK_REVISION=32'h0000_0130``
+
+Sign-off runs the twelve runs below, which is as many as it takes, and gives
+them 40 seconds together. The partitions' design files run the same twelve on
+the same bench. When you run the bench in the simulator yourself,
+``+test=NAME`` (and ``+seed=N``) selects a run, ``+test=case +case=NAME`` runs
+any case through the plain flow, and ``+cases=FOLDER`` reads the cases from
+another folder. ``+test=`` may also name several tests separated by commas,
+which run in turn with a core reset between them, and ``+case=`` may list
+several cases for ``case`` and ``hold_sets``.
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +112,6 @@ and ``+cases=FOLDER`` reads the cases from another folder.
        of 1.15e-2 in intervals of 12 positions, with corrected pairs across
        column and position boundaries. Gives the step figure and the activity
        for sign-off's power.
-   * - clean
-     - clean
-     - Noise-free positions carrying -128, +127, -1, -2, +1 and 0 on a 0 bit
-       and on a 1 bit, at every quantizer shift.
    * - stalls
      - noisy
      - Input starved and withdrawn at random, dec_ready low at random, and
@@ -103,18 +123,13 @@ and ``+cases=FOLDER`` reads the cases from another folder.
      - reset
      - Core reset in mid-position at the input and mid-position at the
        output, a register access in the first cycle after it, the flagged first
-       position and the positions after it.
+       position and the positions after it. MASK_REVISION is read after that
+       reset, and as the first access after a short core reset at the end.
    * - reset_reg
      - noisy
      - Register port reset alone in traffic: with the port idle, with a read
        held over it, with a write withdrawn in it, and with a request raised
-       during it.
-   * - misframe
-     - misframe
-     - Beats without sm_first after reset, and first beats off a position
-       boundary before positions that land on each of the four engines, two
-       of them back to back, five framing errors in all. Each cut position is
-       never sent whole, so the bits on the two sides of a gap disagree.
+       during it. MASK_REVISION is the first access after one of them.
    * - config
      - config
      - CONTROL written in traffic. The output must match one of the model's
@@ -128,105 +143,92 @@ and ``+cases=FOLDER`` reads the cases from another folder.
      - Reset values, read-write fields, read-only and unmapped addresses, and
        the register port across register and core resets, including a
        request raised during each and an access in the first cycle after.
+       MASK_REVISION and the read copy (0x20 to 0x27) are read at reset and
+       after writes, which must return reg_rdata 0 and change nothing. The
+       unmapped addresses include those one bit away from 0x04 (0x05, 0x06,
+       0x0C, 0x44, 0x84) and from 0x20 (0x28, 0x30, 0x60, 0xA0), and two
+       beside 0x27 (0x2F, 0x37).
    * - interval
      - workload
      - INTERVAL 0, STATUS before and after the first retire, the last beat of
        position 0 held until position 6 is in, an interval shortened below its
        count, and an interval of three positions.
    * - case
-     - faded, hidden_cycle, framing_break, zero_posterior, retired_least,
-       erased_ones
-     - The second review's four cases and two mutant cases in turn, with a
-       core reset between them. A faded position between clean ones, a
-       planted cycle of wrong bits that only the next position's checks see, a
-       position cut off after 20 beats, and faded positions of mixed metric
-       signs. retired_least gives every check of every engine, once, a
-       retired least of 7 that alone turns a wrong own bit back, so a smaller
-       stored value leaves it wrong. erased_ones counts over 16,384 zero to
-       one corrections in one interval, which sets bit 14 of the counter.
+     - clean, misframe, faded, hidden_cycle, framing_break, zero_posterior,
+       retired_least, erased_ones
+     - The plain flow on eight cases in turn, with a core reset between them.
+       clean carries -128, +127, -1, -2, +1 and 0 on a 0 bit and on a 1 bit
+       at every quantizer shift. misframe has beats without sm_first after
+       reset, and first beats off a position boundary before positions that
+       land on each of the four engines, two of them back to back, five
+       framing errors in all, with each cut position never sent whole. Then
+       the second review's four cases and two mutant cases: a faded position
+       between clean ones, a planted cycle of wrong bits that only the next
+       position's checks see, a position cut off after 20 beats, and faded
+       positions of mixed metric signs. retired_least gives every check of
+       every engine, once, a retired least of 7 that alone turns a wrong own
+       bit back, so a smaller stored value leaves it wrong. erased_ones counts
+       over 16,384 zero to one corrections in one interval, which sets bit 14
+       of the counter.
+   * - hold_sets
+     - hold_interval_1, hold_interval_2
+     - Sets of the read copy under full-rate traffic, at INTERVAL 1 and then
+       at INTERVAL 2 (see `Read copy checks`_).
+   * - hold_resets,hold_readers
+     - hold_interval_1
+     - Resets in mid-set, then writes to the read copy and two readers
+       whose sets interleave (see `Read copy checks`_).
 
 The workload run prints ``FIGURE step_cycles``, the longest spacing in clk
 cycles between two dec_last beats of its unstalled stream, and fails above
 96. Sign-off records it as ``bench_step_cycles``, which the top's limits
 hold to at most 96. It reads 96 in ``runs/signoff.csv``.
 
+Sixteen runs would be needed to give the read copy's checks runs of their own,
+so clean and misframe, which use the plain flow, joined the case run, and the
+read copy's four runs became two. The case run lasts about 57 us of simulated
+time, under the bench's watchdog of 80,000 clk cycles.
 
-Read copy runs of release 1.1
------------------------------
+Read copy checks
+----------------
 
-Release 1.1's testbench is a patch to a copy of the testbench
-(``eco/snapshot/tb.patch``), and its two cases, ``hold_interval_1`` and
-``hold_interval_2``, 60 positions at INTERVAL 1 and 2 with one framing error
-in interval 1, are written by a patch to the case generator and stand in
-``eco/snapshot/cases``. The runs below were written from the interface text
-alone. Every read of 0x21 to 0x27 is held to the model's record of the interval
-that the last read of HOLD_INTERVAL returned, or to 0 after a core reset, and
-every read of 0x10 or 0x20 must return an interval number between the
-positions counted before the request and those counted at the acknowledge.
+The read copy runs hold every read of 0x21 to 0x27 to the model's record of the
+interval that the last read of HOLD_INTERVAL returned, or to 0 after a core
+reset. Every read of 0x10 or 0x20 must return an interval number between the
+positions counted before the request and those counted at the acknowledge, as
+seen at the decision port. Both cases have 60 positions with one framing error
+in interval 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
-   * - Run
-     - Covers
-   * - hold_sets, case hold_interval_1
+   * - Test
+     - What it checks
+   * - hold_sets
      - Sets of 0x20, 0x21 to 0x26 in a random order and 0x27, back to back at
-       full rate at INTERVAL 1. A set whose 0x27 equals its 0x20 is checked
-       against the model. With one reader and no reset none may be read again,
-       and at least one live set of 0x10 to 0x16 must mix intervals.
-   * - hold_sets, case hold_interval_2
-     - The same at INTERVAL 2.
+       full rate (dec_ready high, input never starved). A set whose 0x27
+       equals its 0x20 is checked against the model. With one reader and no
+       reset none may be read again. A live set of 0x10 to 0x16 after every
+       second one must show intervals that ended during it, and at INTERVAL 1
+       at least one must mix intervals.
    * - hold_resets
-     - A register-port reset alone in mid-set, with a read cut by it and
-       HOLD_CHECK in the first cycle after it, a HOLD_INTERVAL read held
-       through a register-port reset, a core reset alone in mid-set with
-       HOLD_CHECK in the first cycle after it, and HOLD_INTERVAL in the first
-       cycle after a core reset.
+     - Interval 1 and its framing error read from the copy with the input
+       held. A register-port reset in mid-set, with a read cut by it and
+       HOLD_CHECK in the first cycle after it ends, and a HOLD_INTERVAL read
+       held through a register-port reset and served in its first cycle. A
+       core reset in mid-set, then HOLD_CHECK in the first cycle after it (0,
+       the set seen to change), and HOLD_INTERVAL in the first cycle after a
+       short core reset. The case is then sent again with sets to its end.
    * - hold_readers
-     - Writes to 0x20 to 0x27, which take no copy, reads of neighbouring
-       addresses, which take none either, and two readers whose sets
-       interleave through the one port, each until it has three coherent sets.
+     - Writes to 0x20 to 0x27, which take no copy, and reads of 0x28, 0x30,
+       0x00, 0x60 and 0xA0, which take none either, between a HOLD_INTERVAL
+       and a HOLD_CHECK read during traffic. Then two readers with random
+       gaps, whose sets interleave through the port, until each has three
+       coherent sets, with at least one set seen to change.
 
-Sign-off's bench check runs the twelve runs of the design file, so the four run
-as an ``[[extra_bench]]`` of both release 1.1 configurations, in coverage and
-mutants, where each must pass with no mutant on. ``make check-hold-runs`` runs
-them in the project's simulator, and ``make check-hold-runs-test`` runs them on
-release 1.0's RTL, where each fails (8, 8, 15 and 10 errors).
-``runs/snapshot_bench.rst`` records both, with the hand changes of the read
-copy that the runs catch. The twelve runs of release 1.0 pass unchanged on the
-patched RTL in the bench check of ``signoff/ldpc_top_snapshot.toml``.
-
-
-Mask revision checks of release 1.2
------------------------------------
-
-Release 1.2's testbench is a further patch to the copy (``eco/metal/tb.patch``),
-written from the interface text alone. The design file's twelve runs are all in
-use, so the checks of MASK_REVISION (0x04) join three of them. The bench
-expects 0x0000_0121 when built with LDPC_OUTLINE_REDUCED, the define of the
-reduced configuration, and 0x0000_0021 otherwise.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Run
-     - Covers
-   * - registers
-     - 0x04 read with the reset values, written with the inverse of its value
-       (reg_rdata must be 0) and read back unchanged, and the unmapped
-       addresses one bit away from it (0x06, 0x0C, 0x44, 0x84) reading 0.
-   * - reset_core
-     - 0x04 read after the mid-traffic core reset, and as the first access
-       after a short core reset at the end of the run.
-   * - reset_reg
-     - 0x04 as the first access after a register-port reset with the port
-       idle.
-
-All three fail on the release 1.1 RTL, where 0x04 reads 0, and on the base RTL
-with the reduced expectation, in Verilator and in the project's simulator
-(``runs/metal_bench.rst``).
+``runs/bench_1_3.rst`` records the runs on the folded RTL and their failures
+on release 1.0's register block and with a wrong mask revision.
 
 
 Sign-off's function checks
@@ -250,23 +252,22 @@ and add no second bench.
    * - coverage
      - The runs together reach 90% of the RTL's lines and branches.
    * - mutants
-     - The runs catch 28 of 30 mutants drawn over all modules and 19 of 20 in
-       control logic, in the top's configuration on the second review's RTL.
-       The survivors left are listed under `What is not covered`_.
+     - The runs catch 29 of 30 mutants drawn over all modules and 19 of 20 in
+       control logic, in the top's configuration on the folded RTL of release
+       1.3. The survivors left are listed under `What is not covered`_.
    * - gatesim
      - Every run passes on the synthesized and on the final netlist, from three
        random starts and from all ones.
 
 Every level passed all four in its whole sign-off run of release 1.0, and
 each of the four configurations ended in SIGNOFF PASS (``runs/release_1_0.rst``).
-Both configurations of release 1.1 run the same twelve runs on the patched RTL
-and add the read copy's four to coverage and mutants. They reach 100% of lines
-and branches, and catch 28 of 30 mutants and 19 of 20 in control logic
-(``runs/snapshot_4.rst``). Both configurations of release 1.2 run the twelve
-runs, with the mask revision checks, on the metal copy, each with its
-revision's define, and the base one reached 100% of lines and branches and
-caught 28 of 30 mutants and 19 of 20 in control logic, with release 1.0's
-survivors (``runs/release_1_2.rst``).
+Releases 1.1 and 1.2 ran the read copy's runs as a second bench, in coverage and
+mutants alone (``runs/snapshot_4.rst``, ``runs/release_1_2.rst``). On the
+folded RTL of release 1.3 they are among the twelve, so bench and gatesim run
+them too. The top's bench, coverage and mutants pass there with 100% of 711
+lines and 293 branches, and 29 of 30 and 19 of 20 mutants caught. The engine's,
+the edge unit's and the reduced outline's benches pass their twelve runs
+(``runs/bench_1_3.rst``).
 CI runs the top's bench, coverage and mutants on every landing. ``runs/``
 records the verdicts, and the mutant figures of every level: 90% of all and 70%
 of the control mutants in the engine (engine_route_6), 96.7% and 90% in the
@@ -637,11 +638,6 @@ What is not covered
 * Only the scan shift is simulated. No capture or test pattern is checked, and
   equivalence holds scan_en at 0.
 * The four-state check runs on the RTL only, not on netlists.
-* The read copy's four runs are not in sign-off's bench and gatesim checks,
-  which run the design file's twelve, so they run on the RTL alone, in
-  coverage, mutants and the project's own check. Sign-off's mutant figure of
-  release 1.1 is 93.3% with them and 90.0% by the twelve alone, which is what
-  sign-off's release bars count.
 * The read copy's runs copy counts of at most 22 corrected bits, 2 adjacent
   pairs and interval 54, so a copy bit held at 0 above those is not seen.
   Equivalence covers those bits in the netlists.
