@@ -27,7 +27,7 @@ The model in ``model/`` decodes a stream of soft-metric beats into decision
 beats, uncorrected flags and interval counters, with the four engines stepped
 as the sequencer steps them. ``model/README.rst`` lists its modules and the
 choices it makes where the specification leaves one open.
-``python3 -m pytest tests/test_model.py`` runs its 60 tests, which cover the
+``python3 -m pytest tests/test_model.py`` runs its 62 tests, which cover the
 following.
 
 * The generator accepts the committed table, writes the same package again and
