@@ -7,6 +7,14 @@ synth = "build/ldpc_engine/synth/ldpc_engine.v"
 def = "build/ldpc_engine/route/ldpc_engine.def"
 gds = "build/ldpc_engine/route/ldpc_engine.gds"
 
+# Power at the workload
+# The window is the bench's steady span, which it prints from the first to the last position's
+# decisions, so that reset and the window's fill stay out of the figure.
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 # Modes
 [[mode]]
 name = "func"

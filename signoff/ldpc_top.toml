@@ -9,13 +9,17 @@ synth = "build/ldpc_top/synth/ldpc_top.v"
 def = "build/ldpc_top/route/ldpc_top.def"
 gds = "build/ldpc_top/route/ldpc_top.gds"
 
-# Power of the partitions
+# Power at the workload
+# The window is the bench's steady span, as in the partitions' runs.
 # The drop assumes 3 mW for each register file, where their typical Liberty gives 5.5 mW at
 # the workload, so each partition counts its own logic from its own run and 3 mW a register
 # file: the engine's logic draws 16.3 mW (44.0 mW with five register files at 27.7 mW), the
 # edge unit's 4.1 mW (20.6 mW with three at 16.6 mW), in the partitions' own sign-off runs.
 # The bumps, on M9, are in signoff/ldpc_top.bumps.toml.
 [power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 macro_mw.ldpc_engine = 31.3
 macro_mw.ldpc_edge = 13.1
 
