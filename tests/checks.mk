@@ -119,125 +119,31 @@ check-kept-pins-test:
 
 CHECKS_REDUCED := check-scan-ldpc_top_reduced check-vt-share-ldpc_top_reduced check-flat-timing-ldpc_top_reduced check-kept-pins
 
-# Release 1.1 tops, the snapshot ECO on each revision's routed release 1.0 top
-# Each is checked as its revision's release 1.0 top is, on its own layout and sign-off folder.
-SNAPSHOT_TOPS := ldpc_top_snapshot ldpc_top_reduced_snapshot
-SNAPSHOT_START_ldpc_top_snapshot := ldpc_top
-SNAPSHOT_START_ldpc_top_reduced_snapshot := ldpc_top_reduced
-$(foreach top,$(SNAPSHOT_TOPS),$(eval CHECK_NETLIST_$(top) ?= build/$(top)/route/ldpc_top.v))
-$(foreach top,$(SNAPSHOT_TOPS),$(eval CHECK_DEF_$(top) ?= build/$(top)/route/ldpc_top.def))
-$(foreach top,$(SNAPSHOT_TOPS),$(eval CHECK_SIGNOFF_$(top) ?= build/signoff/$(top)))
-
-# Floorplan items of a final layout
+# Floorplan items of each top's final layout
 # The reserved bands and the east strip of the reduced outline are measured on the base die.
-FLOORPLAN_BASE_ldpc_top_reduced_snapshot := --base $(CHECK_DEF_ldpc_top)
-
-define check_snapshot_top
-.PHONY: check-scan-$(1) check-vt-share-$(1) check-flat-timing-$(1) $(1)-check-floorplan check-frozen-pins-$(1)
-check-scan-$(1):
-	$(CHECK_PYTHON) scripts/check_scan_shift.py ldpc_top --netlist $(CHECK_NETLIST_$(1)) \
-	  $(foreach netlist,$(CHECK_SCAN_PARTITIONS_ldpc_top),--partition $(netlist)) \
-	  --simulator "$(SIM_GATES)" $(foreach model,$(KIT_CELL_MODELS),--cell-models $(model)) \
-	  $(foreach model,$(MACRO_MODELS),--macro-models $(model)) --work build/checks_scan/$(1)
-
-check-vt-share-$(1):
-	$(CHECK_PYTHON) scripts/check_vt_share.py ldpc_top=$(CHECK_DEF_$(1))
-
-check-flat-timing-$(1):
-	$(CHECK_PYTHON) scripts/check_flat_timing.py ldpc_top --layout $(CHECK_SIGNOFF_$(1)) $(FLAT_BLOCKS_ldpc_top) \
-	  --sdc $(SDC_ldpc_top_func) $(FLAT_CORNERS) --timer "$(FLAT_TIMER)" --work build/checks_flat_timing/$(1)
-
-$(1)-check-floorplan:
+FINAL_TOPS := ldpc_top ldpc_top_reduced
+FLOORPLAN_BASE_ldpc_top_reduced := --base $(CHECK_DEF_ldpc_top)
+define check_final_floorplan
+.PHONY: check-floorplan-final-$(1)
+check-floorplan-final-$(1):
 	$(CHECK_PYTHON) scripts/check_floorplan.py ldpc_top --placed $(CHECK_DEF_$(1)) $(FLOORPLAN_BASE_$(1)) \
 	  $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef))
-
-check-frozen-pins-$(1):
-	$(CHECK_PYTHON) scripts/check_frozen_pins.py --before $(CHECK_DEF_$(SNAPSHOT_START_$(1))) --after $(CHECK_DEF_$(1))
 endef
-$(foreach top,$(SNAPSHOT_TOPS),$(eval $(call check_snapshot_top,$(top))))
+$(foreach top,$(FINAL_TOPS),$(eval $(call check_final_floorplan,$(top))))
 
-# The reduced 1.1 top's pins against the base's of release 1.0, as for the reduced 1.0 top
-.PHONY: check-kept-pins-ldpc_top_reduced_snapshot
-check-kept-pins-ldpc_top_reduced_snapshot:
-	$(CHECK_PYTHON) scripts/check_kept_pins.py --base $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced_snapshot)
-
-# Read copy runs of the patched testbench, which sign-off simulates in coverage and mutants alone
-# The test runs them on the release 1.0 RTL, which has no read copy, and sees every run fail.
-HOLD_RUNS := --run "+test=hold_sets +case=hold_interval_1" --run "+test=hold_sets +case=hold_interval_2" \
-  --run "+test=hold_resets +case=hold_interval_1" --run "+test=hold_readers +case=hold_interval_1"
-SNAPSHOT_BENCH := $(addprefix $(SNAPSHOT_SOURCE)/tb/,ldpc_tb_protocol.sv ldpc_tb.sv)
-.PHONY: check-hold-runs check-hold-runs-test
-check-hold-runs: $(SNAPSHOT_SOURCE)/patched
-	$(CHECK_PYTHON) scripts/check_bench_runs.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_snapshot.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) \
-	  $(HOLD_RUNS) --work build/checks_hold_runs
-
-check-hold-runs-test: $(SNAPSHOT_SOURCE)/patched
-	$(CHECK_PYTHON) scripts/check_bench_runs.py --simulator "$(SIM_RTL)" --design designs/ldpc_top.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) \
-	  $(foreach file,$(SNAPSHOT_BENCH),--bench-file $(file)) $(HOLD_RUNS) --expect fail \
-	  --work build/checks_hold_runs/release_1_0
-
-# Four-state run of the patched copy of the RTL, which both 1.1 tops share
-.PHONY: check-four-state-ldpc_top_snapshot
-check-four-state-ldpc_top_snapshot: $(SNAPSHOT_SOURCE)/patched
-	$(CHECK_PYTHON) scripts/check_four_state.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_snapshot.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state/ldpc_top_snapshot
-
-.PHONY: check-frozen-pins-test
-check-frozen-pins-test:
-	$(CHECK_PYTHON) tests/test_check_frozen_pins.py --before $(CHECK_DEF_ldpc_top) --after $(CHECK_DEF_ldpc_top_snapshot) \
-	  --work build/checks_frozen_pins/cases
-
-# The floorplan check seen failing on bad copies of both 1.1 tops' final layouts
+# The floorplan check seen failing on bad copies of both tops' final layouts
 .PHONY: check-floorplan-final-test
 check-floorplan-final-test:
-	$(CHECK_PYTHON) tests/test_check_floorplan_final.py --layout $(CHECK_DEF_ldpc_top_snapshot) \
-	  --reduced $(CHECK_DEF_ldpc_top_reduced_snapshot) --base $(CHECK_DEF_ldpc_top) \
+	$(CHECK_PYTHON) tests/test_check_floorplan_final.py --layout $(CHECK_DEF_ldpc_top) \
+	  --reduced $(CHECK_DEF_ldpc_top_reduced) --base $(CHECK_DEF_ldpc_top) \
 	  $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef))
-
-CHECKS_SNAPSHOT := check-four-state-ldpc_top_snapshot check-hold-runs check-kept-pins-ldpc_top_reduced_snapshot \
-  equivalence-ldpc_top_snapshot equivalence-placed-ldpc_top_snapshot equivalence-placed-ldpc_top_reduced_snapshot \
-  $(foreach top,$(SNAPSHOT_TOPS),check-scan-$(top) check-vt-share-$(top) check-flat-timing-$(top) \
-  $(top)-check-floorplan check-frozen-pins-$(top))
-
-# Release 1.2 tops, the metal change on each revision's routed release 1.1 top
-# Each is checked as the 1.1 tops are, its pins against its 1.1 start's.
-METAL_TOPS := ldpc_top_metal ldpc_top_reduced_metal
-SNAPSHOT_START_ldpc_top_metal := ldpc_top_snapshot
-SNAPSHOT_START_ldpc_top_reduced_metal := ldpc_top_reduced_snapshot
-FLOORPLAN_BASE_ldpc_top_reduced_metal := --base $(CHECK_DEF_ldpc_top)
-$(foreach top,$(METAL_TOPS),$(eval CHECK_NETLIST_$(top) ?= build/$(top)/route/ldpc_top.v))
-$(foreach top,$(METAL_TOPS),$(eval CHECK_DEF_$(top) ?= build/$(top)/route/ldpc_top.def))
-$(foreach top,$(METAL_TOPS),$(eval CHECK_SIGNOFF_$(top) ?= build/signoff/$(top)))
-$(foreach top,$(METAL_TOPS),$(eval $(call check_snapshot_top,$(top))))
-
-.PHONY: check-kept-pins-ldpc_top_reduced_metal
-check-kept-pins-ldpc_top_reduced_metal:
-	$(CHECK_PYTHON) scripts/check_kept_pins.py --base $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced_metal)
-
-# Four-state run of the metal copy of the RTL, base outline
-.PHONY: check-four-state-ldpc_top_metal
-check-four-state-ldpc_top_metal: $(METAL_SOURCE)/patched
-	$(CHECK_PYTHON) scripts/check_four_state.py --simulator "$(SIM_RTL)" --design designs/ldpc_top_metal.json \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state/ldpc_top_metal
-
-# The change lists seen failing on layouts with a moved cell, a moved wire of a kept net, a
-# changed grid net and a changed M8 shape
-.PHONY: check-metal-changes-test
-check-metal-changes-test:
-	$(CHECK_PYTHON) tests/test_metal_changes.py --python $(or $(PYTHON_EXE),python3) --work build/checks_metal_changes
-
-CHECKS_METAL := check-four-state-ldpc_top_metal check-kept-pins-ldpc_top_reduced_metal \
-  $(foreach top,$(METAL_TOPS),equivalence-$(top) equivalence-placed-$(top) check-scan-$(top) check-vt-share-$(top) \
-  check-flat-timing-$(top) $(top)-check-floorplan check-frozen-pins-$(top) build/$(top)/route/changes.txt)
 
 # Groups
 # The quick checks need no layout and run in CI, with the tests that see them fail.
 .PHONY: checks checks-quick checks-test
 checks-quick: check-four-state check-schedule check-four-state-test check-schedule-test
-checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) $(CHECKS_SNAPSHOT) $(CHECKS_METAL) \
+checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) \
+  $(addprefix check-floorplan-final-,$(FINAL_TOPS)) \
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
-  check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
-  check-floorplan-final-test check-hold-runs-test check-metal-changes-test
+  check-kept-pins-test check-floorplan-test check-floorplan-final-test ldpc_top-ir-test
