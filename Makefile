@@ -47,52 +47,33 @@ $(foreach level,$(LEVELS), \
   $(foreach corner,SS TT FF,$(eval VIEW_LIB_$(level)_$(corner) := build/$(level)/views/$(level).$(corner).lib)) \
   $(foreach mode,$(MODES),$(eval SDC_$(level)_$(mode) := constraints/$(level).$(mode).sdc)))
 
-# The snapshot ECO's copy of the RTL, with the patches of eco/snapshot, synthesized as a level
-# of its own into the ECO's netlist
-SNAPSHOT_SOURCE := build/ldpc_top_snapshot/source
-ECO_SYNTH_LEVELS := ldpc_top_snapshot
-TOP_ldpc_top_snapshot := ldpc_top
-SOURCES_ldpc_top_snapshot := $(addprefix $(SNAPSHOT_SOURCE)/,$(SOURCES_ldpc_top))
-BLACKBOXES_ldpc_top_snapshot := $(BLACKBOXES_ldpc_top)
-CLOCKS_ldpc_top_snapshot := $(CLOCKS_ldpc_top)
-RESETS_ldpc_top_snapshot := $(RESETS_ldpc_top)
-NETLIST_ldpc_top_snapshot := build/ldpc_top_snapshot/synth/ldpc_top.v
-SDC_ldpc_top_snapshot_func := $(SDC_ldpc_top_func)
-
-# Both revisions of the snapshot ECO are held to the patched RTL with their routed netlists
-ECO_PLACED_LEVELS := ldpc_top_snapshot ldpc_top_reduced_snapshot
-PLACED_NETLIST_ldpc_top_snapshot := build/ldpc_top_snapshot/route/ldpc_top.v
-PLACED_NETLIST_ldpc_top_reduced_snapshot := build/ldpc_top_reduced_snapshot/route/ldpc_top.v
-SYNTH_LEVEL_ldpc_top_reduced_snapshot := ldpc_top_snapshot
-$(foreach name,TOP SOURCES BLACKBOXES CLOCKS RESETS,$(eval $(name)_ldpc_top_reduced_snapshot := $($(name)_ldpc_top_snapshot)))
-
-# The metal ECO's copy of the RTL, with the patches of eco/snapshot and then eco/metal
-# Both revisions share the copy. The reduced outline's mask revision is set by a define, so
-# each revision is synthesized into a netlist of its own for the equivalence checks.
-METAL_SOURCE := build/ldpc_top_metal/source
-METAL_LEVELS := ldpc_top_metal ldpc_top_reduced_metal
-ECO_SYNTH_LEVELS += $(METAL_LEVELS)
-ECO_PLACED_LEVELS += $(METAL_LEVELS)
-DEFINES_ldpc_top_reduced_metal := LDPC_OUTLINE_REDUCED
-$(foreach level,$(METAL_LEVELS),   $(eval SOURCES_$(level) := $(addprefix $(METAL_SOURCE)/,$(SOURCES_ldpc_top)))   $(foreach name,TOP BLACKBOXES CLOCKS RESETS,$(eval $(name)_$(level) := $($(name)_ldpc_top_snapshot)))   $(eval NETLIST_$(level) := build/$(level)/synth/ldpc_top.v)   $(eval PLACED_NETLIST_$(level) := build/$(level)/route/ldpc_top.v)   $(eval SDC_$(level)_func := $(SDC_ldpc_top_func)))
+# Levels of the ECO stages
+# A stage's make file adds its own synthesis levels to ECO_SYNTH_LEVELS, such as a revision's
+# copy of the top that sets DEFINES_LEVEL, and the routed netlists that equivalence checks to
+# ECO_PLACED_LEVELS. Their rules follow the stages' files.
+ECO_SYNTH_LEVELS :=
+ECO_PLACED_LEVELS :=
 
 include flow/content.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
--include eco/snapshot.mk
--include eco/metal.mk
+include $(filter-out eco/eco.mk,$(sort $(wildcard eco/*.mk)))
 -include tests/checks.mk
 
+# Synthesis and equivalence of the ECO stages' levels
+$(foreach level,$(ECO_SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(ECO_PLACED_LEVELS),$(eval $(call placed_rules,$(level))))
+
 # Synthesis
-.PHONY: synth $(addprefix synth-,$(LEVELS))
+.PHONY: synth $(addprefix synth-,$(LEVELS) $(ECO_SYNTH_LEVELS))
 synth: $(foreach level,$(LEVELS),$(NETLIST_$(level)))
-$(foreach level,$(LEVELS),$(eval synth-$(level): $(NETLIST_$(level))))
+$(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval synth-$(level): $(NETLIST_$(level))))
 
 # Equivalence of the synthesized netlists
-.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS) $(ECO_SYNTH_LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval equivalence-$(level): build/synth_$(level)/equivalent))
+$(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval equivalence-$(level): build/synth_$(level)/equivalent))
 
 # Equivalence of a placed netlist
 .PHONY: $(addprefix equivalence-placed-,$(LEVELS) $(ECO_PLACED_LEVELS))
@@ -121,16 +102,14 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_$(level)) ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --early $(EARLY_$(level)) --out build/signoff_early_$(level)))
 
 # Whole sign-off, partitions first, since the top needs their runs and views
-# The reduced outline, the ECO on the routed top, follows the base top, then the snapshot ECO of
-# release 1.1 on both revisions, and the metal change of release 1.2 on both comes last. The
-# project's own checks follow, and every level runs even after one fails.
+# The reduced outline, the ECO on the routed top, follows the base top, and its metal stage
+# comes last. The project's own checks follow, and every level runs even after one fails.
 PARTITIONS := ldpc_engine ldpc_edge
-SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_snapshot ldpc_top_reduced_snapshot ldpc_top_metal ldpc_top_reduced_metal
+SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_reduced_metal
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
     $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner)))) \
-    ldpc_top_reduced-route ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route ldpc_top_metal-route \
-    ldpc_top_reduced_metal-route
+    ldpc_top_reduced-route ldpc_top_reduced_metal-route
 	@failed=""; \
 	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \

@@ -97,55 +97,3 @@ $(REDUCED_DIR)/route/ldpc_top.png: $(call content,$(REDUCED_DIR)/route/ldpc_top.
 ldpc_top_reduced-route-picture: $(REDUCED_DIR)/route/ldpc_top.png
 
 .PHONY: ldpc_top_reduced-outline ldpc_top_reduced-route ldpc_top_reduced-ir ldpc_top_reduced-route-picture
-
-# Hand-off views of the reduced top
-# They sit beside the base's in the hand-off folder, named ldpc_top_reduced, and describe the
-# same cell, ldpc_top. Like the base's, they come from the reduced top as it stands.
-REDUCED_ROUTE := $(abspath $(REDUCED_DIR)/route/ldpc_top)
-REDUCED_HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/ldpc_top_reduced.,gds v lef pins.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).latency $(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc))
-reduced_handoff_command = $(call reduced_command,$(1),VIEW_NAME=ldpc_top_reduced HANDOFF_DIR=$(HANDOFF_DIR) $(2))
-
-$(REDUCED_ROUTE).odb $(REDUCED_ROUTE).def $(REDUCED_ROUTE).v $(REDUCED_ROUTE).gds:
-	@echo "handoff: $@ is missing, make ldpc_top_reduced-route builds it"; exit 1
-
-# Copy the layout and the netlist
-$(HANDOFF_DIR)/ldpc_top_reduced.gds: $(call content,$(REDUCED_ROUTE).gds)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(REDUCED_ROUTE).gds $@
-
-$(HANDOFF_DIR)/ldpc_top_reduced.v: $(call content,$(REDUCED_ROUTE).v)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(REDUCED_ROUTE).v $@
-
-# Write the abstract, timing view, clock arrival and parasitics of each corner
-$(HANDOFF_DIR)/ldpc_top_reduced.%.lib: $(call content,$(REDUCED_ROUTE).odb $(SDC_ldpc_top_func) $(CLOSING_LIBRARY) \
-    flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)) \
-    $(call content_command,$(HANDOFF_DIR)/ldpc_top_reduced.lib,$(call reduced_handoff_command,flow/stages/handoff.tcl,TIMING_VIEW=1 VIEW_CORNER=$*))
-	@mkdir -p $(HANDOFF_DIR)
-	$(call reduced_handoff_command,flow/stages/handoff.tcl,TIMING_VIEW=1 VIEW_CORNER=$*) \
-	  > $(HANDOFF_DIR)/ldpc_top_reduced.$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/ldpc_top_reduced.$*.log; exit 1; }
-
-$(HANDOFF_DIR)/ldpc_top_reduced.%.latency $(HANDOFF_DIR)/ldpc_top_reduced.%.spef: $(HANDOFF_DIR)/ldpc_top_reduced.%.lib ;
-
-$(HANDOFF_DIR)/ldpc_top_reduced.lef: $(HANDOFF_DIR)/ldpc_top_reduced.SS.lib ;
-
-# Write each mode's constraints as the timer reads them
-$(HANDOFF_DIR)/ldpc_top_reduced.%.sdc: $(call content,$(REDUCED_ROUTE).odb constraints/ldpc_top.%.sdc $(CLOSING_LIBRARY) \
-    flow/stages/handoff_sdc.tcl) \
-    $(call content_command,$(HANDOFF_DIR)/ldpc_top_reduced.sdc,$(call reduced_handoff_command,flow/stages/handoff_sdc.tcl,SDC=constraints/ldpc_top.$*.sdc HANDOFF_MODE=$*))
-	@mkdir -p $(HANDOFF_DIR)
-	$(call reduced_handoff_command,flow/stages/handoff_sdc.tcl,SDC=constraints/ldpc_top.$*.sdc HANDOFF_MODE=$*) \
-	  > $(HANDOFF_DIR)/ldpc_top_reduced.$*.sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/ldpc_top_reduced.$*.sdc.log; exit 1; }
-
-# Write the pin order per edge, and hold the abstract and timing views to the netlist's ports
-$(HANDOFF_DIR)/ldpc_top_reduced.pins.csv: $(call content,$(call handoff_pins_inputs,ldpc_top_reduced,$(REDUCED_ROUTE).def)) \
-    $(call content_command,$(HANDOFF_DIR)/ldpc_top_reduced.pins.csv,$(call handoff_pins_command,ldpc_top_reduced,$(REDUCED_ROUTE).def))
-	$(call handoff_pins_command,ldpc_top_reduced,$(REDUCED_ROUTE).def) --out $@.new
-	@mv $@.new $@
-
-# Both revisions go into the hand-off of release 1.0
-handoff-1.0: $(REDUCED_HANDOFF_FILES)

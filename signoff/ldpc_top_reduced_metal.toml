@@ -1,175 +1,0 @@
-# Decoder top level sign-off, release 1.2, reduced outline
-# The mask revision register, made in metal alone on the routed reduced top of release 1.1, with the
-# base's limits.
-include = ["signoff/ldpc_top.limits.toml", "signoff/ldpc_top_reduced.bumps.toml"]
-design = "designs/ldpc_top_reduced_metal.json"
-# The merged layout holds five partitions, about 190,000 cells flat
-patience = 3
-
-[files]
-synth = "build/ldpc_top_reduced_metal/synth/ldpc_top.v"
-def = "build/ldpc_top_reduced_metal/route/ldpc_top.def"
-gds = "build/ldpc_top_reduced_metal/route/ldpc_top.gds"
-
-# What the metal change keeps of its revision's routed release 1.1 top
-# Every cell of the base layers stays, fill included, and the grid above M7 is held.
-[frozen]
-start = "build/ldpc_top_reduced_snapshot/route/ldpc_top.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "a change in metal alone, which rewires only spare gates and ties of release 1.1 below M8"
-
-# The change: no cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Nets rerouted: the new nets of the spare gates, the ties that lose those gates' inputs, and
-# the nets whose loads move to the new gates, about 30 in all
-[[goal]]
-figure = "nets_rerouted"
-max = 40
-
-# Power of the partitions
-# The drop assumes 3 mW for each register file, where their typical Liberty gives 5.5 mW at
-# the workload, so each partition counts its own logic from its own run and 3 mW a register
-# file: the engine's logic draws 16.3 mW (44.0 mW with five register files at 27.7 mW), the
-# edge unit's 4.1 mW (20.6 mW with three at 16.6 mW), in the partitions' own sign-off runs.
-# The bumps, on the M9 straps that the reduced die keeps, are in signoff/ldpc_top_reduced.bumps.toml.
-[power]
-macro_mw.ldpc_engine = 31.3
-macro_mw.ldpc_edge = 13.1
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ldpc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ldpc_top.shift.sdc"]
-
-# Port budgets beyond the specification's
-# Clocks and resets are driven like every other pin, and the resets are bounded as crossings. In
-# functional mode the scan pins take the soft metrics' budget, and in shift mode the functional pins
-# keep their functional budgets.
-[[timing.port]]
-name = ["clk", "reg_clk", "rst_n", "reg_rst_n"]
-input_ns = [0.0, 0.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["sm_valid", "sm_ready", "sm_first", "sm_data*"]
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["dec_valid", "dec_ready", "dec_data*", "dec_last", "dec_uncorrected"]
-modes = ["shift"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["reg_req", "reg_ack", "reg_write", "reg_addr*", "reg_wdata*", "reg_rdata*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# Hardened partitions, with views from their own layout
-[[macro]]
-name = "ldpc_engine"
-lef = "build/ldpc_engine/views/ldpc_engine.lef"
-gds = "build/ldpc_engine/route/ldpc_engine.gds"
-report = "build/signoff/ldpc_engine/report.json"
-lib = { slow = "build/ldpc_engine/views/ldpc_engine.SS.lib", typical = "build/ldpc_engine/views/ldpc_engine.TT.lib", fast = "build/ldpc_engine/views/ldpc_engine.FF.lib" }
-
-[[macro]]
-name = "ldpc_edge"
-lef = "build/ldpc_edge/views/ldpc_edge.lef"
-gds = "build/ldpc_edge/route/ldpc_edge.gds"
-report = "build/signoff/ldpc_edge/report.json"
-lib = { slow = "build/ldpc_edge/views/ldpc_edge.SS.lib", typical = "build/ldpc_edge/views/ldpc_edge.TT.lib", fast = "build/ldpc_edge/views/ldpc_edge.FF.lib" }
-
-# Register files inside the partitions, with the project's own models
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
-
-# Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
-
-# Register port request and acknowledge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.request", "u_registers.acknowledge"]
-reason = "four-phase handshake, each level through a two-flop synchronizer"
-
-# Register port address, data and read data
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data", "u_registers.read_data"]
-reason = "held stable by the handshake and sampled only after the synchronized request or acknowledge"
-
-# Counter bits that an interval never reaches
-[[crossing]]
-scheme = "static"
-from = ["u_edge.stat_zero_to_one", "u_edge.stat_one_to_zero", "u_edge.stat_adjacent_pairs", "u_edge.stat_uncorrected", "u_edge.stat_positions"]
-reason = "the edge unit ties the counters' upper bits low, since an interval of at most 65,536 positions never reaches them"
-
-# Register data bits that no register field holds
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
-         "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no writable register field lies above bit 15, so writes drop the upper half of the data"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
-
-# Read copy runs, from the copy's testbench and the cases in eco/snapshot/cases
-[[extra_bench]]
-top = "ldpc_tb"
-defines = ["LDPC_OUTLINE_REDUCED"]
-files = ["build/ldpc_top_metal/source/tb/ldpc_tb_protocol.sv", "build/ldpc_top_metal/source/tb/ldpc_tb.sv"]
-plusargs = ["+test=hold_sets +case=hold_interval_1", "+test=hold_sets +case=hold_interval_2",
-            "+test=hold_resets +case=hold_interval_1", "+test=hold_readers +case=hold_interval_1"]
