@@ -118,6 +118,84 @@ signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every project check passed"
 
+# Hand-off views of release 1.3
+# Both revisions' views go into build/handoff/1.3 under the revision's name, and describe the same
+# cell, ldpc_top. Each revision's views come from its route folder as it stands, which make names
+# by its full path, so that asking for the views never reruns a layout. The reduced outline's
+# views come from its metal stage, and HANDOFF_ROUTE_ldpc_top_reduced can point them at another
+# route folder, such as the outline ECO's own.
+RELEASE := 1.3
+RELEASE_HANDOFF_DIR := $(HANDOFF_DIR)/$(RELEASE)
+RELEASE_VIEWS := ldpc_top ldpc_top_reduced
+HANDOFF_ROUTE_ldpc_top := build/ldpc_top/route
+HANDOFF_ROUTE_ldpc_top_reduced ?= build/ldpc_top_reduced_metal/route
+
+# The layout stages read BUILD_DIR/route, so each route folder must have that name.
+$(foreach view,$(RELEASE_VIEWS),$(if $(filter %/route,$(abspath $(HANDOFF_ROUTE_$(view)))),, \
+  $(error HANDOFF_ROUTE_$(view) is $(HANDOFF_ROUTE_$(view)), which is not a folder named route)))
+
+release_layout = $(abspath $(HANDOFF_ROUTE_$(1)))/ldpc_top
+release_view_command = $(call closing_environment,ldpc_top) BUILD_DIR=$(abspath $(HANDOFF_ROUTE_$(1))/..) \
+  VIEW_NAME=$(1) HANDOFF_DIR=$(RELEASE_HANDOFF_DIR) $(3) $(PNR) $(2)
+release_view_files = $(addprefix $(RELEASE_HANDOFF_DIR)/$(1).,gds v lef pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).latency $(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc))
+
+# Stop on a layout that is missing, rather than build it
+$(foreach extension,odb def v gds,$(eval /%/route/ldpc_top.$(extension): ; \
+  @echo "handoff: $$@ is missing, build that revision's layout first"; exit 1))
+
+define release_view
+# Copy the layout and the netlist
+$(RELEASE_HANDOFF_DIR)/$(1).gds: $(call content,$(call release_layout,$(1)).gds)
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	cp $(call release_layout,$(1)).gds $$@
+
+$(RELEASE_HANDOFF_DIR)/$(1).v: $(call content,$(call release_layout,$(1)).v)
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	cp $(call release_layout,$(1)).v $$@
+
+# Write the abstract, timing view, clock arrival and parasitics of each corner
+$(RELEASE_HANDOFF_DIR)/$(1).%.lib: $(call content,$(call release_layout,$(1)).odb $(SDC_ldpc_top_func) $(CLOSING_LIBRARY) \
+    flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)) \
+    $(call content_command,$(RELEASE_HANDOFF_DIR)/$(1).lib,$(call release_view_command,$(1),flow/stages/handoff.tcl,TIMING_VIEW=1))
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	$$(call release_view_command,$(1),flow/stages/handoff.tcl,TIMING_VIEW=1 VIEW_CORNER=$$*) \
+	  > $(RELEASE_HANDOFF_DIR)/$(1).$$*.log 2>&1 \
+	  || { tail -20 $(RELEASE_HANDOFF_DIR)/$(1).$$*.log; exit 1; }
+
+$(RELEASE_HANDOFF_DIR)/$(1).%.latency $(RELEASE_HANDOFF_DIR)/$(1).%.spef: $(RELEASE_HANDOFF_DIR)/$(1).%.lib ;
+
+$(RELEASE_HANDOFF_DIR)/$(1).lef: $(RELEASE_HANDOFF_DIR)/$(1).SS.lib ;
+
+# Write each mode's constraints as the timer reads them
+$(RELEASE_HANDOFF_DIR)/$(1).%.sdc: $(call content,$(call release_layout,$(1)).odb constraints/ldpc_top.func.sdc \
+    constraints/ldpc_top.shift.sdc $(CLOSING_LIBRARY) flow/stages/handoff_sdc.tcl) \
+    $(call content_command,$(RELEASE_HANDOFF_DIR)/$(1).sdc,$(call release_view_command,$(1),flow/stages/handoff_sdc.tcl))
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	$$(call release_view_command,$(1),flow/stages/handoff_sdc.tcl,SDC=constraints/ldpc_top.$$*.sdc HANDOFF_MODE=$$*) \
+	  > $(RELEASE_HANDOFF_DIR)/$(1).$$*.sdc.log 2>&1 \
+	  || { tail -20 $(RELEASE_HANDOFF_DIR)/$(1).$$*.sdc.log; exit 1; }
+
+# Write the pin order per edge, and hold the abstract and timing views to the netlist's ports
+$(RELEASE_HANDOFF_DIR)/$(1).pins.csv: \
+    $(call content,$(call handoff_pins_inputs,$(RELEASE)/$(1),$(call release_layout,$(1)).def)) \
+    $(call content_command,$(RELEASE_HANDOFF_DIR)/$(1).pins.csv,$(call handoff_pins_command,$(RELEASE)/$(1),$(call release_layout,$(1)).def))
+	$$(call handoff_pins_command,$(RELEASE)/$(1),$(call release_layout,$(1)).def) --out $$@.new
+	@mv $$@.new $$@
+endef
+$(foreach view,$(RELEASE_VIEWS),$(eval $(call release_view,$(view))))
+
+# Gather both revisions' views, and fail on any that is missing or empty
+RELEASE_HANDOFF_FILES := $(foreach view,$(RELEASE_VIEWS),$(call release_view_files,$(view)))
+.PHONY: handoff
+handoff: $(RELEASE_HANDOFF_FILES)
+	@for file in $^; do \
+	  test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; \
+	done
+	@ls -l $^
+	@echo "handoff: $(words $^) files in $(RELEASE_HANDOFF_DIR)"
+
 # Continuous integration
 .PHONY: ci
 ci:
