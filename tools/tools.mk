@@ -16,8 +16,8 @@ EQUIV_BUDGET_S := 1800
 
 # Synthesis of one level at the slow corner
 # The netlist goes where layout reads it; logs, reports, stages and the reference stay in build/synth_LEVEL.
-# A level whose top module has another name, such as an ECO's copy of the RTL, sets TOP_LEVEL,
-# and one that defines macros for its sources sets DEFINES_LEVEL.
+# A level whose top module has another name, such as an ECO stage's revision of the top, sets
+# TOP_LEVEL, and one that defines macros for its sources sets DEFINES_LEVEL.
 synth_top = $(or $(TOP_$(1)),$(1))
 synth_command = SYNTH_TOP=$(call synth_top,$(1)) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
   $(if $(DEFINES_$(1)),SYNTH_DEFINES="$(DEFINES_$(1))") \
@@ -46,7 +46,8 @@ build/synth_$(1)/equivalent: $(call content,$(NETLIST_$(1)) $(EQUIV_SCRIPT)) \
 	@$(call equivalence_command,$(1))
 	@touch $$@
 endef
-$(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
+# The Makefile makes the same rules for the ECO stages' levels once it has read their files.
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Equivalence of a placed netlist, with scan stitched
 # Scan enable is held low, and the scan outputs, which only the netlist drives, leave both designs.
@@ -74,7 +75,7 @@ build/synth_$(1)/placed_equivalent: $(call content,$(PLACED_NETLIST_$(1)) build/
 	@touch $$@
 endef
 # A level that shares another's synthesis, such as a second revision of an ECO, sets SYNTH_LEVEL_LEVEL.
-$(foreach level,$(LEVELS) $(ECO_PLACED_LEVELS),$(eval $(call placed_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call placed_rules,$(level))))
 
 # Placement and routing
 # The layout scripts take OpenROAD's commands, which the place-and-route tool runs as they are.
