@@ -2,11 +2,10 @@
 ECOs
 ====
 
-Three ECOs start from routed databases that make rebuilds from the frozen RTL
-and scripts. The reduced outline gives up the east strip on the base top
-(release 1.0). The snapshot read copy adds a register-block change and spare
-cells to the routed top of each revision (release 1.1). The mask revision
-register rewires those spares in metal alone on both 1.1 tops (release 1.2).
+Both revisions come from one routed base top, which make rebuilds from the RTL
+and scripts. The reduced outline gives up the east strip on that top by ECO,
+and a metal stage then sets the reduced outline's bit of the mask revision
+register on the reduced database.
 
 Reduced outline
 ===============
@@ -14,7 +13,7 @@ Reduced outline
 The outer decoder east of the block takes a full-height strip of 8% of the
 base width in its next revision. This ECO gives up that strip on the routed
 base top. It starts from ``build/ldpc_top/route/ldpc_top.odb``, which make
-rebuilds from the frozen RTL and scripts, and writes the reduced top under
+rebuilds from the RTL and scripts, and writes the reduced top under
 ``build/ldpc_top_reduced``. The RTL, the constraints and the tests are the
 base's, so the ECO carries no patch.
 
@@ -44,8 +43,9 @@ Targets
    * - ``make check-kept-pins``
      - Holds the reduced top's pins to the base's (see below).
    * - ``make handoff``
-     - Writes the hand-off views of both revisions, the reduced ones as
-       ``build/handoff/ldpc_top_reduced.*``.
+     - Writes the hand-off views of both revisions into
+       ``build/handoff/1.3``, the reduced ones as ``ldpc_top_reduced.*`` from
+       the metal stage's route folder.
 
 Each stage saves ``build/ldpc_top_reduced/STAGE/ldpc_top.odb`` with its DEF,
 log and figures: ``outline``, ``grt`` and ``drt`` (``route.tcl``), ``eco``
@@ -108,225 +108,15 @@ limits, the reduced bump file and a ``[frozen]`` table against the routed
 base. It keeps the ports, the logic, the pins but the east ones, and the pin
 order, and its goals hold the die to the reduced outline.
 
-Snapshot read copy
-==================
+The reduced outline's metal stage
+=================================
 
-Release 1.1 adds the read copy of the interval snapshot (0x20 to 0x27, see
-*Mauritius-LDPC interface*, register map) and spare cells to the top of both
-revisions, as a functional ECO on each revision's routed release 1.0 top. The
-frozen RTL, model, testbench and scripts stay as they are. The changes are
-patches in ``eco/snapshot/``, which make applies, in name order, to a copy in
-``build/ldpc_top_snapshot/source``.
-
-Targets
--------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Target
-     - What it does
-   * - ``make snapshot-source``
-     - Copies the RTL, testbench, model and case generator and applies the
-       patches.
-   * - ``make snapshot-synth``
-     - Synthesizes the patched RTL into the ECO's netlist,
-       ``build/ldpc_top_snapshot/synth/ldpc_top.v``.
-   * - ``make equivalence-ldpc_top_snapshot``
-     - Proves the ECO's netlist equal to the patched RTL.
-   * - ``make REVISION-patch``
-     - Adds the patch and the spares to the revision's routed release 1.0 top.
-   * - ``make REVISION-route``
-     - Routes, repairs, fills and merges the GDS, then counts the changed cells
-       and holds M7 out of the reserved bands.
-   * - ``make equivalence-placed-REVISION``
-     - Proves the routed netlist equal to the patched RTL, with scan_en held
-       low.
-
-REVISION is ``ldpc_top_snapshot`` for the base top, which starts from
-``build/ldpc_top/route/ldpc_top.odb``, or ``ldpc_top_reduced_snapshot`` for the
-reduced outline, which starts from ``build/ldpc_top_reduced/route/ldpc_top.odb``.
-Each stage saves ``build/REVISION/STAGE/ldpc_top.odb`` with its DEF, log and
-figures: ``patch`` (``snapshot/patch.tcl``), ``grt`` and ``drt``
-(``snapshot/route.tcl``), ``eco`` (the reduced outline's ``repair.tcl``, then
-the base's fast-corner hold repair) and ``route`` (the reduced outline's
-``finish.tcl``).
-
-Patch
------
-
-No tool computes a functional patch, so ``functional_patch.py`` finds it from
-three netlists: the release 1.0 synthesis, the ECO's synthesis and the
-revision's routed netlist. Registers, partition pins and ports are the leaves,
-matched by name.
-
-1. A register or partition input of the new netlist has changed when random
-   patterns on the leaves (8,192 of them) tell its new function from its old
-   one, or when it reads a new register. Synthesis maps unchanged logic
-   differently from run to run, so a difference of structure alone does not
-   count. Every output port must keep its function. For this RTL the 32 read
-   data registers change, and the 163 read copy registers are new.
-2. The fan-in of each changed pin is copied from the new netlist, gate by
-   gate, down to the leaves or to a net of the old netlist with the same
-   structure. Such a net is reused from the routed database only where its
-   net in the routed netlist takes the new net's values on every pattern.
-   Rebuffering in release 1.0 moved some gates' loads behind new inverters and
-   left the gates' own outputs complemented, and the first patch, which
-   trusted the structure alone, failed equivalence at ``reg_rdata[0]`` for
-   that reason (``runs/snapshot_1.rst``).
-3. New registers are placed as scan flops under their synthesized names, new
-   gates and nets take the prefix ``snapshot_``, and the changed pins move to
-   the new logic. Gates left with no load are removed, back to the registers.
-
-The new cells start at the mean place of the cells that they connect, and the
-global placer then spreads them at a density of 0.5 with every other cell
-locked. Placed by their neighbours alone, they crowded the strip west of the
-edge unit, beside the register block and the counters' pins, and the global
-route overflowed there.
-
-Spares
-------
-
-Thirty sites each hold one SDFHx1, NAND2x1, NOR2x1, AOI22x1, INVx2 and BUFx2,
-with every input on the site's own TIELOx1: ten along the spine, ten along the
-centre channel, and five each beside the register block and the output pipe,
-found by query from the engines' outlines and the places of those blocks' own
-cells, picked evenly in the order of their height. The gates
-are marked dont_touch. The spare flop's D is tied low, and the flop is in a
-scan chain on the clk tree like every other flop.
-
-Clock and scan
---------------
-
-Each new or spare flop joins the clk leaf whose buffer is nearest, among
-leaves that reach the clk port through buffers alone, and at most six new
-flops join one leaf. The top's clock tree keeps its buffers and places.
-
-Each spare flop goes into the chain just ahead of the nearest top flop of the
-clk chains that hold top flops (2 to 7). The new registers then fill those
-chains to even lengths, each chain's share in one group, in serpentine order,
-ahead of the chain's flop nearest to the group. The six chains grow from 4,220
-and 4,221 flops to 4,252 and 4,253, while chains 0 and 1 keep 4,374 and 4,372.
-
-Checks
-------
-
-``snapshot/changes.py`` compares the revision's final DEF with its release 1.0
-DEF and writes ``build/REVISION/route/changes.txt`` with the top cells added,
-moved, resized and removed, the spares and ties, and the place of each spare
-site, and ``changes.png``, a map of them. It fails if a partition moved or a
-tap changed.
-
-``signoff/ldpc_top_snapshot.toml`` and ``signoff/ldpc_top_reduced_snapshot.toml``
-sign off the two revisions with the base's limits and their own bump files.
-Their ``[frozen]`` table starts from the revision's routed release 1.0 DEF.
-The project's own checks on both 1.1 tops are listed in *Mauritius-LDPC
-verification*.
-
-
-Mask revision, in metal alone
-=============================
-
-Release 1.2 adds MASK_REVISION (0x04, see *Mauritius-LDPC interface*, mask
-revision) to both revisions by rewiring release 1.1's spare gates and ties. No
-cell is added, removed, moved or resized, the fill stays, and only the changed
-nets are routed, below M8. The RTL and testbench changes are patches in
-``eco/metal/``, which make applies after release 1.1's to a copy in
-``build/ldpc_top_metal/source``. The reduced outline's copy is the same, with
-the define LDPC_OUTLINE_REDUCED, which sets bit 8.
-
-Targets
--------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Target
-     - What it does
-   * - ``make metal-source``
-     - Copies the RTL, testbench, model and case generator and applies both
-       releases' patches.
-   * - ``make metal-synth``
-     - Synthesizes the copy once for each revision, as the reference that
-       equivalence compares against.
-   * - ``make REVISION-plan``
-     - Finds the decode and each bit's join on the revision's routed 1.1
-       netlist, assigns every gate to a named spare, and checks the patch by
-       simulation.
-   * - ``make REVISION-route``
-     - Rewires the spares and routes the changed nets, splices them into the
-       1.1 DEF, saves the database and netlist, merges the GDS and lists the
-       changes.
-   * - ``make REVISION-changes-picture``
-     - Draws the west strip with the changed nets' wires alone.
-   * - ``make equivalence-placed-REVISION``
-     - Proves the routed netlist equal to the patched RTL, with scan_en held
-       low.
-
-REVISION is ``ldpc_top_metal`` for the base outline, which starts from
-``build/ldpc_top_snapshot/route/ldpc_top``, or ``ldpc_top_reduced_metal``,
-which starts from ``build/ldpc_top_reduced_snapshot/route/ldpc_top``. The stages
-write ``build/REVISION/plan`` (``metal/plan.py``), ``rewire``
-(``metal/rewire.tcl``) and ``route`` (``metal/splice.py``, then
-``metal/finish.tcl``).
-
-Plan
-----
-
-``metal/plan.py`` first checks the reference: for every read data register,
-the reference's next state must be the routed netlist's with the register's
-value joined to the read value of a read access, on 2,048 random patterns of
-which half address 0x04. It then finds, among the routed nets that depend on
-the address alone, the pair nearest spare_20 whose product is the select of
-0x04: the page decode of 0x00 to 0x0F and the low nibble decode of 0x_4. Each
-bit joins at an input of the read multiplexer's last gates where forcing the
-input high forces the bit. Where an inverter drives that input, a NAND of the
-inverter's input and the bit's inverted term replaces it, so a metal bit takes
-two gates: a NAND of the select and the bit's level, and the join. The plain
-bits 5 and 8 take a NOR with the select and an inverter. Every other load of
-the joined nets is checked unchanged.
-
-The assignment is a table in the script. The decode stands beside the register
-block at spare_20 and drives the select to the west strip, where the read
-multiplexer's last gates lie beside spare_21 to spare_23. Bits 0 and 1 join at
-spare_21, bit 2 at spare_22 and bit 3 at spare_23. The term gates of bits 1 to
-3, whose level input is on the tie, have constant outputs, so they stand at
-spare_23 and spare_24 and take the select through spare_22's buffer, which
-keeps their wire off the bit 0 path. The script simulates the patched netlist
-as built and with each of the 16 metal revisions, moving the term gates' level
-inputs between the tie and the high net.
-
-Routing
--------
-
-``metal/rewire.tcl`` moves the pins, destroys the wires of every net that gains
-or loses a pin and routes those nets globally. It times them there at both
-corners (``rewire/ldpc_top.grt_paths``), before any detailed routing. The
-detailed router moves other nets' wires to make way even when they are marked
-dont_touch: on the reduced outline it rerouted two nets that the patch does not
-touch. So every other routed net is held as a special net with its shapes as
-they stand, and the router then routes the changed nets alone.
-``metal/splice.py`` takes the changed nets from that DEF into the revision's 1.1
-DEF, and keeps every other line. ``metal/finish.tcl`` reads the result, checks
-the wiring, and saves the database and netlist with extracted timing.
-
-Checks
-------
-
-``metal/changes.py`` compares the final DEF and GDS with the revision's 1.1
-DEF and GDS. It lists the nets added and rewired and the spares used by site,
-and for each GDS layer the shapes and via instances that differ, which is the
-list of masks that the release remakes. It fails if a component, pin or grid
-net changed, if a net rerouted that the patch does not touch, if an instance
-other than a via differs, if a layer changed inside a cell, or if M8, M9, V7 or
-V8 changed. ``make check-metal-changes-test`` sees it fail on six doctored
-layouts.
-
-``signoff/ldpc_top_metal.toml`` and ``signoff/ldpc_top_reduced_metal.toml``
-sign off the two revisions with the base's limits. Their ``[frozen]`` table
-starts from the revision's routed 1.1 DEF and keeps the base layers, ports,
-pins, pin order, outline and clock tree, with M8, M9, V7 and V8 held, and their
-goals allow no cell added, removed, moved or resized.
-
+MASK_REVISION (0x04, see *Mauritius-LDPC interface*, mask revision) reads
+0x0000_0030 on the base outline and 0x0000_0130 on the reduced outline. The
+RTL gives each revision bit a revision cell of one high and one low tie, and
+the routed base top, which the outline ECO starts from, has bit 8 on the low
+tie. The metal stage moves bit 8 to the high output of its own revision cell
+on the reduced database, a few microns of wire, and changes nothing else. No
+cell is added, removed, moved or resized, and M8, M9, V7 and V8 stay as they
+are. ``signoff/ldpc_top_reduced_metal.toml`` holds the stage to the routed
+reduced top with a ``[frozen]`` table.
