@@ -9,7 +9,7 @@ if [ $# -ne 3 ]; then
 fi
 repository=$1
 commit=$2
-folder=$3
+folder=$(realpath -m "$3")
 if [ -e "$folder" ]; then
   echo "release run: $folder exists; give a new folder" >&2
   exit 2
