@@ -5,9 +5,10 @@ CHECK_LEVELS := ldpc_engine ldpc_edge ldpc_top
 CHECK_PARTITIONS := ldpc_engine ldpc_edge
 
 # Kit cell models, of the RVT flavor only, which the scan check renames for the others
+# The RTL instantiates flops, and the ties and AND gates of the mask revision register.
 KIT_CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 KIT_CELL_MODELS := $(sort $(wildcard $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
-KIT_SEQUENTIAL_MODELS := $(filter %_SEQ_RVT_TT_220101.v,$(KIT_CELL_MODELS))
+KIT_RTL_MODELS := $(sort $(wildcard $(addprefix $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_,SEQ_RVT_*.v SIMPLE_RVT_*.v)))
 
 # Final layout of each level
 # Each can be pointed elsewhere on the command line, as CHECK_NETLIST_ldpc_engine=FILE.
@@ -18,11 +19,11 @@ $(foreach level,$(CHECK_LEVELS),$(eval CHECK_DEF_$(level) ?= build/$(level)/rout
 .PHONY: check-four-state check-four-state-test
 check-four-state:
 	$(CHECK_PYTHON) scripts/check_four_state.py --simulator "$(SIM_RTL)" \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state
+	  $(foreach model,$(KIT_RTL_MODELS),--cell-models $(model)) --work build/checks_four_state
 
 check-four-state-test:
 	$(CHECK_PYTHON) tests/test_four_state.py --simulator "$(SIM_RTL)" \
-	  $(foreach model,$(KIT_SEQUENTIAL_MODELS),--cell-models $(model)) --work build/checks_four_state/cases
+	  $(foreach model,$(KIT_RTL_MODELS),--cell-models $(model)) --work build/checks_four_state/cases
 
 # Scan shift through every chain of a level's netlist
 # The top runs with the partitions' netlists, since its chains pass through them. No check names a
