@@ -47,52 +47,33 @@ $(foreach level,$(LEVELS), \
   $(foreach corner,SS TT FF,$(eval VIEW_LIB_$(level)_$(corner) := build/$(level)/views/$(level).$(corner).lib)) \
   $(foreach mode,$(MODES),$(eval SDC_$(level)_$(mode) := constraints/$(level).$(mode).sdc)))
 
-# The snapshot ECO's copy of the RTL, with the patches of eco/snapshot, synthesized as a level
-# of its own into the ECO's netlist
-SNAPSHOT_SOURCE := build/ldpc_top_snapshot/source
-ECO_SYNTH_LEVELS := ldpc_top_snapshot
-TOP_ldpc_top_snapshot := ldpc_top
-SOURCES_ldpc_top_snapshot := $(addprefix $(SNAPSHOT_SOURCE)/,$(SOURCES_ldpc_top))
-BLACKBOXES_ldpc_top_snapshot := $(BLACKBOXES_ldpc_top)
-CLOCKS_ldpc_top_snapshot := $(CLOCKS_ldpc_top)
-RESETS_ldpc_top_snapshot := $(RESETS_ldpc_top)
-NETLIST_ldpc_top_snapshot := build/ldpc_top_snapshot/synth/ldpc_top.v
-SDC_ldpc_top_snapshot_func := $(SDC_ldpc_top_func)
-
-# Both revisions of the snapshot ECO are held to the patched RTL with their routed netlists
-ECO_PLACED_LEVELS := ldpc_top_snapshot ldpc_top_reduced_snapshot
-PLACED_NETLIST_ldpc_top_snapshot := build/ldpc_top_snapshot/route/ldpc_top.v
-PLACED_NETLIST_ldpc_top_reduced_snapshot := build/ldpc_top_reduced_snapshot/route/ldpc_top.v
-SYNTH_LEVEL_ldpc_top_reduced_snapshot := ldpc_top_snapshot
-$(foreach name,TOP SOURCES BLACKBOXES CLOCKS RESETS,$(eval $(name)_ldpc_top_reduced_snapshot := $($(name)_ldpc_top_snapshot)))
-
-# The metal ECO's copy of the RTL, with the patches of eco/snapshot and then eco/metal
-# Both revisions share the copy. The reduced outline's mask revision is set by a define, so
-# each revision is synthesized into a netlist of its own for the equivalence checks.
-METAL_SOURCE := build/ldpc_top_metal/source
-METAL_LEVELS := ldpc_top_metal ldpc_top_reduced_metal
-ECO_SYNTH_LEVELS += $(METAL_LEVELS)
-ECO_PLACED_LEVELS += $(METAL_LEVELS)
-DEFINES_ldpc_top_reduced_metal := LDPC_OUTLINE_REDUCED
-$(foreach level,$(METAL_LEVELS),   $(eval SOURCES_$(level) := $(addprefix $(METAL_SOURCE)/,$(SOURCES_ldpc_top)))   $(foreach name,TOP BLACKBOXES CLOCKS RESETS,$(eval $(name)_$(level) := $($(name)_ldpc_top_snapshot)))   $(eval NETLIST_$(level) := build/$(level)/synth/ldpc_top.v)   $(eval PLACED_NETLIST_$(level) := build/$(level)/route/ldpc_top.v)   $(eval SDC_$(level)_func := $(SDC_ldpc_top_func)))
+# Levels of the ECO stages
+# A stage's make file adds its own synthesis levels to ECO_SYNTH_LEVELS, such as a revision's
+# copy of the top that sets DEFINES_LEVEL, and the routed netlists that equivalence checks to
+# ECO_PLACED_LEVELS. Their rules follow the stages' files.
+ECO_SYNTH_LEVELS :=
+ECO_PLACED_LEVELS :=
 
 include flow/content.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
--include eco/snapshot.mk
--include eco/metal.mk
+include $(filter-out eco/eco.mk,$(sort $(wildcard eco/*.mk)))
 -include tests/checks.mk
 
+# Synthesis and equivalence of the ECO stages' levels
+$(foreach level,$(ECO_SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(ECO_PLACED_LEVELS),$(eval $(call placed_rules,$(level))))
+
 # Synthesis
-.PHONY: synth $(addprefix synth-,$(LEVELS))
+.PHONY: synth $(addprefix synth-,$(LEVELS) $(ECO_SYNTH_LEVELS))
 synth: $(foreach level,$(LEVELS),$(NETLIST_$(level)))
-$(foreach level,$(LEVELS),$(eval synth-$(level): $(NETLIST_$(level))))
+$(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval synth-$(level): $(NETLIST_$(level))))
 
 # Equivalence of the synthesized netlists
-.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS) $(ECO_SYNTH_LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval equivalence-$(level): build/synth_$(level)/equivalent))
+$(foreach level,$(LEVELS) $(ECO_SYNTH_LEVELS),$(eval equivalence-$(level): build/synth_$(level)/equivalent))
 
 # Equivalence of a placed netlist
 .PHONY: $(addprefix equivalence-placed-,$(LEVELS) $(ECO_PLACED_LEVELS))
@@ -121,16 +102,14 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_$(level)) ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --early $(EARLY_$(level)) --out build/signoff_early_$(level)))
 
 # Whole sign-off, partitions first, since the top needs their runs and views
-# The reduced outline, the ECO on the routed top, follows the base top, then the snapshot ECO of
-# release 1.1 on both revisions, and the metal change of release 1.2 on both comes last. The
-# project's own checks follow, and every level runs even after one fails.
+# The reduced outline, the ECO on the routed top, follows the base top, and its metal stage
+# comes last. The project's own checks follow, and every level runs even after one fails.
 PARTITIONS := ldpc_engine ldpc_edge
-SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_snapshot ldpc_top_reduced_snapshot ldpc_top_metal ldpc_top_reduced_metal
+SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_reduced_metal
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
     $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner)))) \
-    ldpc_top_reduced-route ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route ldpc_top_metal-route \
-    ldpc_top_reduced_metal-route
+    ldpc_top_reduced-route ldpc_top_reduced_metal-route
 	@failed=""; \
 	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
@@ -138,6 +117,84 @@ signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
 	$(MAKE) -k --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every project check passed"
+
+# Hand-off views of release 1.3
+# Both revisions' views go into build/handoff/1.3 under the revision's name, and describe the same
+# cell, ldpc_top. Each revision's views come from its route folder as it stands, which make names
+# by its full path, so that asking for the views never reruns a layout. The reduced outline's
+# views come from its metal stage, and HANDOFF_ROUTE_ldpc_top_reduced can point them at another
+# route folder, such as the outline ECO's own.
+RELEASE := 1.3
+RELEASE_HANDOFF_DIR := $(HANDOFF_DIR)/$(RELEASE)
+RELEASE_VIEWS := ldpc_top ldpc_top_reduced
+HANDOFF_ROUTE_ldpc_top := build/ldpc_top/route
+HANDOFF_ROUTE_ldpc_top_reduced ?= build/ldpc_top_reduced_metal/route
+
+# The layout stages read BUILD_DIR/route, so each route folder must have that name.
+$(foreach view,$(RELEASE_VIEWS),$(if $(filter %/route,$(abspath $(HANDOFF_ROUTE_$(view)))),, \
+  $(error HANDOFF_ROUTE_$(view) is $(HANDOFF_ROUTE_$(view)), which is not a folder named route)))
+
+release_layout = $(abspath $(HANDOFF_ROUTE_$(1)))/ldpc_top
+release_view_command = $(call closing_environment,ldpc_top) BUILD_DIR=$(abspath $(HANDOFF_ROUTE_$(1))/..) \
+  VIEW_NAME=$(1) HANDOFF_DIR=$(RELEASE_HANDOFF_DIR) $(3) $(PNR) $(2)
+release_view_files = $(addprefix $(RELEASE_HANDOFF_DIR)/$(1).,gds v lef pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).latency $(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc))
+
+# Stop on a layout that is missing, rather than build it
+$(foreach extension,odb def v gds,$(eval /%/route/ldpc_top.$(extension): ; \
+  @echo "handoff: $$@ is missing, build that revision's layout first"; exit 1))
+
+define release_view
+# Copy the layout and the netlist
+$(RELEASE_HANDOFF_DIR)/$(1).gds: $(call content,$(call release_layout,$(1)).gds)
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	cp $(call release_layout,$(1)).gds $$@
+
+$(RELEASE_HANDOFF_DIR)/$(1).v: $(call content,$(call release_layout,$(1)).v)
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	cp $(call release_layout,$(1)).v $$@
+
+# Write the abstract, timing view, clock arrival and parasitics of each corner
+$(RELEASE_HANDOFF_DIR)/$(1).%.lib: $(call content,$(call release_layout,$(1)).odb $(SDC_ldpc_top_func) $(CLOSING_LIBRARY) \
+    flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)) \
+    $(call content_command,$(RELEASE_HANDOFF_DIR)/$(1).lib,$(call release_view_command,$(1),flow/stages/handoff.tcl,TIMING_VIEW=1))
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	$$(call release_view_command,$(1),flow/stages/handoff.tcl,TIMING_VIEW=1 VIEW_CORNER=$$*) \
+	  > $(RELEASE_HANDOFF_DIR)/$(1).$$*.log 2>&1 \
+	  || { tail -20 $(RELEASE_HANDOFF_DIR)/$(1).$$*.log; exit 1; }
+
+$(RELEASE_HANDOFF_DIR)/$(1).%.latency $(RELEASE_HANDOFF_DIR)/$(1).%.spef: $(RELEASE_HANDOFF_DIR)/$(1).%.lib ;
+
+$(RELEASE_HANDOFF_DIR)/$(1).lef: $(RELEASE_HANDOFF_DIR)/$(1).SS.lib ;
+
+# Write each mode's constraints as the timer reads them
+$(RELEASE_HANDOFF_DIR)/$(1).%.sdc: $(call content,$(call release_layout,$(1)).odb constraints/ldpc_top.func.sdc \
+    constraints/ldpc_top.shift.sdc $(CLOSING_LIBRARY) flow/stages/handoff_sdc.tcl) \
+    $(call content_command,$(RELEASE_HANDOFF_DIR)/$(1).sdc,$(call release_view_command,$(1),flow/stages/handoff_sdc.tcl))
+	@mkdir -p $(RELEASE_HANDOFF_DIR)
+	$$(call release_view_command,$(1),flow/stages/handoff_sdc.tcl,SDC=constraints/ldpc_top.$$*.sdc HANDOFF_MODE=$$*) \
+	  > $(RELEASE_HANDOFF_DIR)/$(1).$$*.sdc.log 2>&1 \
+	  || { tail -20 $(RELEASE_HANDOFF_DIR)/$(1).$$*.sdc.log; exit 1; }
+
+# Write the pin order per edge, and hold the abstract and timing views to the netlist's ports
+$(RELEASE_HANDOFF_DIR)/$(1).pins.csv: \
+    $(call content,$(call handoff_pins_inputs,$(RELEASE)/$(1),$(call release_layout,$(1)).def)) \
+    $(call content_command,$(RELEASE_HANDOFF_DIR)/$(1).pins.csv,$(call handoff_pins_command,$(RELEASE)/$(1),$(call release_layout,$(1)).def))
+	$$(call handoff_pins_command,$(RELEASE)/$(1),$(call release_layout,$(1)).def) --out $$@.new
+	@mv $$@.new $$@
+endef
+$(foreach view,$(RELEASE_VIEWS),$(eval $(call release_view,$(view))))
+
+# Gather both revisions' views, and fail on any that is missing or empty
+RELEASE_HANDOFF_FILES := $(foreach view,$(RELEASE_VIEWS),$(call release_view_files,$(view)))
+.PHONY: handoff
+handoff: $(RELEASE_HANDOFF_FILES)
+	@for file in $^; do \
+	  test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; \
+	done
+	@ls -l $^
+	@echo "handoff: $(words $^) files in $(RELEASE_HANDOFF_DIR)"
 
 # Continuous integration
 .PHONY: ci
