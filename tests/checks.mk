@@ -241,3 +241,16 @@ checks: check-four-state check-schedule check-scan check-vt-share check-flat-tim
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
   check-floorplan-final-test check-hold-runs-test check-metal-changes-test
+
+# Power baseline figures from this build's sign-off runs
+.PHONY: power-baseline power-baseline-test
+power-baseline:
+	$(CHECK_PYTHON) scripts/power_baseline.py --build build --kit-lef $(KIT_LEF_DIR) --kit-lib $(KIT_LIB_DIR) \
+	  --output build/power_baseline/figures.rst
+
+power-baseline-test:
+	$(CHECK_PYTHON) tests/test_power_baseline.py --build build --kit-lef $(KIT_LEF_DIR) --kit-lib $(KIT_LIB_DIR) \
+	  --work build/checks_power_baseline
+
+checks: power-baseline
+checks-test: power-baseline-test
