@@ -254,3 +254,14 @@ power-baseline-test:
 
 checks: power-baseline
 checks-test: power-baseline-test
+
+# Sign-off drop of both tops against release 1.2's, with each rail's worst places
+.PHONY: drop-compare drop-compare-test
+drop-compare:
+	$(CHECK_PYTHON) scripts/drop_compare.py --build build
+
+drop-compare-test:
+	$(CHECK_PYTHON) tests/test_drop_compare.py --build build --work build/checks_drop_compare
+
+checks: drop-compare
+checks-test: drop-compare-test
