@@ -539,7 +539,7 @@ def table(title, headers, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [headers] + rows:
         for index, cell in enumerate(row):
-            lines.append(f"   {'*' if index == 0 else ' '} - {cell}")
+            lines.append(f"   {'*' if index == 0 else ' '} - {cell}".rstrip())
     return "\n".join(lines) + "\n"
 
 
@@ -626,7 +626,8 @@ def main():
                     for group, pattern, feeds in rules]
             rows += [[to_group, f"gates feeding {from_group} from {via_group}", to_group]
                      for from_group, via_group, to_group in vias]
-            sections.append(table(f"Group rules of {kind}, port cells in {port_group}",
+            rows.append([port_group, "input ports, where a gate's sources count", "its sources"])
+            sections.append(table(f"Group rules of {kind}",
                                   ["Group", "Instance names", "Unnamed gates feeding it go to"], rows))
 
     # Read the register files' views
@@ -737,16 +738,19 @@ def main():
         decoder = own
         register_files = 0.0
         for label, level, count, level_figures in parts:
-            rows.append([label, level, str(count), f"{level_figures['power_mw'] - level_figures['macro_power_mw']:.3f}",
-                         f"{level_figures['macro_power_mw']:.3f}", f"{count * level_figures['power_mw']:.3f}"])
-            decoder += count * level_figures["power_mw"]
-            register_files += count * level_figures["macro_power_mw"]
-        rows.append(["Top's own cells", top, "1", f"{own:.3f}", "0.000", f"{own:.3f}"])
-        rows.append(["Decoder", "", "", f"{decoder - register_files:.3f}", f"{register_files:.3f}", f"{decoder:.3f}"])
-        rows.append([f"{top}'s own figure, partitions at macro_mw", top, "", f"{own:.3f}",
-                     f"{figures['macro_power_mw']:.3f}", f"{figures['power_mw']:.3f}"])
+            power, macros = level_figures["power_mw"], level_figures["macro_power_mw"]
+            rows.append([label, level, str(count), f"{power:.3f}", f"{count * (power - macros):.3f}",
+                         f"{count * macros:.3f}", f"{count * power:.3f}"])
+            decoder += count * power
+            register_files += count * macros
+        rows.append(["Top's own cells", top, "1", f"{own:.3f}", f"{own:.3f}", "0.000", f"{own:.3f}"])
+        rows.append(["Decoder", "", "", "", f"{decoder - register_files:.3f}", f"{register_files:.3f}",
+                     f"{decoder:.3f}"])
+        rows.append([f"{top}'s own figure, partitions at macro_mw", top, "1", f"{figures['power_mw']:.3f}",
+                     f"{own:.3f}", f"{figures['macro_power_mw']:.3f} (partitions)", f"{figures['power_mw']:.3f}"])
         sections.append(table(f"Decoder power on {top} (mW)",
-                              ["Part", "Sign-off run", "Copies", "Logic", "Register files", "Power"], rows))
+                              ["Part", "Sign-off run", "Copies", "Power a copy", "Logic", "Register files", "Power"],
+                              rows))
         say(f"{top}: decoder {decoder:.3f} mW, of it {register_files:.3f} mW in register files")
 
     # Add up the register files of the decoder
