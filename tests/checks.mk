@@ -54,6 +54,30 @@ check-schedule:
 check-schedule-test:
 	$(CHECK_PYTHON) tests/test_check_schedule.py
 
+# Power baseline figures from this build's sign-off runs
+.PHONY: power-baseline power-baseline-test
+power-baseline:
+	$(CHECK_PYTHON) scripts/power_baseline.py --build build --kit-lef $(KIT_LEF_DIR) --kit-lib $(KIT_LIB_DIR) \
+	  --output build/power_baseline/figures.rst
+
+power-baseline-test:
+	$(CHECK_PYTHON) tests/test_power_baseline.py --build build --kit-lef $(KIT_LEF_DIR) --kit-lib $(KIT_LIB_DIR) \
+	  --work build/checks_power_baseline
+
+checks: power-baseline
+checks-test: power-baseline-test
+
+# Sign-off drop of both tops against release 1.2's, with each rail's worst places
+.PHONY: drop-compare drop-compare-test
+drop-compare:
+	$(CHECK_PYTHON) scripts/drop_compare.py --build build
+
+drop-compare-test:
+	$(CHECK_PYTHON) tests/test_drop_compare.py --build build --work build/checks_drop_compare
+
+checks: drop-compare
+checks-test: drop-compare-test
+
 # SLVT share of each level's final layout, together or one level alone
 .PHONY: check-vt-share check-vt-share-test $(addprefix check-vt-share-,$(CHECK_LEVELS))
 check-vt-share:
@@ -241,27 +265,3 @@ checks: check-four-state check-schedule check-scan check-vt-share check-flat-tim
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
   check-floorplan-final-test check-hold-runs-test check-metal-changes-test
-
-# Power baseline figures from this build's sign-off runs
-.PHONY: power-baseline power-baseline-test
-power-baseline:
-	$(CHECK_PYTHON) scripts/power_baseline.py --build build --kit-lef $(KIT_LEF_DIR) --kit-lib $(KIT_LIB_DIR) \
-	  --output build/power_baseline/figures.rst
-
-power-baseline-test:
-	$(CHECK_PYTHON) tests/test_power_baseline.py --build build --kit-lef $(KIT_LEF_DIR) --kit-lib $(KIT_LIB_DIR) \
-	  --work build/checks_power_baseline
-
-checks: power-baseline
-checks-test: power-baseline-test
-
-# Sign-off drop of both tops against release 1.2's, with each rail's worst places
-.PHONY: drop-compare drop-compare-test
-drop-compare:
-	$(CHECK_PYTHON) scripts/drop_compare.py --build build
-
-drop-compare-test:
-	$(CHECK_PYTHON) tests/test_drop_compare.py --build build --work build/checks_drop_compare
-
-checks: drop-compare
-checks-test: drop-compare-test
