@@ -20,6 +20,9 @@ block_libs = $(foreach block,$(LAYOUT_BLOCKS_$(1)),build/$(block)/views/$(block)
 block_views = $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call block_lef,$(block))) \
   $(foreach corner,$(BLOCK_CORNERS),$(call block_libs,$(1),$(corner)))
 
+# Scripts that a level's placement sources beyond the stage's own
+LAYOUT_PLACE_SCRIPTS_ldpc_top := flow/ldpc_top/spares.tcl
+
 # Settings that the layout scripts read
 layout_environment = \
   LEVEL=$(1) \
@@ -62,7 +65,7 @@ build/$(1)/floorplan/$(1).odb: $(call content,$(LAYOUT_NETLIST_$(1)) $(LAYOUT_SD
 	  || { tail -20 build/$(1)/floorplan/$(1).log; exit 1; }
 
 build/$(1)/place/$(1).odb: $(call content,build/$(1)/floorplan/$(1).odb flow/stages/place.tcl \
-    flow/$(1)/place.tcl flow/$(1)/scan.tcl $(PNR_SETTINGS_$(1))) \
+    flow/$(1)/place.tcl flow/$(1)/scan.tcl $(PNR_SETTINGS_$(1)) $(LAYOUT_PLACE_SCRIPTS_$(1))) \
     $(call content_command,build/$(1)/place/$(1).odb,$(call layout_command,$(1),flow/stages/place.tcl))
 	@mkdir -p build/$(1)/place
 	$(call layout_command,$(1),flow/stages/place.tcl) > build/$(1)/place/$(1).log 2>&1 \
