@@ -232,12 +232,27 @@ CHECKS_METAL := check-four-state-ldpc_top_metal check-kept-pins-ldpc_top_reduced
   $(foreach top,$(METAL_TOPS),equivalence-$(top) equivalence-placed-$(top) check-scan-$(top) check-vt-share-$(top) \
   check-flat-timing-$(top) $(top)-check-floorplan check-frozen-pins-$(top) build/$(top)/route/changes.txt)
 
+# Pins of both tops against release 1.2's pin table, where each pin keeps its place and layer
+# The test spoils one pin or the die at a time in copies of each top's DEF and sees the check fail.
+RELEASE_PINS := tests/cases/pins/release_1_2.csv
+.PHONY: check-release-pins check-release-pins-test
+check-release-pins:
+	$(CHECK_PYTHON) scripts/check_frozen_pins.py --table $(RELEASE_PINS) --revision base --after $(CHECK_DEF_ldpc_top)
+	$(CHECK_PYTHON) scripts/check_frozen_pins.py --table $(RELEASE_PINS) --revision reduced --after $(CHECK_DEF_ldpc_top_reduced)
+
+check-release-pins-test:
+	$(CHECK_PYTHON) tests/test_check_frozen_pins.py --table $(RELEASE_PINS) --revision base --after $(CHECK_DEF_ldpc_top) \
+	  --work build/checks_frozen_pins/release_base
+	$(CHECK_PYTHON) tests/test_check_frozen_pins.py --table $(RELEASE_PINS) --revision reduced \
+	  --after $(CHECK_DEF_ldpc_top_reduced) --work build/checks_frozen_pins/release_reduced
+
 # Groups
 # The quick checks need no layout and run in CI, with the tests that see them fail.
 .PHONY: checks checks-quick checks-test
 checks-quick: check-four-state check-schedule check-four-state-test check-schedule-test
 checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) $(CHECKS_SNAPSHOT) $(CHECKS_METAL) \
+  check-release-pins \
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
-  check-floorplan-final-test check-hold-runs-test check-metal-changes-test
+  check-floorplan-final-test check-hold-runs-test check-metal-changes-test check-release-pins-test

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # Frozen pin check on doctored layouts
 #
-# Each case copies the ECO's DEF with one fault: a signal pin one track off, on another layer
+# Each case copies the checked DEF with one fault: a signal pin one track off, on another layer
 # or swapped with its neighbor, a pin missing or added, a supply shape moved or dropped, the die
-# grown and a partition moved. The frozen pin check must pass the copy as it is and fail each
-# fault by the check that names it.
+# grown and, against a layout, a partition moved. The frozen pin check must pass the copy as it
+# is and fail each fault by the check that names it, against the layout an ECO started from or
+# against one revision of a release's pin table.
 
 import argparse
 import pathlib
@@ -61,8 +62,8 @@ def move_partition(text, name, dx):
     return changed
 
 
-def run_check(before, after):
-    command = [sys.executable, str(ROOT / "scripts/check_frozen_pins.py"), "--before", str(before), "--after", str(after)]
+def run_check(reference, after):
+    command = [sys.executable, str(ROOT / "scripts/check_frozen_pins.py"), *reference, "--after", str(after)]
     print(f"test: running {' '.join(command)}", flush=True)
     run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     failed = re.findall(r"^check (.+?): FAIL \((.*)\)$", run.stdout, re.M)
@@ -72,11 +73,17 @@ def run_check(before, after):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the frozen pin check on doctored copies of an ECO's layout")
-    parser.add_argument("--before", required=True)
+    parser = argparse.ArgumentParser(description="Run the frozen pin check on doctored copies of a layout")
+    reference = parser.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--before", help="final DEF of the layout that an ECO started from")
+    reference.add_argument("--table", help="pin table of a release")
+    parser.add_argument("--revision", choices=["base", "reduced"], help="revision of the table")
     parser.add_argument("--after", required=True)
     parser.add_argument("--work", default=str(ROOT / "build/checks_frozen_pins/cases"))
     args = parser.parse_args()
+    if args.table and not args.revision:
+        parser.error("--table needs --revision")
+    reference = ["--table", args.table, "--revision", args.revision] if args.table else ["--before", args.before]
     results = Results()
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -102,8 +109,9 @@ def main():
         ("supply shape moved", lambda: move_supply_shape(text, supply, 2160), "supply pins in place"),
         ("supply shape dropped", lambda: drop_supply_shape(text, supply), "supply pins in place"),
         ("die grown", lambda: grow_die(text, 54), "same die"),
-        ("partition moved", lambda: move_partition(text, "u_engine_0", 54), "partitions in place"),
     ]
+    if args.before:
+        cases.append(("partition moved", lambda: move_partition(text, "u_engine_0", 54), "partitions in place"))
     for name, doctor, expected in cases:
         try:
             doctored = doctor()
@@ -112,7 +120,7 @@ def main():
             continue
         copy = work / f"{re.sub(r'[^a-z]+', '_', name)}.def"
         copy.write_text(doctored)
-        code, failed = run_check(args.before, copy)
+        code, failed = run_check(reference, copy)
         if expected is None:
             results.check(name, code == 0 and not failed, f"exit code {code}")
         else:
