@@ -246,13 +246,29 @@ check-release-pins-test:
 	$(CHECK_PYTHON) tests/test_check_frozen_pins.py --table $(RELEASE_PINS) --revision reduced \
 	  --after $(CHECK_DEF_ldpc_top_reduced) --work build/checks_frozen_pins/release_reduced
 
+# Spare sites and revision cells of both tops, listed for the integration notes
+# The list fails on a spare or revision cell that is missing, a revision cell beyond 10 um of
+# the read multiplexer's centre, or one of them that the reduced top moved. Its test spoils one
+# cell at a time in copies of the DEFs.
+SPARE_SITES := build/ldpc_top/place/ldpc_top.spares
+spare_table_inputs = --sites $(SPARE_SITES) $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef))
+.PHONY: check-spares check-spares-test
+check-spares:
+	$(CHECK_PYTHON) scripts/spare_table.py --def $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced) \
+	  $(spare_table_inputs) --out build/ldpc_top/route/spares.rst
+
+check-spares-test:
+	$(CHECK_PYTHON) tests/test_spare_table.py --def $(CHECK_DEF_ldpc_top) --reduced $(CHECK_DEF_ldpc_top_reduced) \
+	  $(spare_table_inputs) --work build/checks_spares
+
 # Groups
 # The quick checks need no layout and run in CI, with the tests that see them fail.
 .PHONY: checks checks-quick checks-test
 checks-quick: check-four-state check-schedule check-four-state-test check-schedule-test
 checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) $(CHECKS_SNAPSHOT) $(CHECKS_METAL) \
-  check-release-pins \
+  check-release-pins check-spares \
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test ldpc_top-ir-test check-frozen-pins-test \
-  check-floorplan-final-test check-hold-runs-test check-metal-changes-test check-release-pins-test
+  check-floorplan-final-test check-hold-runs-test check-metal-changes-test check-release-pins-test \
+  check-spares-test
