@@ -26,7 +26,7 @@ detailed_placement
 
 # Hold the read multiplexer together
 # The read multiplexer is the cells that drive the read data registers' D pins. Each follows
-# the registers that feed its bit, which spread it over 120 um of the die, so a square around
+# the registers that feed its bit, which spread it over 160 um of the die, so a square around
 # its median place keeps it and the read data registers in one spot.
 set read_registers [insts_matching u_registers.read_data*]
 set read_multiplexer [data_drivers $read_registers]
