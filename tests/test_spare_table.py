@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
 # Spare table on doctored layouts
-#
-# Each case copies the routed tops' DEFs with one fault: a revision tie renamed away, a join gate
-# moved 20 um from the read multiplexer, a spare gate renamed away, both read path sites moved
-# 60 um east, and a spare moved in the reduced top alone. The spare table must pass the copies
-# as they are and fail each fault by the check that names it.
 
 import argparse
 import pathlib
@@ -81,6 +76,7 @@ def main():
     read_path = site_cells(sites, "spare_30") + site_cells(sites, "spare_31")
     spare_gate = site_cells(sites, "spare_12")[2]
 
+    # Spoil one cell at a time, which the table must fail by the check that names it
     cases = [
         ("unchanged", lambda: (base, reduced), None),
         ("revision tie missing", lambda: (rename(base, "u_registers.u_revision_8.u_low", "u_registers.lost_tie"), reduced),
