@@ -66,22 +66,12 @@ PLACED_NETLIST_ldpc_top_reduced_snapshot := build/ldpc_top_reduced_snapshot/rout
 SYNTH_LEVEL_ldpc_top_reduced_snapshot := ldpc_top_snapshot
 $(foreach name,TOP SOURCES BLACKBOXES CLOCKS RESETS,$(eval $(name)_ldpc_top_reduced_snapshot := $($(name)_ldpc_top_snapshot)))
 
-# The metal ECO's copy of the RTL, with the patches of eco/snapshot and then eco/metal
-# Both revisions share the copy. The reduced outline's mask revision is set by a define, so
-# each revision is synthesized into a netlist of its own for the equivalence checks.
-METAL_SOURCE := build/ldpc_top_metal/source
-METAL_LEVELS := ldpc_top_metal ldpc_top_reduced_metal
-ECO_SYNTH_LEVELS += $(METAL_LEVELS)
-ECO_PLACED_LEVELS += $(METAL_LEVELS)
-DEFINES_ldpc_top_reduced_metal := LDPC_OUTLINE_REDUCED
-$(foreach level,$(METAL_LEVELS),   $(eval SOURCES_$(level) := $(addprefix $(METAL_SOURCE)/,$(SOURCES_ldpc_top)))   $(foreach name,TOP BLACKBOXES CLOCKS RESETS,$(eval $(name)_$(level) := $($(name)_ldpc_top_snapshot)))   $(eval NETLIST_$(level) := build/$(level)/synth/ldpc_top.v)   $(eval PLACED_NETLIST_$(level) := build/$(level)/route/ldpc_top.v)   $(eval SDC_$(level)_func := $(SDC_ldpc_top_func)))
-
 include flow/content.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
 -include eco/snapshot.mk
--include eco/metal.mk
+-include eco/outline_metal.mk
 -include tests/checks.mk
 
 # Synthesis
