@@ -91,4 +91,10 @@ $(OUTLINE_METAL)-route: $(OUTLINE_METAL_DIR)/route/ldpc_top.odb $(OUTLINE_METAL_
   $(OUTLINE_METAL_DIR)/route/changes.txt $(OUTLINE_METAL_DIR)/route/bands.log
 .PHONY: $(OUTLINE_METAL)-route
 
+# The change list seen failing on small doctored layouts
+.PHONY: check-outline-metal-changes-test
+check-outline-metal-changes-test:
+	$(CHECK_PYTHON) tests/test_outline_metal_changes.py --python $(PYTHON_EXE) --work build/checks_outline_metal_changes
+
 checks: $(OUTLINE_METAL_DIR)/route/changes.txt $(OUTLINE_METAL_DIR)/route/bands.log equivalence-placed-$(OUTLINE_METAL)
+checks-test: check-outline-metal-changes-test
