@@ -96,5 +96,38 @@ $(OUTLINE_METAL)-route: $(OUTLINE_METAL_DIR)/route/ldpc_top.odb $(OUTLINE_METAL_
 check-outline-metal-changes-test:
 	$(CHECK_PYTHON) tests/test_outline_metal_changes.py --python $(PYTHON_EXE) --work build/checks_outline_metal_changes
 
-checks: $(OUTLINE_METAL_DIR)/route/changes.txt $(OUTLINE_METAL_DIR)/route/bands.log equivalence-placed-$(OUTLINE_METAL)
-checks-test: check-outline-metal-changes-test
+# Copies of both routed tops with every revision bit on its other tie
+# The base top's bits all move high. On the reduced top after its metal stage, the metal
+# revision bits move high and the outline bit back low.
+FLIPPED_DIR := build/flipped_bits
+FLIPPED_TOPS := ldpc_top $(OUTLINE_METAL)
+FLIPPED_START_ldpc_top := build/ldpc_top/route/ldpc_top
+FLIPPED_START_$(OUTLINE_METAL) := $(OUTLINE_METAL_DIR)/route/ldpc_top
+FLIPPED_MOVES_ldpc_top := 0=high 1=high 2=high 3=high 8=high
+FLIPPED_MOVES_$(OUTLINE_METAL) := 0=high 1=high 2=high 3=high 8=low
+FLIPPED_READ_ldpc_top := 0x13F
+FLIPPED_READ_$(OUTLINE_METAL) := 0x03F
+$(foreach top,$(FLIPPED_TOPS),$(eval $(call revision_stages,$(FLIPPED_DIR)/$(top),$(FLIPPED_START_$(top)),$(FLIPPED_MOVES_$(top)))))
+
+# Read 0x04 on each copy and time its joins at both corners
+# The partitions stand in as stubs, since a read of 0x04 passes through the top alone.
+FLIPPED_CORNERS := --corner "SS=$(LIB_SS) $(MACRO_LIBS) $(call block_libs,ldpc_top,SS)" \
+  --corner "FF=$(LIB_FF) $(MACRO_LIBS) $(call block_libs,ldpc_top,FF)"
+flipped_check_command = $(CHECK_PYTHON) scripts/check_flipped_bits.py \
+  $(foreach partition,$(LAYOUT_PARTITIONS),--partition build/$(partition)/route/$(partition).v) \
+  --simulator "$(SIM_GATES)" $(foreach model,$(KIT_CELL_MODELS),--cell-models $(model)) \
+  --timer "$(FLAT_TIMER)" $(FLIPPED_CORNERS) --sdc $(SDC_ldpc_top_func) $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef)) \
+  --rules $(PLATFORM_DIR)/rcx_patterns.rules --layer-rc $(PLATFORM_DIR)/setRC.tcl
+.PHONY: check-flipped-bits check-flipped-bits-test
+check-flipped-bits: $(foreach top,$(FLIPPED_TOPS),$(FLIPPED_DIR)/$(top)/route/ldpc_top.odb)
+	$(flipped_check_command) \
+	  $(foreach top,$(FLIPPED_TOPS),--copy $(top)=$(FLIPPED_DIR)/$(top)/route/ldpc_top:$(FLIPPED_READ_$(top))) \
+	  --work build/checks_flipped_bits
+
+# The check seen failing on the base top as routed, with no bit moved
+check-flipped-bits-test:
+	$(CHECK_PYTHON) tests/test_check_flipped_bits.py --unflipped ldpc_top=$(FLIPPED_START_ldpc_top):$(FLIPPED_READ_ldpc_top) \
+	  --work build/checks_flipped_bits/cases -- $(flipped_check_command)
+
+checks: check-flipped-bits $(OUTLINE_METAL_DIR)/route/changes.txt $(OUTLINE_METAL_DIR)/route/bands.log equivalence-placed-$(OUTLINE_METAL)
+checks-test: check-flipped-bits-test check-outline-metal-changes-test
