@@ -1,23 +1,24 @@
-# Decoder top level sign-off, release 1.2, reduced outline
-# The mask revision register, made in metal alone on the routed reduced top of release 1.1, with the
-# base's limits.
+# Decoder top level sign-off, reduced outline after its metal stage
+# The outline bit moves to its revision cell's high tie on the routed reduced top, in metal alone,
+# with the base's limits.
 include = ["signoff/ldpc_top.limits.toml", "signoff/ldpc_top_reduced.bumps.toml"]
 design = "designs/ldpc_top_reduced_metal.json"
 # The merged layout holds five partitions, about 190,000 cells flat
 patience = 3
 
+# The reduced outline's own synthesis of the RTL with its define is the reference
 [files]
 synth = "build/ldpc_top_reduced_metal/synth/ldpc_top.v"
 def = "build/ldpc_top_reduced_metal/route/ldpc_top.def"
 gds = "build/ldpc_top_reduced_metal/route/ldpc_top.gds"
 
-# What the metal change keeps of its revision's routed release 1.1 top
-# Every cell of the base layers stays, fill included, and the grid above M7 is held.
+# What the metal stage keeps of the routed reduced top
+# Every cell stays in its place, fill included, and the grid above M7 is held.
 [frozen]
-start = "build/ldpc_top_reduced_snapshot/route/ldpc_top.def"
+start = "build/ldpc_top_reduced/route/ldpc_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "a change in metal alone, which rewires only spare gates and ties of release 1.1 below M8"
+reason = "a change in metal alone, which moves one join input from a low tie to a high tie below M8"
 
 # The change: no cell added, removed, moved or resized
 [[goal]]
@@ -36,11 +37,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Nets rerouted: the new nets of the spare gates, the ties that lose those gates' inputs, and
-# the nets whose loads move to the new gates, about 30 in all
+# Nets rerouted: the low tie's net that the join input leaves and the high tie's net that it joins
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 2
 
 # Power of the partitions
 # The drop assumes 3 mW for each register file, where their typical Liberty gives 5.5 mW at
@@ -48,7 +48,10 @@ max = 40
 # file: the engine's logic draws 16.3 mW (44.0 mW with five register files at 27.7 mW), the
 # edge unit's 4.1 mW (20.6 mW with three at 16.6 mW), in the partitions' own sign-off runs.
 # The bumps, on the M9 straps that the reduced die keeps, are in signoff/ldpc_top_reduced.bumps.toml.
+# The window is the workload's steady span, which the bench prints.
 [power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 macro_mw.ldpc_engine = 31.3
 macro_mw.ldpc_edge = 13.1
 
@@ -165,11 +168,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
-
-# Read copy runs, from the copy's testbench and the cases in eco/snapshot/cases
-[[extra_bench]]
-top = "ldpc_tb"
-defines = ["LDPC_OUTLINE_REDUCED"]
-files = ["build/ldpc_top_metal/source/tb/ldpc_tb_protocol.sv", "build/ldpc_top_metal/source/tb/ldpc_tb.sv"]
-plusargs = ["+test=hold_sets +case=hold_interval_1", "+test=hold_sets +case=hold_interval_2",
-            "+test=hold_resets +case=hold_interval_1", "+test=hold_readers +case=hold_interval_1"]
