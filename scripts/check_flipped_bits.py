@@ -114,7 +114,7 @@ def simulate(name, netlist, stubs, args, work, expected, results):
     return modules
 
 
-def time_corner(name, layout, corner, libs, args, work, results):
+def time_corner(name, layout, expected, corner, libs, args, work, results):
     """Time every join of the copy at one corner and judge the paths."""
     os.environ.update(FLIPPED_CORNER=corner, FLIPPED_LIBS=" ".join(libs), FLIPPED_DEF=str(layout),
                       FLIPPED_LEFS=" ".join(args.lef), FLIPPED_SDC=args.sdc, FLIPPED_RULES=args.rules,
@@ -150,14 +150,17 @@ def time_corner(name, layout, corner, libs, args, work, results):
             results.check(f"{name} {corner} timer line", False, f"cannot read '{line[:100]}'")
 
     # Judge each join
-    # At SS its path must be the register port's crossing and meet the bound. At FF a hold check
-    # through it must meet, and where the constraints leave out hold on the whole crossing, as for
-    # every path from the address, the join's output must still see an arrival, so that the path
-    # is live.
+    # A bit on its high tie must have a path from the address: at SS the register port's
+    # crossing, which must meet its bound, and at FF a hold check that meets, or, where the
+    # constraints leave out hold on the whole crossing, an arrival at the join's output. A bit on
+    # its low tie holds its join at 0, so no path may run through it.
     for bit in BITS:
         record = found.get(join_name(bit))
         label = f"{name} {corner} bit {bit}"
-        if record is None:
+        if not expected >> bit & 1:
+            results.check(label, record is None, "on its low tie, so no path runs through the join" if record is None
+                          else "on its low tie, yet a path runs through the join")
+        elif record is None:
             results.check(label, False, "no path runs through the join, so its path from the address is not timed")
         elif "unchecked" in record:
             ok = side == "min" and crossing is None
@@ -171,10 +174,10 @@ def time_corner(name, layout, corner, libs, args, work, results):
                           f"{kind} slack {record['slack']:+.1f} ps from {record['from']} ({record['from_clock']}) "
                           f"to {record['to']} ({record['to_clock']})")
 
-    # Give the worst real path of the crossing beside them
+    # Give the crossing's worst path in the copy beside them
     if crossing is not None:
         results.check(f"{name} {corner} crossing", crossing["slack"] >= 0,
-                      f"worst real path {crossing['slack']:+.1f} ps from {crossing['from']} to {crossing['to']}")
+                      f"worst path {crossing['slack']:+.1f} ps from {crossing['from']} to {crossing['to']}")
     elif side == "max":
         results.check(f"{name} {corner} crossing", False, "no path of the register port's crossing is timed")
 
@@ -237,7 +240,7 @@ def main():
 
         # Time the joins at SS for setup and at FF for hold
         for corner in ("SS", "FF"):
-            time_corner(name, pathlib.Path(f"{prefix}.def"), corner, corners[corner], args, copy_work, results)
+            time_corner(name, pathlib.Path(f"{prefix}.def"), expected, corner, corners[corner], args, copy_work, results)
     return results.finish()
 
 

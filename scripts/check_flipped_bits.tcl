@@ -79,7 +79,7 @@ foreach join $joins {
   }
 }
 
-# Time the worst real path of the register port's crossing, for comparison
+# Time the worst path of the register port's crossing, for comparison
 set paths [find_timing_paths -from [get_clocks reg_clk] -to [get_clocks clk] -path_delay $side -group_path_count 1]
 if {[llength $paths]} {
   print_path "crossing $side" [lindex $paths 0]
