@@ -330,3 +330,120 @@ starts from the revision's routed 1.1 DEF and keeps the base layers, ports,
 pins, pin order, outline and clock tree, with M8, M9, V7 and V8 held, and their
 goals allow no cell added, removed, moved or resized.
 
+
+
+Outline bit, in metal alone
+===========================
+
+From release 1.3 on, MASK_REVISION is ordinary RTL (see *Mauritius-LDPC
+interface*, mask revision). Each metal revision bit and the outline bit come
+from a revision cell, ``u_registers.u_revision_N`` with a high tie ``u_high``
+and a low tie ``u_low``, and are joined to the decode of 0x04 by the kept gate
+``u_registers.u_revision_join_N.u_gate``, whose input B is the bit. The
+outline ECO keeps the base's netlist, so the reduced top still reads 0x030.
+Its metal stage moves input B of bit 8's join from the low tie's net to the
+high tie's net on the routed reduced top. No cell is added, removed, moved or
+resized, the fill stays, only the two nets that change are routed, and M8, M9,
+V7 and V8 stay as they are. The reduced top then reads 0x130.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - What it does
+   * - ``make ldpc_top_reduced_metal-route``
+     - Moves the bit and routes the two nets, splices them into the reduced
+       top's DEF, saves the database and netlist, merges the GDS, lists the
+       changes and holds M7 out of the reserved bands.
+   * - ``make synth-ldpc_top_reduced_metal``
+     - Synthesizes the RTL with the define LDPC_OUTLINE_REDUCED, the
+       reference of the stage's sign-off.
+   * - ``make equivalence-placed-ldpc_top_reduced_metal``
+     - Proves the stage's routed netlist equal to the RTL with the define,
+       with scan_en held low.
+   * - ``make check-flipped-bits``
+     - Reads and times copies of both routed tops with every revision bit on
+       its other tie (see below).
+   * - ``make check-flipped-bits-test``
+     - Sees that check fail on the base top as routed.
+   * - ``make check-outline-metal-changes-test``
+     - Sees the change list fail on small doctored layouts.
+
+Stages
+------
+
+The stages write ``build/ldpc_top_reduced_metal/rewire`` and ``route``.
+``outline_metal/rewire.tcl`` reads the routed reduced top and finds the join
+and the tie by name, so it does not depend on their places. It stops if the
+join's input is not on a tie of the other value or if the revision cell has
+lost the tie that the bit moves to. It moves the pin, takes up the wires of
+the net that the pin leaves and of the net that it joins, and routes those two
+nets globally, where it times the joins (``rewire/ldpc_top.grt_paths``). The
+detailed router moves other nets' wires to make way even under dont_touch, so
+every other routed net is held as a special net with its shapes as they stand
+while the two nets are routed. ``outline_metal/splice.py`` takes those two
+nets into the reduced top's DEF and keeps every other line.
+``outline_metal/finish.tcl`` reads the result, checks the placement and that
+each changed net with a load has its wires, saves the database and netlist,
+and times the joins on extracted wires (``route/ldpc_top.join_paths``).
+
+Checks
+------
+
+``outline_metal/changes.py`` compares the stage's DEF and GDS with the
+reduced top's and writes ``build/ldpc_top_reduced_metal/route/changes.txt``:
+the pins that moved, the bits and the ties they moved between, the nets
+rewired, and for each GDS layer the shapes and vias that differ. It fails if a
+component, pin or grid net changed, if any pin but a join's input B moved, if
+the bits moved are not exactly bit 8 to its high tie, if a net rerouted whose
+pins did not change, if a layer changed inside a cell or if M8, M9, V7 or V8
+changed.
+
+``signoff/ldpc_top_reduced_metal.toml`` signs off the stage with the base's
+limits and the reduced bump file. Its reference is the RTL with the define,
+synthesized by the level above. Its ``[frozen]`` table starts from the routed
+reduced top and keeps the base layers, ports, pins, pin order, outline and
+clock tree with M8, M9, V7 and V8 held, and its goals allow no cell added,
+removed, moved or resized and two nets rerouted.
+
+Flipped revision bits
+---------------------
+
+With a bit on its low tie, the timer sees a constant at the join and times no
+path from the address through it. ``make check-flipped-bits`` therefore makes
+a copy of the routed base top with bits 0 to 3 and 8 on their high ties, and a
+copy of the reduced top after its metal stage with bits 0 to 3 on their high
+ties and bit 8 back on its low tie, by the same three stages under
+``build/flipped_bits``. ``scripts/check_flipped_bits.py`` then checks each
+copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Passes when
+   * - Read
+     - A read of 0x04 on the copy's routed netlist, with the kit's cell
+       models, gives 0x13F on the base copy and 0x03F on the reduced copy.
+       The partitions stand in as stubs with every output at 0, since the
+       read passes through the top alone.
+   * - Tie
+     - Each join's input B is on its own revision cell's tie of the bit's
+       value.
+   * - Setup at SS
+     - Each join of a high bit has a timed path, from the address register
+       on reg_clk to a read data register on clk, that meets the crossing's
+       bound of 1.0 ns, with the functional constraints and extracted wires.
+   * - Hold at FF
+     - Each join of a high bit has a hold check that meets, or, since the
+       constraints leave out hold on the whole crossing from reg_clk to clk,
+       an arrival at its output. A join of a low bit has no path.
+
+The check also prints the worst path of the crossing in each copy. Its test,
+``make check-flipped-bits-test``, runs it on the base top as routed, whose
+bits are all low, and sees the read, every tie and every bit's timing fail.
