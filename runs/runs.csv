@@ -46,3 +46,7 @@ metal_1,ldpc_top_metal,route,118.2,0.0,11.3,,0,2935.4,19766
 metal_1,ldpc_top_reduced_metal,route,71.7,0.0,11.2,,0,2940.2,19795
 metal_1,ldpc_top_metal,signoff,130.9,0.0,9.5,,0,2935.4,19766
 metal_1,ldpc_top_reduced_metal,signoff,87.4,0.0,9.9,,0,2940.2,19795
+reduced_metal_1,ldpc_top_reduced_metal,route,179.1,0.0,11.2,,0,2903.7,19457
+reduced_metal_1,ldpc_top_reduced_metal,route trial base,44.0,0.0,11.2,,0,2950.7,19767
+reduced_metal_1,ldpc_top_reduced_metal,signoff,190.8,0.0,1.7,,0,2903.7,19457
+reduced_metal_1,ldpc_top_reduced_metal,signoff trial base,60.9,0.0,7.5,,,2950.7,19767
