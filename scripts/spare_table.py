@@ -13,11 +13,11 @@ from check_floorplan import read_def
 
 READ_REGISTER = re.compile(r"^u_registers\.read_data\\\[\d+\\\]")
 REVISION_BITS = (0, 1, 2, 3, 8)
-BUFFER = re.compile(r"^(BUF|HB)")
+BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|TIE|ldpc_|fakeregfile)")
 
 
 def read_masters(paths):
-    """Read each cell's size and output pins from the LEF files."""
+    """Read each cell's size and signal pins from the LEF files."""
     masters = {}
     for path in paths:
         master = None
@@ -28,7 +28,7 @@ def read_masters(paths):
                 continue
             if words[0] == "MACRO":
                 master = words[1]
-                masters[master] = {"size": (0.0, 0.0), "outputs": set()}
+                masters[master] = {"size": (0.0, 0.0), "outputs": set(), "inputs": set()}
             elif master is None:
                 continue
             elif words[0] == "SIZE":
@@ -37,6 +37,8 @@ def read_masters(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
                 masters[master]["outputs"].add(pin)
+            elif words[0] == "DIRECTION" and pin is not None and words[1] == "INPUT":
+                masters[master]["inputs"].add(pin)
             elif words[0] == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) == 2 and words[1] == master:
@@ -52,7 +54,7 @@ def centre(design, masters, name):
 
 
 def read_multiplexer(design, masters):
-    """List the cells that drive the read data registers' D pins, through buffers that repair added."""
+    """List the logic in the fan-in of the read data registers' D pins, back to registers, ties, blocks and pins."""
     loads = {}
     for net, connections in design.nets.items():
         for inst, pin in connections:
@@ -64,15 +66,24 @@ def read_multiplexer(design, masters):
             if master in masters and pin in masters[master]["outputs"]:
                 drivers[net] = inst
     registers = [name for name in design.components if READ_REGISTER.match(name)]
-    cells = []
+    cone = set()
+    pending = []
     for register in registers:
-        inst = drivers.get(loads.get((register, "D")))
-        while inst is not None and BUFFER.match(design.components[inst][0]):
-            inst = drivers.get(loads.get((inst, "A")))
-        if inst is None:
-            fail_early(f"no driver found for {register}/D")
-        cells.append(inst)
-    return registers, cells
+        if (register, "D") not in loads:
+            fail_early(f"no net on {register}/D")
+        pending.append(loads[(register, "D")])
+    while pending:
+        inst = drivers.get(pending.pop())
+        if inst is None or inst in cone or BOUNDARY.match(design.components[inst][0]):
+            continue
+        cone.add(inst)
+        master = design.components[inst][0]
+        for pin in masters[master]["inputs"]:
+            if (inst, pin) in loads:
+                pending.append(loads[(inst, pin)])
+    if not cone:
+        fail_early("no logic found before the read data registers")
+    return registers, sorted(cone)
 
 
 def main():
@@ -136,8 +147,8 @@ def main():
     mux_x = sum(point[0] for point in points) / len(points)
     mux_y = sum(point[1] for point in points) / len(points)
     extent = max(math.dist((mux_x, mux_y), point) for point in points)
-    results.check("read multiplexer", len(registers) == 32 and len(multiplexer) == 32,
-                  f"{len(multiplexer)} cells drive {len(registers)} read data registers, centre {mux_x:.2f} {mux_y:.2f} um, "
+    results.check("read multiplexer", len(registers) == 32 and len(multiplexer) > 0,
+                  f"{len(multiplexer)} cells before {len(registers)} read data registers, centre {mux_x:.2f} {mux_y:.2f} um, "
                   f"all within {extent:.2f} um of it")
     revision_rows = []
     absent = []
@@ -195,8 +206,8 @@ def main():
         "Revision cells",
         "--------------",
         "",
-        f"The read multiplexer is the {len(multiplexer)} cells that drive the D pins of the read data registers "
-        f"(u_registers.read_data), traced back through any buffer that repair added. Its centre, the mean of "
+        f"The read multiplexer is the {len(multiplexer)} logic cells before the D pins of the read data registers "
+        f"(u_registers.read_data), traced back to the registers, ties, partitions and pins that it reads. Its centre, the mean of "
         f"their centres, lies at {mux_x:.2f} {mux_y:.2f} um, and every one of them lies within {extent:.2f} um of it.",
         "",
         ".. list-table::",

@@ -25,13 +25,16 @@ global_placement -timing_driven -density $place_density
 detailed_placement
 
 # Hold the read multiplexer together
-# The read multiplexer is the cells that drive the read data registers' D pins. Each follows
-# the registers that feed its bit, which spread it over 160 um of the die, so a square around
-# its median place keeps it and the read data registers in one spot.
+# The read multiplexer is the logic in the fan-in of the read data registers' D pins, back to
+# the registers and pins that it reads. Each bit follows the registers that feed it, which
+# spread it over 160 um of the die, so a square around its median place keeps it and the read
+# data registers in one spot. A revision bit's join beside it then has the path of any other
+# read bit, from the address through the decode and the multiplexer.
 set read_registers [insts_matching u_registers.read_data*]
-set read_multiplexer [data_drivers $read_registers]
+set read_multiplexer [data_cone $read_registers]
+puts "Read multiplexer: [llength $read_multiplexer] cells"
 lassign [median_place $read_multiplexer] mux_x mux_y
-set read_multiplexer_square 12.0
+set read_multiplexer_square 16.0
 keep_in_square read_multiplexer [concat $read_registers $read_multiplexer] $mux_x $mux_y $read_multiplexer_square
 
 # Add release 1.1's spare sites and two beside the read multiplexer
@@ -74,7 +77,9 @@ global_placement -incremental -timing_driven -density $place_density
 repair_design
 
 # Stand the revision cells at the read multiplexer's centre, and legalize the rest around them
+# Repair has rebuilt parts of the multiplexer, so it is traced again.
 set revision_reach 10.0
+set read_multiplexer [data_cone $read_registers]
 lassign [cells_centre $read_multiplexer] mux_x mux_y
 set revision_insts [place_revision_cells $revision_bits u_registers.u_revision_ u_registers.u_revision_join_ \
   $mux_x $mux_y [to_dbu $revision_reach]]

@@ -33,21 +33,40 @@ proc insts_matching {pattern} {
   return $found
 }
 
-# List the cells that drive the D pins of the given registers
-proc data_drivers {registers} {
-  set drivers {}
+# List the logic cells in the fan-in of the D pins of the given registers, back to registers,
+# ties, blocks and ports
+proc data_cone {registers} {
+  set cone [dict create]
+  set pending {}
   foreach register $registers {
     set net [[$register findITerm D] getNet]
     if {$net eq "NULL"} {
       error "[$register getName] has no data input"
     }
+    lappend pending $net
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
-        lappend drivers [$iterm getInst]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $cone [$inst getName]] || [$master isSequential] || [$master isBlock]
+          || [string match TIE* [$master getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
       }
     }
   }
-  return $drivers
+  return [dict values $cone]
 }
 
 # Keep some cells inside a square around a place, as a group of their own
