@@ -347,7 +347,7 @@ def trace_chains(design, chain_count):
                 found.append((inst, pin))
             elif partition and master.startswith("ldpc_"):
                 found.append((inst, int(partition.group(1))))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                 output = net_of.get((inst, "Y"))
                 if output and output not in seen:
                     seen.add(output)
