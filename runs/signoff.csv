@@ -10,7 +10,7 @@ ldpc_edge,excepted_endpoints,0
 ldpc_edge,exceptions,2
 ldpc_edge,hold_slack_ns,0.010031
 ldpc_edge,period_ns,1
-ldpc_edge,power_mw,20.6414
+ldpc_edge,power_mw,20.6266
 ldpc_edge,setup_slack_ns,0.04484
 ldpc_edge,synth_cells,7733
 ldpc_edge,timed_endpoints,7412
@@ -26,7 +26,7 @@ ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
 ldpc_engine,hold_slack_ns,0.010279
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,43.9567
+ldpc_engine,power_mw,46.0251
 ldpc_engine,setup_slack_ns,0.030423
 ldpc_engine,synth_cells,34585
 ldpc_engine,timed_endpoints,30306
@@ -48,23 +48,6 @@ ldpc_top,setup_slack_ns,0.149171
 ldpc_top,synth_cells,14063
 ldpc_top,timed_endpoints,19852
 ldpc_top,wire_length_um,327437
-ldpc_top_metal,bench_cycles,6238
-ldpc_top_metal,bench_steady_from_ns,1110
-ldpc_top_metal,bench_steady_to_ns,5526
-ldpc_top_metal,bench_step_cycles,96
-ldpc_top_metal,cell_area_um2,2935.45
-ldpc_top_metal,core_area_um2,85008.7
-ldpc_top_metal,die_area_um2,86294.6
-ldpc_top_metal,excepted_endpoints,1008
-ldpc_top_metal,exceptions,14
-ldpc_top_metal,hold_slack_ns,0.009467
-ldpc_top_metal,max_delays_ns,1
-ldpc_top_metal,period_ns,1
-ldpc_top_metal,power_mw,149.829
-ldpc_top_metal,setup_slack_ns,0.130895
-ldpc_top_metal,synth_cells,14665
-ldpc_top_metal,timed_endpoints,20564
-ldpc_top_metal,wire_length_um,343122
 ldpc_top_reduced,bench_cycles,6238
 ldpc_top_reduced,bench_steady_from_ns,1110
 ldpc_top_reduced,bench_steady_to_ns,5526
@@ -100,37 +83,3 @@ ldpc_top_reduced_metal,setup_slack_ns,0.087353
 ldpc_top_reduced_metal,synth_cells,14667
 ldpc_top_reduced_metal,timed_endpoints,20564
 ldpc_top_reduced_metal,wire_length_um,345011
-ldpc_top_reduced_snapshot,bench_cycles,6238
-ldpc_top_reduced_snapshot,bench_steady_from_ns,1110
-ldpc_top_reduced_snapshot,bench_steady_to_ns,5526
-ldpc_top_reduced_snapshot,bench_step_cycles,96
-ldpc_top_reduced_snapshot,cell_area_um2,2940.23
-ldpc_top_reduced_snapshot,core_area_um2,78155.7
-ldpc_top_reduced_snapshot,die_area_um2,79380.5
-ldpc_top_reduced_snapshot,excepted_endpoints,1008
-ldpc_top_reduced_snapshot,exceptions,14
-ldpc_top_reduced_snapshot,hold_slack_ns,0.00986
-ldpc_top_reduced_snapshot,max_delays_ns,1
-ldpc_top_reduced_snapshot,period_ns,1
-ldpc_top_reduced_snapshot,power_mw,149.872
-ldpc_top_reduced_snapshot,setup_slack_ns,0.152749
-ldpc_top_reduced_snapshot,synth_cells,14668
-ldpc_top_reduced_snapshot,timed_endpoints,20564
-ldpc_top_reduced_snapshot,wire_length_um,344492
-ldpc_top_snapshot,bench_cycles,6238
-ldpc_top_snapshot,bench_steady_from_ns,1110
-ldpc_top_snapshot,bench_steady_to_ns,5526
-ldpc_top_snapshot,bench_step_cycles,96
-ldpc_top_snapshot,cell_area_um2,2935.45
-ldpc_top_snapshot,core_area_um2,85008.7
-ldpc_top_snapshot,die_area_um2,86294.6
-ldpc_top_snapshot,excepted_endpoints,1008
-ldpc_top_snapshot,exceptions,14
-ldpc_top_snapshot,hold_slack_ns,0.009467
-ldpc_top_snapshot,max_delays_ns,1
-ldpc_top_snapshot,period_ns,1
-ldpc_top_snapshot,power_mw,149.828
-ldpc_top_snapshot,setup_slack_ns,0.161138
-ldpc_top_snapshot,synth_cells,14668
-ldpc_top_snapshot,timed_endpoints,20564
-ldpc_top_snapshot,wire_length_um,342703
