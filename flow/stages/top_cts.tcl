@@ -52,6 +52,36 @@ foreach name [dict keys $partition_trunk] {
 }
 puts "Register branches: $delayed delay buffers ahead of the top's own registers"
 
+# Buffer again each port that setup repair left on logic, and keep the nets at the ports
+# Repair takes out a port's buffer where that shortens a path, which leaves the pin on a gate
+# or a flop. With the port's own net kept, later repairs size the buffer but keep it.
+set port_buffer BUFx3_ASAP7_75t_SL
+set rebuffered 0
+set port_nets {}
+foreach bterm [[current_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {[llength $logic] > 0 && [$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+      -load_pins [lmap iterm $logic {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    incr rebuffered
+  } elseif {[llength $logic] > 0} {
+    insert_buffer -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net -net [$net getName]
+    incr rebuffered
+  }
+  lappend port_nets [[$bterm getNet] getName]
+}
+set_dont_touch [get_nets $port_nets]
+puts "Port buffers: $rebuffered ports buffered again, [llength $port_nets] port nets kept"
+
 # Repair hold against the moved registers at both corners
 detailed_placement
 estimate_parasitics -placement
