@@ -11,16 +11,22 @@ the findings of the review of release 1.1, the read copy of the snapshot and
 the top's spare cells, and *Mauritius-LDPC interface* and the specification's
 section on release 1.1 carry their fixes. R22 to R25 are the findings of the
 review of release 1.2, the mask revision register made in metal alone, whose
-fixes the same two documents carry in their sections on release 1.2.
+fixes the same two documents carry in their sections on release 1.2. R26 to R29
+are the findings of the review of release 1.3's first step, which writes
+releases 1.1 and 1.2 into the RTL, lays out the top afresh and measures the
+power baseline, and the specification's section on release 1.3 carries their
+fixes.
 
 The last column names what covers each finding, which is testbench runs, the
 model and generator tests, the project's own checks (four-state, schedule model
 and floorplan check) and layout runs, and says what is still missing.
 *Mauritius-LDPC verification* describes each check. The testbench has twelve
-runs: workload, clean, stalls (two seeds), reset_core, reset_reg, misframe,
-config, config_exact, registers, interval and the case run of the second
-review's cases. Sign-off's bench check passes all twelve on the RTL of commit
-9ab9344, and the workload run reports FIGURE step_cycles 96. Run names such
+runs: workload, stalls (two seeds), reset_core, reset_reg, config,
+config_exact, registers, interval, the case run of clean, misframe and the
+second review's cases, and two runs of the read copy (hold_sets, and
+hold_resets with hold_readers). Sign-off's bench check passes all twelve on the
+folded RTL of release 1.3, and the workload run reports FIGURE step_cycles 96.
+Run names such
 as synthesis_1 and engine_place_1 are rows of ``runs/runs.csv``.
 
 Findings
@@ -344,6 +350,53 @@ and after its fix.
      - The ``registers``, ``reset_core`` and ``reset_reg`` runs read 0x04 in
        each revision's configuration, and fail with the other revision's value
        and on the release 1.1 RTL (``runs/metal_bench.rst``).
+   * - R26
+     - Bit 8 is the decode ANDed with a tie-low. Synthesis passes the constant
+       through a kept wrapper and folds the join to 0, or, if the join
+       survives, timing never sees its path from the address. The reduced
+       metal stage then sets bit 8 and 0x04 still reads 0x030, or the path is
+       timed for the first time under the 1.0 ns bound with no cell that may
+       change (in release 1.2 it was the reduced top's worst path, +87.4 ps).
+     - High
+     - The join gates are kept through synthesis, and a copy of each routed
+       top with all five bits on their other ties is simulated and timed at
+       SS and FF while cells can still change.
+     - ``make check-flipped-bits``: the copies read 0x13F and 0x03F, and the
+       joins' paths meet the bound by +316 to +358 ps at SS on both tops, with
+       every join live at FF; its test sees it fail on the base top as
+       routed. The reduced metal stage's sign-off (``runs/release_1_3_1.rst``).
+   * - R27
+     - The lock holds the bench text but not the workload. Power comes from
+       the workload run, whose stimulus is the workload case, whose selection
+       is the design files' arguments, and whose window is each
+       configuration's [power] table, which set none, so reset and fill
+       counted. A later window or a case regenerated at a lower error rate
+       would lower the engine's 44.0 mW with no design change.
+     - High
+     - Every configuration sets its power window to the steady span that the
+       workload run prints (steady_from_ns to steady_to_ns). The baseline
+       records the case, the run's arguments and the windows with a digest of
+       each file.
+     - The digests in ``runs/power_baseline.rst``, which step 2's record
+       compares.
+   * - R28
+     - The engine and edge design files build the top's bench. Without the
+       revision define it fails all twelve runs, and the top's levels check
+       then fails too.
+     - Medium
+     - Both partition design files set the base define and the merged runs,
+       and their rows of ``runs/signoff.csv`` are renewed.
+     - SIGNOFF PASS on ldpc_engine and ldpc_edge in step 1's ``make
+       signoff`` (``runs/release_1_3_1.rst``).
+   * - R29
+     - Main no longer builds a release 1.2 database, so the pin comparison
+       with release 1.2 has no reference in a clean ``make signoff``.
+     - Medium
+     - Release 1.2's pin table of both revisions, taken from its hand-off
+       views by a committed script, is a committed test input.
+     - ``make check-release-pins`` on both new tops against
+       ``tests/cases/pins/release_1_2.csv``, and its test, which sees it fail
+       on nine spoiled copies of each top.
 
 Noted for the specification
 ===========================

@@ -14,28 +14,27 @@ resets and modes. These notes give what you need to place, connect and time
 the block in a chip.
 
 Release 1.0 (commit d4d3c2e) is signed off at every level in both revisions.
-Release 1.1 adds a read copy of the interval snapshot and spare cells to the
-top of both revisions, by a functional ECO that moves no pin, and release 1.2
-adds a mask revision register in metal alone on release 1.1's base layers (see
-`Revisions`_). See `Known limits and open items`_ for what the checks leave
-uncovered.
+Release 1.1 added a read copy of the interval snapshot and spare cells to the
+top of both revisions, by a functional ECO that moved no pin, and release 1.2
+added a mask revision register in metal alone on release 1.1's base layers.
+Release 1.2 (commit fe3a692) is the last signed-off release. Main holds the
+work of release 1.3, whose first step writes releases 1.1 and 1.2 into the RTL
+and lays out the top afresh with new base layers and the same pins (see
+`Revisions`_). The README says how to build each release from its own commit.
+See `Known limits and open items`_ for what the checks leave uncovered.
 
 
 What you receive
 ================
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff/1.2/``
-from the routed 1.2 tops as they stand (for release 1.2, those of
-``runs/release_1_2.rst``), the base as ``ldpc_top.*`` and the
-reduced outline as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top.
-``make handoff-1.1`` writes release 1.1's views into ``build/handoff/1.1/``, and
-``make handoff-1.0`` release 1.0's into ``build/handoff/``, under the same names
-(those of ``runs/release_1_1.rst`` and ``runs/release_1_0.rst``). None reruns a
-layout, so run ``make ldpc_top_metal-route ldpc_top_reduced_metal-route`` (for
-release 1.1, ``make ldpc_top_snapshot-route ldpc_top_reduced_snapshot-route``,
-and for release 1.0, ``make ldpc_top-route ldpc_top_reduced-route``) first. Each corner's views come from
-a session of its own, with the constraints' port driver left out, since the
-timing model would count it into every arc.
+``make handoff`` writes the views of main's two tops into
+``build/handoff/1.3/``: the base as ``ldpc_top.*`` and the reduced outline after
+its metal stage as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top.
+It reruns no layout, so run ``make ldpc_top-route
+ldpc_top_reduced_metal-route`` first. Release 1.2's views come from its own
+commit, built with the release script (see the README). Each corner's views
+come from a session of its own, with the constraints' port driver left out,
+since the timing model would count it into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +93,9 @@ Revisions
 =========
 
 Both revisions ship. The reduced one is made from the routed base by the
-scripted ECO in ``eco/``, and keeps its partitions, their places, the west,
-south and north pins, and the reserved bands.
+scripted outline ECO in ``eco/``, which keeps the partitions, their places, the
+west, south and north pins, and the reserved bands, and a metal stage then sets
+its outline bit of MASK_REVISION. The figures below are release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +116,12 @@ south and north pins, and the reserved bands.
      - 40 of VDD, 45 of VSS
      - 40 of each; the VSS column at 348.7 um lies past the new edge
    * - Top cells
-     - 18,648 placed
-     - 349 moved, 33 added, 117 resized and none removed against the base:
-       the output pipeline's east rank (136), its select and repair gates, and
-       the buffers that repair timing added. The partitions did not move.
+     - 19,368 placed, 239 of them spare and revision cells
+     - 346 moved, 39 added, 170 resized and none removed against the base:
+       the output pipeline's east rank, its select and repair gates, and the
+       buffers that repair timing added. The partitions and the spare and
+       revision cells did not move. The metal stage then changes two nets
+       and no cell.
    * - Power grid
      - As in `Power`_
      - Cut at the new core and die edges; taps of the strip removed
@@ -128,143 +130,80 @@ south and north pins, and the reserved bands.
 the added and resized ones. The netlist of the reduced revision keeps every
 cell and connection of the base but buffers and sizes.
 
-Release 1.1
------------
+Release 1.3, step 1
+-------------------
 
-Release 1.1 adds the read copy of the snapshot (registers 0x20 to 0x27 in
-*Mauritius-LDPC interface*) and spare cells to the top of each revision. It is
-made by a functional ECO on that revision's routed release 1.0 top
-(``eco/README.rst``). The partitions, their places and clock trees, the power
-grid, the outline and every pin are those of the revision's release 1.0 top,
-so a chip floorplanned for release 1.0 takes release 1.1 as it is. A reader
-written for release 1.0 sees no change at 0x00 to 0x16.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Item
-     - Base
-     - Reduced
-   * - Top cells added
-     - 1,081, and 240 spares and ties
-     - 1,077, and 240 spares and ties
-   * - Top cells removed, resized, moved
-     - 203, 137, 20
-     - 203, 144, 19
-   * - Nets rerouted
-     - 2,373
-     - 2,391
-   * - Read copy
-     - 163 scan flops in the strip west of the edge unit and along its
-       south side
-     - The same
-   * - Scan chains
-     - Chains 2 to 7 grow from 4,220 and 4,221 flops to 4,252 and 4,253
-     - The same
-
-The removed cells are the old read multiplexer's. The added ones are the read
-copy, its multiplexer, the ties of the spares and the buffers that repair
-added on the changed nets.
+Release 1.3 begins with new base layers. Its RTL holds the read copy of release
+1.1 (0x20 to 0x27) and MASK_REVISION of release 1.2 (0x04), which reads
+0x0000_0030 on the base outline and 0x0000_0130 on the reduced one. The
+partitions are release 1.2's, rebuilt byte for byte, and the top is placed,
+clock-tree built and routed afresh on release 1.2's floorplan. Every pin of
+each revision, supply shapes included, stands on the layer and at the place
+that it has in release 1.2, so a chip floorplanned for release 1.2 takes the
+new tops as they are. This step is not a release.
 
 Spare cells
 ~~~~~~~~~~~
 
-Thirty sites each hold one SDFHx1_ASAP7_75t_R, NAND2x1, NOR2x1, AOI22x1, INVx2
-and BUFx2, all RVT, with every gate input on a TIELOx1 of the site. The spare
-flop's D has a tie of its own, its clock is a clk leaf and its scan input and
-output are in a clk chain, so you rewire a spare flop by its D and QN alone.
-The gates are marked dont_touch. A fix in metal alone can use them.
+The spare cells are part of the placement. Thirty sites have release 1.1's mix,
+one SDFHx1_ASAP7_75t_R, NAND2x1, NOR2x1, AOI22x1, INVx2 and BUFx2 each, and
+two sites beside the register block's read multiplexer hold a NAND2x1, NOR2x1,
+AOI22x1, two INVx2 and a BUFx2 each, for a change of one register's read path.
+All are RVT, with every gate input on a TIELOx1 of the site. The spare flop's D
+has a tie of its own, its clock is a clk leaf and its scan input and output are
+in a clk chain, so you rewire a spare flop by its D and QN alone. The gates are
+marked dont_touch, and the reduced top keeps every spare at its base place.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 22 78
 
    * - Sites
-     - Base (um)
-     - Reduced (um)
+     - Place (um)
    * - spare_0 to spare_9
-     - Along the spine at x 176.5, from y 10.0 to 234.4, 25 um apart
-     - The same
+     - Along the spine at x 176.5, from y 10.3 to 234.5, 25 um apart
    * - spare_10 to spare_19
-     - Along the centre channel at y 122, from x 38.3 to 314.5, 30.7 um apart
-     - The same
+     - Along the centre channel at y 122, from x 38.4 to 314.9, 30.7 um apart
    * - spare_20 to spare_24
-     - Beside the register block and the read copy: (23.2, 9.2),
-       (4.8, 54.7), (4.8, 72.6), (1.5, 93.7), (28.7, 120.3)
-     - (23.1, 9.2), (1.8, 53.8), (4.4, 72.9), (1.6, 94.3), (34.0, 120.7)
+     - Beside the register block: (3.6, 43.1), (3.7, 59.2), (3.3, 84.0),
+       (1.6, 89.6), (121.3, 117.7)
    * - spare_25 to spare_29
-     - Beside the output pipe: (323.0, 120.4), (312.8, 119.5),
-       (302.0, 121.6), (323.8, 122.6), (323.5, 124.4)
-     - (297.3, 118.4), (295.1, 119.8), (318.0, 122.0), (309.7, 123.2),
-       (296.9, 125.2)
+     - Beside the output pipe: (322.8, 118.5), (313.0, 119.1), (308.9, 122.0),
+       (315.8, 123.9), (322.9, 126.0)
+   * - spare_30, spare_31
+     - Beside the read multiplexer, one on each side: (1.5, 79.4) and
+       (5.6, 71.8)
 
 Each place is the mean of the site's cells, in um from the die's south-west
-corner. ``build/REVISION/route/changes.txt`` lists every site's place and
-cells, where REVISION is ``ldpc_top_snapshot`` or
-``ldpc_top_reduced_snapshot``, and ``runs/snapshot_4.rst`` maps them.
+corner. ``runs/top_1_3_spares.rst``, written by ``make check-spares``, lists
+every site with its cells and every revision cell with its place.
 
-Release 1.2
------------
+Revision cells
+~~~~~~~~~~~~~~
 
-Release 1.2 adds MASK_REVISION (0x04 in *Mauritius-LDPC interface*), which
-reads 0x0000_0021 on the base and 0x0000_0121 on the reduced outline. It is made
-in metal alone on each revision's routed release 1.1 top (``eco/README.rst``):
-every cell of the base layers keeps its master and place, fill included, the
-grid keeps every shape, and M8, M9, V7 and V8 are unchanged. A chip built with
-release 1.1's base layers takes release 1.2 by new masks of the layers below.
+Bits 0 to 3 and bit 8 of MASK_REVISION each come from a revision cell,
+``u_registers.u_revision_N``, which holds a TIEHIx1 (``u_high``) and a TIELOx1
+(``u_low``) side by side, and each bit joins the decode of 0x04 at input B of
+the AND2x2 ``u_registers.u_revision_join_N.u_gate``. In release 1.3 every bit
+of the base outline is on its low tie, and the reduced outline's metal stage
+has moved bit 8 to its high tie. A later change in metal alone sets a bit by
+moving input B of its join to the other tie of its cell, a few microns of wire
+on M1 and M2. The fifteen cells stand in one row at y 75.2 um, from x 2.7 to
+5.7 um, within 1.6 um of the read multiplexer's centre. Copies of both tops
+with every bit on its other tie read 0x13F and 0x03F, and their paths from the
+address meet the register port's 1.0 ns crossing bound with 316 ps or more to
+spare at SS.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
+Releases 1.1 and 1.2
+--------------------
 
-   * - Item
-     - Base
-     - Reduced
-   * - Cells added, removed, moved, resized
-     - None
-     - None
-   * - Spare gates used
-     - 14 of the 150 spare gates, all at spare_20 to spare_24
-     - 16, at the same sites
-   * - Nets rerouted
-     - 30: 14 new, 16 that gain or lose a pin
-     - 33: 16 new, 17 that gain or lose a pin
-   * - Masks remade
-     - M1 to M7 and V1 to V6, 13 masks
-     - The same 13
+Release 1.1 added the read copy and 30 spare sites to each revision's routed
+release 1.0 top by a functional ECO, and release 1.2 added MASK_REVISION in
+metal alone on release 1.1's base layers, from 14 of those spare gates on the
+base outline and 16 on the reduced one. Both kept every pin of release 1.0.
+Their hand-off views, spare places and change lists come from their own
+commits (44bbe69 and fe3a692), whose integration notes describe them.
 
-The spare gates that each revision uses, by site (the reduced outline also
-takes spare_22's NOR2 and spare_23's inverter for bit 8):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Site
-     - Gates used
-   * - spare_20
-     - NAND2x1 and INVx2, the decode of 0x04 from two routed address nets
-   * - spare_21
-     - AOI22x1 and NAND2x1, the joins of bits 0 and 1; NOR2x1 and INVx2, bit 5
-   * - spare_22
-     - AOI22x1, bit 0's term; NAND2x1, bit 2's join; INVx2, the high net with
-       its input on the site's tie; BUFx2, the select of the other terms
-   * - spare_23
-     - NAND2x1, bit 3's join; AOI22x1, bit 3's term
-   * - spare_24
-     - AOI22x1 and NAND2x1, the terms of bits 1 and 2
-
-Each of bits 0 to 3 is set by the level input of its term gate: A2 of spare_22's
-AOI22 for bit 0, on the high net ``mask_high``, and A2 of spare_24's AOI22, B of
-spare_24's NAND2 and A2 of spare_23's AOI22 for bits 1, 2 and 3, each on its
-site's tie-low net. A later change in metal alone sets any metal revision by
-moving those four inputs, with no other logic change. The other spare gates (136
-on the base outline, 134 on the reduced) and all 30 spare flops are as release
-1.1 left them. The M1 changes stand only
-where the changed nets enter cell pins. ``build/REVISION/route/changes.txt``,
-where REVISION is ``ldpc_top_metal`` or ``ldpc_top_reduced_metal``, lists every
-changed net and layer.
 
 Outline and pins
 ================

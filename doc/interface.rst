@@ -398,8 +398,8 @@ reset.
      - RO
      - See content
      - [3:0] metal revision, [7:4] base-layer revision, [8] outline (0 base,
-       1 reduced), other bits 0. Release 1.2 reads 0x0000_0021 on the base
-       outline and 0x0000_0121 on the reduced one (see `Mask revision`_).
+       1 reduced), other bits 0. Release 1.3 reads 0x0000_0030 on the base
+       outline and 0x0000_0130 on the reduced one (see `Mask revision`_).
    * - 0x10
      - SNAP_INTERVAL
      - RO
@@ -584,9 +584,10 @@ Mask revision
 -------------
 
 MASK_REVISION tells software which mask set it runs on. The base layers (cells
-and their places) are revision 1 in release 1.0 and 2 from release 1.1 on. The
-metal revision counts the changes made in metal alone on those base layers,
-from 0, so release 1.2, the first such change, reads metal revision 1. Bit 8
+and their places) are revision 1 in release 1.0, 2 in releases 1.1 and 1.2, and
+3 from release 1.3 on. The metal revision counts the changes made in metal
+alone on those base layers, from 0, so release 1.2, the first such change on
+base layers 2, reads metal revision 1, and release 1.3 reads 0 again. Bit 8
 tells the reduced outline, which is a mask set of its own.
 
 .. list-table::
@@ -609,13 +610,18 @@ tells the reduced outline, which is a mask set of its own.
      - 0x0000_0021
      - 0x0000_0121
      - 2
+   * - 1.3
+     - 0x0000_0030
+     - 0x0000_0130
+     - 3
 
 The value is a constant of the masks. No reset changes it, so it reads the
 same in the first access after either reset as at any other time. A write to
 0x04 is acknowledged with reg_rdata at 0, like every other write, and changes
-nothing. A later change in metal alone sets its own metal revision without any
-other logic change, since each of bits 0 to 3 is set by one gate input that
-sits either on a tie-low net or on a high net.
+nothing. From release 1.3 on, each of bits 0 to 3 and bit 8 comes from a
+revision cell that holds a tie-high and a tie-low cell side by side, so a later
+change in metal alone sets a bit by moving it to the other tie of its own cell,
+with no other logic change. Bits 4 to 7 change only with the base layers.
 
 
 Resets at the ports

@@ -952,7 +952,7 @@ column is sized by the same rule, so the east engines end before the new edge.
 Release 1.1: snapshot read copy
 -------------------------------
 
-Release 1.1 changes the top's register block alone. A read of HOLD_INTERVAL
+Release 1.1 changed the top's register block alone. A read of HOLD_INTERVAL
 (0x20) copies the interval number and the six counter snapshots into a read
 copy, and 0x21 to 0x27 read it back (*Mauritius-LDPC interface*, reading a
 coherent set). The copy keeps only the bits that the counters can set: three
@@ -960,46 +960,60 @@ bit counters of 27 bits, two position counters of 17, the framing error
 counter of 32 and the interval number of 16, 163 flops. A core reset clears it
 and a register-port reset alone keeps it.
 
-The change is a functional ECO on the routed top of each revision of release
-1.0, made as the requirements describe one. The frozen RTL, model, testbench
-and scripts stay as they are, and make still rebuilds and signs off release
-1.0. The RTL, model and testbench changes are patches in ``eco/snapshot``,
-and synthesis of the patched copy gives the ECO's netlist of 14,673 cells, 605
-more than release 1.0's 14,068, of which 163 are the new registers. Partitions
-are not moved or rebuilt, and every pin of each revision stays where it is in
-release 1.0. The new flops are scan flops on the top's own clock tree, in the
-top's segments of clk chains 2 to 7, which grow from 4,220 and 4,221 flops to
-4,252 and 4,253 with the spare flops, within 3% of chains 0 and 1.
-
-The same ECO places spare cells in the top of both revisions, about 1% of the
-top's own cells, so that a later fix can be made in metal alone: 30 sites of
-one flop, NAND2, NOR2, AOI22, inverter and buffer each, inputs tied low, along
-the spine and the centre channel and beside the register block and the output
-pipe. ``eco/README.rst`` describes the stages and ``make`` targets.
+The change was a functional ECO on the routed top of each revision of release
+1.0, with the RTL, model and testbench changes as patches applied to a copy.
+The same ECO placed spare cells in the top of both revisions, about 1% of the
+top's own cells: 30 sites of one flop, NAND2, NOR2, AOI22, inverter and buffer
+each, inputs tied low, along the spine and the centre channel and beside the
+register block and the output pipe. Release 1.1 is built from its own commit
+(see the README).
 
 Release 1.2: mask revision, in metal alone
 -------------------------------------------
 
-Release 1.2 adds MASK_REVISION (0x04), a read-only register that tells the mask
-set (*Mauritius-LDPC interface*, mask revision). It reads 0x21 on the base
-outline and 0x121 on the reduced one, and its term joins where the register
-block forms its read value, ahead of the access enable and the write zeroing,
-so that a write to 0x04 returns 0 and the term passes the request's
-synchronized qualifier like every other read bit.
+Release 1.2 added MASK_REVISION (0x04), a read-only register that tells the
+mask set (*Mauritius-LDPC interface*, mask revision). It reads 0x21 on the base
+outline and 0x121 on the reduced one. The change was made in metal alone on the
+routed top of each revision of release 1.1, from 14 of release 1.1's spare
+gates on the base outline and 16 on the reduced one, and every cell of the base
+layers kept its master and place. Release 1.2 is built from its own commit.
 
-The change is made in metal alone on the routed top of each revision of release
-1.1. Every cell of the base layers stays, with its master and place, fill
-included, and the grid above M7 is held. The logic uses only release 1.1's spare
-gates and ties at sites spare_20 to spare_24: 14 gates on the base outline and 16
-on the reduced one. Each of the four metal-revision bits is set by one gate
-input, on the site's tie-low net for 0 or on a high net for 1, and the high net
-is a spare inverter's output with its input on the tie. The base-layer revision
-and the outline bit are plain logic. The RTL change is a patch in
-``eco/metal``, applied after release 1.1's, and the reduced outline's bit 8
-comes from the define LDPC_OUTLINE_REDUCED of the same copy. Each revision's
-copy is synthesized only as the reference for equivalence: 14,670 cells for the
-base and 14,672 for the reduced outline. ``eco/README.rst`` describes the
-stages.
+Release 1.3, step 1: releases 1.1 and 1.2 in the RTL
+------------------------------------------------------
+
+Every later change of power, speed or area needs new base layers, and the
+patches of releases 1.1 and 1.2 apply only to release 1.0's RTL and databases.
+Release 1.3 therefore starts by writing both changes into the RTL, the model
+and the testbench, and by laying out the top afresh from that RTL. This is the
+reason for the RTL change after the freeze. The behaviour is release 1.2's
+with one value changed: the base layers are revision 3 and the metal revision
+is 0, so MASK_REVISION reads 0x030 on the base outline and 0x130 on the reduced
+one.
+
+Each of MASK_REVISION's bits 0 to 3 and its outline bit 8 comes from a revision
+cell (``ldpc_top_revision_cell``), which holds one TIEHIx1 and one TIELOx1 side
+by side, with the bit on the tie of its value. A metal change then moves a bit
+to the other tie of the same cell, a few microns of wire, with no spare gate.
+Each bit joins the 0x04 decode in a kit AND2 gate (``ldpc_top_revision_join``).
+Synthesis keeps the ties and the join gates, so that a constant bit does not
+fold its join into the read multiplexer and leave the path from the address
+untimed. Bits 4 to 7 change only with the base layers and stay constants.
+
+The partitions' RTL, scripts and limits do not change, so their layouts are
+release 1.2's, rebuilt. The base top is placed, clock-tree built and routed
+afresh from the new netlist, on release 1.2's floorplan: the same die,
+partition places, M7 bands, power grid and pins. Spare cells are part of the
+placement now, no longer added by an ECO: the 30 sites of release 1.1 with
+their mix, and sites beside the register block with a NAND2, a NOR2, an AOI22,
+two inverters and a buffer each, so that a change of one register's read path
+can be made beside it. The revision cells stand beside the read multiplexer.
+*Mauritius-LDPC integration notes* lists every site and revision cell with its
+place.
+
+The reduced outline is made as before by the outline ECO on the routed base
+top. Its outline bit is then set by a metal-only stage on the reduced database
+that moves bit 8 to its revision cell's high tie and changes nothing else.
+``eco/README.rst`` describes both stages.
 
 RTL freeze
 ----------
@@ -1015,6 +1029,10 @@ the table above, 353.2 x 244.4 um (aspect 1.445) for the base revision. Giving
 up the 28.3 um east strip, 8.0% of its width, leaves 324.9 x 244.4 um (aspect
 1.33) for the reduced revision. Both hold the same partitions in the same
 places, and the east strip holds no partition or macro.
+
+Release 1.3 changes the frozen RTL of the top's register block, because the
+next base layers need releases 1.1 and 1.2 in the RTL (see its section above).
+The partitions' RTL is unchanged.
 
 Pins
 ----

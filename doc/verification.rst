@@ -417,86 +417,66 @@ has a cycle to spare. R = 6 fails, and so does every u other than 2, although
 F + R - 12 <= u <= 9 allows u from 1 to 9. You can try other values with
 ``--forward-latency``, ``--return-latency`` and ``--use-stage``.
 
-Release 1.1 tops
+Release 1.3 tops
 ----------------
 
-Release 1.1 is the snapshot ECO on each revision's routed release 1.0 top, so
-each 1.1 top is checked as its revision's 1.0 top is. The targets below read
-``build/ldpc_top_snapshot`` and ``build/ldpc_top_reduced_snapshot`` (route and
-sign-off folders), and ``CHECKS_SNAPSHOT`` in ``tests/checks.mk`` groups them
-into ``make checks``. Each fails while its layout is missing.
+The base top of release 1.3 is laid out afresh with its spare and revision
+cells, and the reduced outline is the outline ECO on it followed by the metal
+stage that sets the outline bit. The checks above run on both, and these
+check what is new. Their targets are in ``tests/checks.mk`` and
+``eco/outline_metal.mk``, and ``make checks`` runs them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 13 19 26 21 21
 
-   * - Make target
-     - What it checks
-   * - ``check-scan-TOP``
-     - Scan shift through the nine chains of the 1.1 top with the partitions'
-       netlists. Every scan flop must be in a chain, so a spare scan flop left
-       out fails the flop count.
-   * - ``check-vt-share-TOP``
-     - SLVT share of the final DEF.
-   * - ``check-flat-timing-TOP``
-     - Flat timing and boundary skew from the 1.1 top's own sign-off folder
-       and the partitions' folders.
-   * - ``TOP-check-floorplan``
-     - The floorplan check on the final DEF. It runs every item of the top:
-       pin sides, engine placement, partition keep-out, channels, the M7 bands,
-       routing and pin layers, and the chains, among them the 5% spread of the
-       clk chains. Taps and fillers do not count in the east strip. The reduced
-       top is measured in the base's frame, and its east strip item becomes
-       ``east strip cut``, which holds its die to the base's less the strip.
-   * - ``check-frozen-pins-TOP``
-     - Every pin of the 1.1 top, supply pins included, on the layer and at the
-       coordinates of its revision's 1.0 top, with the same die and the
-       partitions in place (test: ``check-frozen-pins-test``, ten copies with
-       one pin, shape, die or partition spoiled).
-   * - ``check-kept-pins-ldpc_top_reduced_snapshot``
-     - The reduced 1.1 top's pins against the base 1.0 top's, as
-       ``check-kept-pins`` does for the reduced 1.0 top.
-   * - ``check-four-state-ldpc_top_snapshot``
-     - The four-state run on the patched copy of the RTL, which both 1.1 tops
-       share. It writes the copy first (``make snapshot-source``).
+   * - Check
+     - Make target (test)
+     - Covers
+     - Seen failing on
+     - Result
+   * - Pins against release 1.2
+     - ``check-release-pins`` (``check-release-pins-test``)
+     - Every signal and supply pin of each top on the layer and with the shape
+       of its revision in release 1.2's pin table,
+       ``tests/cases/pins/release_1_2.csv``, and the same die.
+     - Copies of each top's DEF with a pin moved, put on another layer,
+       swapped, dropped or added, a supply shape moved or dropped, and a grown
+       die
+     - Both tops: 425 signal pins and every supply shape in place
+   * - Spare and revision cells
+     - ``check-spares`` (``check-spares-test``)
+     - Lists every spare site and revision cell with its place, and fails on
+       a missing cell, a revision cell more than 10 um from the read
+       multiplexer's centre, fewer than two read path sites within 20 um of
+       the register block, or a cell that the reduced top moved.
+     - Copies with a cell removed, a revision cell moved away, a read path
+       site moved away and a spare moved in the reduced top
+     - 224 spare cells at 32 sites, revision cells at most 1.57 um from the
+       centre
+   * - Flipped revision bits
+     - ``check-flipped-bits`` (``check-flipped-bits-test``)
+     - Copies of the base top and of the reduced top after its metal stage
+       with all five revision bits on their other ties. A gate-level read of
+       0x04 must return 0x13F and 0x03F, each join's path from the address
+       must meet the 1.0 ns crossing bound at SS, and each must be live at
+       FF. The partitions stand in as stubs in the read.
+     - The base top as routed, with no bit moved
+     - 38 items pass. The joins' paths have +316 to +358 ps at SS, and the
+       worst real crossing path +183.7 ps
+   * - Metal stage change list
+     - ``build/ldpc_top_reduced_metal/route/changes.txt``
+       (``check-outline-metal-changes-test``)
+     - Compares the reduced top's DEF and GDS before and after the metal
+       stage: only bit 8's pin moves, only its two nets are routed, no cell,
+       pin or grid net changes and M8, M9, V7 and V8 stay.
+     - Nine doctored layouts, each with its own message
+     - Two nets rewired, three layers changed (M1, M2, V1)
 
-TOP is ``ldpc_top_snapshot`` or ``ldpc_top_reduced_snapshot``. On the layouts of
-``runs/snapshot_4.rst`` every target above passed: scan shift through all nine
-chains (21 of 21 items on each top, 3,989 scan flops in chains), the floorplan
-items (14 of 14, clk chains 4,252 to 4,374, 2.8% apart), the frozen pins (5 of
-5), the reduced top's kept pins (9 of 9), the SLVT share, flat timing (30 of
-30 on each top) and the four-state run (24 of 24). ``make
-equivalence-placed-ldpc_top_snapshot`` and
-``equivalence-placed-ldpc_top_reduced_snapshot`` prove both routed netlists
-equal to the patched RTL, and ``make equivalence-ldpc_top_snapshot`` the
-ECO's synthesized netlist. The tests of the new items were seen to fail on
-spoiled copies of the 1.0 layouts standing in for the 1.1 ones.
-
-Release 1.2 tops
-----------------
-
-Release 1.2 is the metal change on each revision's routed release 1.1 top, so
-each 1.2 top takes the 1.1 tops' targets above, with TOP ``ldpc_top_metal`` or
-``ldpc_top_reduced_metal``, and its frozen pins are held to its revision's 1.1
-top. ``check-kept-pins-ldpc_top_reduced_metal`` holds the reduced 1.2 top's
-pins to the base 1.0 top's, and ``check-four-state-ldpc_top_metal`` runs the
-four-state check on the metal copy of the RTL. ``CHECKS_METAL`` groups them,
-with both revisions' equivalence targets and change lists, into ``make
-checks``.
-
-``build/REVISION/route/changes.txt``, which ``make REVISION-route`` writes, is a
-check of its own: it fails if a component, pin or grid net differs from the
-revision's 1.1 DEF, if a net that the patch does not touch was rerouted, if a
-cell other than a via differs in the GDS, if a layer changed inside a cell, or
-if M8, M9, V7 or V8 changed. ``make check-metal-changes-test`` sees it pass a
-clean small layout and fail on six doctored ones, each with its own message.
-
-On the layouts of ``runs/release_1_2.rst`` every target passed: scan shift
-through all nine chains (21 of 21 on each top), the floorplan items (14 of 14),
-the frozen pins (5 of 5), the reduced top's kept pins (9 of 9), the SLVT share
-and the four-state run (24 of 24). Both routed netlists are proved equal to
-their revision's patched RTL (``make equivalence-placed-REVISION``), and both
-change lists show only the nets that the patch touches.
+``make equivalence-placed-ldpc_top_reduced_metal`` proves the metal stage's
+routed netlist equal to the RTL with LDPC_OUTLINE_REDUCED defined, and
+``make power-baseline`` and ``make drop-compare`` write the power baseline's
+tables and the drop comparison with release 1.2 (``runs/power_baseline.rst``).
 
 Drop estimate
 -------------
@@ -570,7 +550,8 @@ Continuous integration
 ======================
 
 ``make ci`` runs ``.ci/run``, which logs each step in ``build/ci/`` and fails
-when any step fails or a tool is missing.
+when any step fails or a tool is missing. It runs two lanes side by side on
+eight cores, simulation on six and synthesis and layout on two.
 
 .. list-table::
    :header-rows: 1
@@ -578,51 +559,36 @@ when any step fails or a tool is missing.
 
    * - Step
      - What it runs
-   * - tools
+   * - tools, pytest, model
      - Checks that the sign-off command, the four flow tools and Verilator are
-       installed, and installs python3 and make if they are missing.
+       installed, installs python3 and make if they are missing, and runs the
+       model's tests.
    * - signoff_bench
-     - ``signoff run signoff/ldpc_top.toml --only lock,design,bench`` at eight
-       jobs, the frozen RTL of release 1.0
-   * - snapshot_source, signoff_bench_snapshot
-     - ``make snapshot-source``, then ``signoff run
-       signoff/ldpc_top_snapshot.toml --only lock,design,bench`` on the
-       patched RTL of release 1.1
-   * - metal_source, signoff_bench_metal, signoff_bench_metal_reduced
-     - ``make metal-source``, then ``signoff run signoff/ldpc_top_metal.toml
-       --only lock,design,bench,mutants,coverage`` on the metal copy of release
-       1.2, with the read copy's runs, and the reduced configuration's bench
-       with its define
-   * - hold_runs
-     - ``make check-hold-runs check-hold-runs-test``
+     - ``signoff run signoff/ldpc_top.toml --only lock,design,bench``, the
+       folded RTL with the base mask revision
+   * - signoff_mutants
+     - Mutants and coverage of the same configuration
+   * - signoff_bench_reduced
+     - The bench of ``signoff/ldpc_top_reduced_metal.toml``, with the reduced
+       outline's defines
+   * - checks_quick
+     - The four-state and schedule checks and their tests
    * - synth
-     - ``make synth``, all three levels
-   * - place_engine
-     - ``make ldpc_engine-place``, which stops on an unconstrained endpoint, a
-       constraint that matches nothing, an illegal macro or an unconnected
-       supply
-   * - equivalence_engine, equivalence_snapshot, equivalence_metal
-     - The equivalence check of the placed engine,
-       ``make equivalence-placed-ldpc_engine``, and of the ECOs' synthesized
-       netlists against their patched RTL, ``make
-       equivalence-ldpc_top_snapshot``, ``equivalence-ldpc_top_metal`` and
-       ``equivalence-ldpc_top_reduced_metal``
+     - ``make synth synth-ldpc_top_reduced_metal``, every level and the
+       reduced outline's reference
    * - early_engine, early_edge, early_top
      - ``signoff run --early`` on the placed engine's DEF and the other
        levels' synthesized netlists
-   * - floorplan_engine
-     - ``make ldpc_engine-check-floorplan``
-   * - checks_quick
-     - The four-state and schedule checks and their tests, the four-state
-       runs of both patched copies, and the metal change list's test
-   * - checks_engine
-     - The scan shift and SLVT share checks on the placed engine, and the scan
-       shift test
+   * - place_engine, equivalence_engine
+     - ``make ldpc_engine-place``, which stops on an unconstrained endpoint, a
+       constraint that matches nothing, an illegal macro or an unconnected
+       supply, and the equivalence check of the placed engine
+   * - floorplan_engine, checks_engine
+     - The floorplan, scan shift and SLVT share checks on the placed engine,
+       and the scan shift test
 
-A whole CI run has not been timed against its 20-minute aim. In separate runs
-at four jobs, sign-off's bench check took about 1.5 minutes and its mutants
-about 11.5, and the early checks took 1 to 3.5 minutes a level. The project's
-checks take about 40 seconds in all. CI runs coverage since the RTL freeze.
+A whole run from a clean clone with an empty home folder is recorded in
+``runs/release_1_3_1.rst`` with its time against the 20-minute aim.
 
 
 What is not covered
@@ -638,6 +604,8 @@ What is not covered
 * Only the scan shift is simulated. No capture or test pattern is checked, and
   equivalence holds scan_en at 0.
 * The four-state check runs on the RTL only, not on netlists.
+* The flipped revision bit check reads 0x04 with the partitions as stubs, and
+  times the copies on the router's extracted wires, not sign-off's.
 * The read copy's runs copy counts of at most 22 corrected bits, 2 adjacent
   pairs and interval 54, so a copy bit held at 0 above those is not seen.
   Equivalence covers those bits in the netlists.
