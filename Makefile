@@ -101,18 +101,34 @@ early: $(addprefix early-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_$(level)) ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --early $(EARLY_$(level)) --out build/signoff_early_$(level)))
 
-# Whole sign-off, partitions first, since the top needs their runs and views
-# The reduced outline, the ECO on the routed top, follows the base top, and its metal stage
-# comes last. The project's own checks follow, and every level runs even after one fails.
+# Whole sign-off, partitions first, since the tops need their runs and views
+# The three tops follow the partitions in any order. SIGNOFF_PARALLEL runs that many
+# configurations side by side, each at SIGNOFF_JOBS, with its output in build/signoff_runs.
+# The project's own checks follow, and every configuration runs even after one fails.
 PARTITIONS := ldpc_engine ldpc_edge
-SIGNOFF_CONFIGS := $(LEVELS) ldpc_top_reduced ldpc_top_reduced_metal
-.PHONY: signoff
+TOPS := ldpc_top ldpc_top_reduced ldpc_top_reduced_metal
+SIGNOFF_CONFIGS := $(PARTITIONS) $(TOPS)
+SIGNOFF_PARALLEL ?= 1
+SIGNOFF_RUNS := build/signoff_runs
+
+.PHONY: signoff $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+$(foreach top,$(TOPS),$(eval signoff-run-$(top): $(addprefix signoff-run-,$(PARTITIONS))))
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	@echo "signoff: $* started"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_RUNS)/$*.log 2>&1 || touch $(SIGNOFF_RUNS)/$*.failed
+	@grep -h "^figures:\|^SIGNOFF" $(SIGNOFF_RUNS)/$*.log || echo "signoff: $* gave no verdict"
+
 signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
     $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner)))) \
     ldpc_top_reduced-route ldpc_top_reduced_metal-route
-	@failed=""; \
+	@rm -rf $(SIGNOFF_RUNS)
+	@mkdir -p $(SIGNOFF_RUNS)
+	@$(MAKE) -k --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)); \
+	failed=""; \
 	for level in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  if [ -e $(SIGNOFF_RUNS)/$$level.failed ] || ! grep -q "^SIGNOFF PASS" $(SIGNOFF_RUNS)/$$level.log; then \
+	    failed="$$failed $$level"; \
+	  fi; \
 	done; \
 	$(MAKE) -k --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

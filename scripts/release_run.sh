@@ -38,7 +38,7 @@ stamped() {
 
 # Sign off every level, then write the hand-off views from the same tree
 status=0
-stamped "$folder/signoff.log" signoff SIGNOFF_JOBS="${SIGNOFF_JOBS:-8}" || status=1
+stamped "$folder/signoff.log" signoff SIGNOFF_JOBS="${SIGNOFF_JOBS:-8}" SIGNOFF_PARALLEL="${SIGNOFF_PARALLEL:-1}" || status=1
 stamped "$folder/handoff.log" handoff || status=1
 python3 scripts/step_times.py "$folder/signoff.log" > "$folder/signoff.times" || status=1
 python3 scripts/step_times.py "$folder/handoff.log" > "$folder/handoff.times" || status=1

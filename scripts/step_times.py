@@ -17,6 +17,7 @@ STEPS = [
     (re.compile(r"^LEVEL=(\S+) .* ((?:flow|eco)/\S+\.(?:tcl|py))(?: |$)"), "{} {}"),
     (re.compile(r"REDUCED_DIR=\S+ .* (\S+\.tcl)"), "ldpc_top_reduced {}"),
     (re.compile(r"^signoff run (signoff/\S+\.toml)"), "sign-off {}"),
+    (re.compile(r"^signoff: (\S+) started$"), "sign-off {}"),
     (re.compile(r"^\S*python\S* ((?:scripts|tests)/\S+\.py)(?: (\w[^ =]*))?"), "check {} {}"),
     (re.compile(r"^(?:PASS|FAIL|N/A|OPEN)\s+lock\s"), "sign-off"),
     (re.compile(r"^make\[\d+\]: Entering directory"), None),
