@@ -362,7 +362,7 @@ and after its fix.
        top with all five bits on their other ties is simulated and timed at
        SS and FF while cells can still change.
      - ``make check-flipped-bits``: the copies read 0x13F and 0x03F, and the
-       joins' paths meet the bound by +316 to +358 ps at SS on both tops, with
+       joins' paths meet the bound by +312 to +356 ps at SS on both tops, with
        every join live at FF; its test sees it fail on the base top as
        routed. The reduced metal stage's sign-off (``runs/release_1_3_1.rst``).
    * - R27

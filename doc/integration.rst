@@ -116,8 +116,8 @@ its outline bit of MASK_REVISION. The figures below are release 1.3's.
      - 40 of VDD, 45 of VSS
      - 40 of each; the VSS column at 348.7 um lies past the new edge
    * - Top cells
-     - 19,368 placed, 239 of them spare and revision cells
-     - 346 moved, 39 added, 170 resized and none removed against the base:
+     - 19,401 placed, 239 of them spare and revision cells
+     - 263 moved, 25 added, 3 resized and none removed against the base:
        the output pipeline's east rank, its select and repair gates, and the
        buffers that repair timing added. The partitions and the spare and
        revision cells did not move. The metal stage then changes two nets
@@ -191,7 +191,7 @@ moving input B of its join to the other tie of its cell, a few microns of wire
 on M1 and M2. The fifteen cells stand in one row at y 75.2 um, from x 2.7 to
 5.7 um, within 1.6 um of the read multiplexer's centre. Copies of both tops
 with every bit on its other tie read 0x13F and 0x03F, and their paths from the
-address meet the register port's 1.0 ns crossing bound with 316 ps or more to
+address meet the register port's 1.0 ns crossing bound with 312 ps or more to
 spare at SS.
 
 Releases 1.1 and 1.2

@@ -462,8 +462,8 @@ check what is new. Their targets are in ``tests/checks.mk`` and
        must meet the 1.0 ns crossing bound at SS, and each must be live at
        FF. The partitions stand in as stubs in the read.
      - The base top as routed, with no bit moved
-     - 38 items pass. The joins' paths have +316 to +358 ps at SS, and the
-       worst real crossing path +183.7 ps
+     - 38 items pass. The joins' paths have +312 to +356 ps at SS, and the
+       worst real crossing path +185.2 ps
    * - Metal stage change list
      - ``build/ldpc_top_reduced_metal/route/changes.txt``
        (``check-outline-metal-changes-test``)
