@@ -50,3 +50,10 @@ reduced_metal_1,ldpc_top_reduced_metal,route,179.1,0.0,11.2,,0,2903.7,19457
 reduced_metal_1,ldpc_top_reduced_metal,route trial base,44.0,0.0,11.2,,0,2950.7,19767
 reduced_metal_1,ldpc_top_reduced_metal,signoff,190.8,0.0,1.7,,0,2903.7,19457
 reduced_metal_1,ldpc_top_reduced_metal,signoff trial base,60.9,0.0,7.5,,,2950.7,19767
+top_1_3_1,ldpc_top,route,171.3,0.0,11.2,,0,2941.6,19702
+top_1_3_1,ldpc_top,signoff groups,178.0,0.0,7.7,,,2941.6,19702
+top_1_3_1,ldpc_top_reduced,signoff groups,132.8,0.0,7.5,,,,19767
+top_1_3_2,ldpc_top,place,90.9,0.0,,0,,,
+top_1_3_2,ldpc_top,grt,122.6,0.0,-26.3,38,,2884.9,18889
+top_1_3_2,ldpc_top,route,167.3,0.0,11.7,,0,2925.0,19401
+top_1_3_2,ldpc_top,signoff,185.8,0.0,9.7,,0,2925.0,19401
