@@ -327,11 +327,11 @@ each partition 1% inside it. The analysis at the top assumes the following.
 * Each register file draws 3 mW, as the requirements assume. Their typical
   Liberty gives about 5.5 mW each at the sustained workload, so the
   partitions' own drop runs, which use the Liberty, see more current than this.
-* Each engine counts as 31.3 mW and the edge unit as 13.1 mW, their own logic
+* Each engine counts as 33.3 mW and the edge unit as 13.0 mW, their own logic
   plus 3 mW a register file. The logic is taken from each partition's sign-off
-  run on its landing pins: 16.3 mW in engine_route_6, which drew 44.0 mW with
-  27.7 mW of it in its five register files, and 4.1 mW in edge_route_3, which
-  drew 20.6 mW with 16.6 mW of it in its three.
+  run over the workload's steady span: 18.3 mW of the engine's 46.0 mW, whose
+  five register files take 27.7 mW, and 4.0 mW of the edge unit's 20.6 mW,
+  whose three take 16.6 mW (release_1_3_1).
 
 Both partition figures are estimates on the register files' typical-only view.
 The top's own cells take their power from the top's sign-off workload. Run
@@ -471,11 +471,10 @@ verified, and the block comes with no test patterns.
 Known limits and open items
 ===========================
 
-Release 1.2 passed sign-off at every level of both revisions, with the six
-configurations of releases 1.0 and 1.1, in one clean ``make signoff`` and one
-further run of the reduced 1.2 top for its recorded figures
-(``runs/release_1_2.rst``), and ``signoff/pending`` is empty. The rest of this
-list comes from ``runs/``.
+Release 1.2 is the last signed-off release. Release 1.3's first step passed
+sign-off on all five of its configurations, with every project check, in one
+clean ``make signoff`` (``runs/release_1_3_1.rst``), and ``signoff/pending``
+is empty. The rest of this list comes from ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -484,36 +483,29 @@ list comes from ``runs/``.
    * - Item
      - State
    * - Top static drop
-     - Sign-off reads 0.97% on VDD and 0.81% on VSS at the base 1.1 top and
-       0.82% and 0.83% at the reduced one (release 1.0: 0.80% / 0.75% and
-       0.82% / 0.74%), against the top's 2% share, with 3 mW for each register
-       file and the bumps of `Power`_. Its solver joins a partition's supply
+     - Sign-off reads 0.79% on VDD and 0.92% on VSS at the base top and
+       0.78% and 0.93% at the reduced one (release 1.2: 0.97% / 0.81% and
+       0.82% / 0.83%), against the top's 2% share, with 3 mW for each register
+       file and the bumps of `Power`_. VSS now peaks in the spine, where the
+       clock tree's upper buffers stand beside the rotators' ranks
+       (``runs/power_baseline.rst``). Its solver joins a partition's supply
        pins at one node. The project's estimate, which loads each pin alone,
-       reads 1.22% / 1.06% and 1.27% / 1.36% on the 1.0 tops, and was not run
-       on the 1.1 or 1.2 tops, whose sign-off drop is the 1.1 tops'.
+       reads up to 1.29% on the base top and 1.45% on the reduced one.
    * - Flat timing
-     - Setup +36.4 ps at SS and hold +9.4 ps at FF across the hierarchy of the
-       base 1.1 and 1.2 tops (+9.9 ps on the reduced ones), with 22.4 ps of
-       skew between boundary registers at SS and 15.6 ps at FF.
-   * - Register address crossing
-     - The worst setup path of both 1.2 tops runs from the request address
-       through the new joins: +130.9 ps on the base and +87.4 ps on the
-       reduced top against its 1.0 ns bound, where release 1.1 had +161.1 and
-       +152.7 ps.
+     - Setup +36.4 ps at SS and hold +10.3 ps at FF across the hierarchy of
+       both tops, with boundary registers within 18.6 ps of their mean at SS
+       and 19.8 ps at FF.
    * - Hold margin
-     - Hold at FF is met by +9.5 to +10.5 ps at every level after the 10 ps
+     - Hold at FF is met by +8.2 to +10.3 ps at every level after the 10 ps
        uncertainty. The margin is thin, and rests on the extraction's single
        rule set.
-   * - Read copy runs
-     - Sign-off's bench and gate-level checks run the twelve runs of release
-       1.0, which pass unchanged on release 1.1. The read copy's four runs are
-       judged in coverage, mutants and a project check, on the RTL alone.
+   * - Revision bits
+     - Only the real tops are signed off. The copies with every bit on its
+       other tie are read with the partitions as stubs and timed on the
+       router's extraction (``make check-flipped-bits``).
    * - Spare cells
-     - Release 1.2 uses 14 spare gates on the base outline and 16 on the
-       reduced one, which equivalence and the bench cover in their function.
-       The other gates and the 30 spare flops are checked for layout and scan
-       alone, and spare_20, the one site beside the register block, has only
-       its AOI22, NOR2 and BUF left.
+     - The 224 spare cells are checked for layout, place and scan alone; none
+       is used yet.
    * - Reserved M7 bands
      - The top lays two of the east bands twice, 1 nm apart. The blocked span
        is the band's, 1 nm wider.
