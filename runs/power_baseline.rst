@@ -1,36 +1,42 @@
 Power baseline
 ==============
 
-This record is a draft. The figures below come from the release 1.2 build's
-sign-off runs of the engine, the edge unit and the base top, whose logic is
-release 1.0's, and they will be replaced by those of the release 1.3 step 1
-``make signoff``. Every register file figure rests on the typical-only Liberty
-view of the register files, so it is an estimate, and so is every sum that
-holds one.
+The baseline is the decoder's power at the sustained workload in release 1.3
+step 1, the figure that the power recovery of step 2 must lower. Its figures
+come from the sign-off runs of commit 2cdd36c of all five configurations
+(ldpc_engine, ldpc_edge, ldpc_top, ldpc_top_reduced and
+ldpc_top_reduced_metal), each SIGNOFF PASS, with the power window on the
+workload's steady span. Each configuration was signed off on its own in the
+working build, and every repository file that the five reports list as an
+input equals that commit's. The release run of the same commit,
+release_1_3_1, rebuilds every level with ``make signoff`` from a clean
+checkout. It had not finished when this record was written, so its figures
+are not compared here. Every register file figure rests on the typical-only
+Liberty view of the register files, so it is an estimate, and so is every sum
+that holds one.
 
-The baseline is the decoder's power at the sustained workload, the figure that
-the power recovery of step 2 must lower. You write its tables from the build
-of a ``make signoff`` with ``make power-baseline``, which runs
-``scripts/power_baseline.py`` and leaves them in
+You write the tables from the build of a sign-off with ``make
+power-baseline``, which runs ``scripts/power_baseline.py`` and leaves them in
 ``build/power_baseline/figures.rst``. The script stops on a missing file,
 figure, section or line that it cannot read, and ``make power-baseline-test``
 sees it stop on a report without ``power_mw``, a garbled line of a power
 table, a power table without one of the netlist's cells and an activity
-without a register file's clock (5 of 5 passed on this build).
+without a register file's clock (5 of 5 passed on this build). Run again on
+this build, ``make power-baseline`` wrote the same 20 tables byte for byte.
 
 Decoder power
 -------------
 
 Sign-off counts a partition at the top by the ``macro_mw`` of the top's
-configuration: 31.3 mW for each engine and 13.1 mW for the edge unit, their
-logic from their own runs plus 3 mW for each register file, the figure that
-the drop limit assumes. The top's power table gives each partition 0 W, and
-its macro power, 138.3 mW, is exactly 4 x 31.3 + 13.1. The top's own cells are
-therefore its power less its macro power, and the decoder is four times the
-engine's run, plus the edge unit's run, plus the top's own cells. No partition
-is counted twice, and every register file is counted at its Liberty power. The
-script stops when the macro power differs from ``macro_mw`` times the
-partitions that the top holds.
+configuration: 33.3 mW for each engine and 13.0 mW for the edge unit, their
+logic from their own runs over the steady span plus 3 mW for each register
+file, the figure that the drop limit assumes. The top's power table gives each
+partition 0 W, and its macro power, 146.2 mW, is exactly 4 x 33.3 + 13.0. The
+top's own cells are therefore its power less its macro power, and the decoder
+is four times the engine's run, plus the edge unit's run, plus the top's own
+cells. No partition is counted twice, and every register file is counted at
+its Liberty power. The script stops when the macro power differs from
+``macro_mw`` times the partitions that the top holds.
 
 .. list-table:: Decoder power on ldpc_top (mW)
    :header-rows: 1
@@ -45,45 +51,137 @@ partitions that the top holds.
    * - Window engine
      - ldpc_engine
      - 4
-     - 43.957
-     - 65.223
-     - 110.604
-     - 175.827
+     - 46.025
+     - 73.378
+     - 110.722
+     - 184.100
    * - Edge unit
      - ldpc_edge
      - 1
-     - 20.641
-     - 4.071
-     - 16.570
-     - 20.641
+     - 20.627
+     - 4.043
+     - 16.584
+     - 20.627
    * - Top's own cells
      - ldpc_top
      - 1
-     - 11.128
-     - 11.128
+     - 12.494
+     - 12.494
      - 0.000
-     - 11.128
+     - 12.494
    * - Decoder
      -
      -
      -
-     - 80.422
-     - 127.174
-     - 207.596
+     - 89.915
+     - 127.306
+     - 217.221
    * - ldpc_top's own figure, partitions at macro_mw
      - ldpc_top
      - 1
-     - 149.428
-     - 11.128
-     - 138.300 (partitions)
-     - 149.428
+     - 158.694
+     - 12.494
+     - 146.200 (partitions)
+     - 158.694
 
+.. list-table:: Decoder power on ldpc_top_reduced (mW)
+   :header-rows: 1
 
-The decoder draws 207.6 mW, of which the 23 register files take 127.2 mW
-(61%). The engine's figure is that of u_engine_0, the copy that its design
-file names. The release 1.2 tops, whose power tables are not in this build,
-recorded 149.829 mW (base) and 149.875 mW (reduced) with the same
-``macro_mw``, which puts the decoder at 208.0 mW on both.
+   * - Part
+     - Sign-off run
+     - Copies
+     - Power a copy
+     - Logic
+     - Register files
+     - Power
+   * - Window engine
+     - ldpc_engine
+     - 4
+     - 46.025
+     - 73.378
+     - 110.722
+     - 184.100
+   * - Edge unit
+     - ldpc_edge
+     - 1
+     - 20.627
+     - 4.043
+     - 16.584
+     - 20.627
+   * - Top's own cells
+     - ldpc_top_reduced
+     - 1
+     - 12.529
+     - 12.529
+     - 0.000
+     - 12.529
+   * - Decoder
+     -
+     -
+     -
+     - 89.951
+     - 127.306
+     - 217.256
+   * - ldpc_top_reduced's own figure, partitions at macro_mw
+     - ldpc_top_reduced
+     - 1
+     - 158.729
+     - 12.529
+     - 146.200 (partitions)
+     - 158.729
+
+.. list-table:: Decoder power on ldpc_top_reduced_metal (mW)
+   :header-rows: 1
+
+   * - Part
+     - Sign-off run
+     - Copies
+     - Power a copy
+     - Logic
+     - Register files
+     - Power
+   * - Window engine
+     - ldpc_engine
+     - 4
+     - 46.025
+     - 73.378
+     - 110.722
+     - 184.100
+   * - Edge unit
+     - ldpc_edge
+     - 1
+     - 20.627
+     - 4.043
+     - 16.584
+     - 20.627
+   * - Top's own cells
+     - ldpc_top_reduced_metal
+     - 1
+     - 12.529
+     - 12.529
+     - 0.000
+     - 12.529
+   * - Decoder
+     -
+     -
+     -
+     - 89.951
+     - 127.306
+     - 217.256
+   * - ldpc_top_reduced_metal's own figure, partitions at macro_mw
+     - ldpc_top_reduced_metal
+     - 1
+     - 158.729
+     - 12.529
+     - 146.200 (partitions)
+     - 158.729
+
+The decoder draws 217.2 mW on the base top, of which the 23 register files take
+127.3 mW (59%). The engine draws 46.0 mW a copy, the edge unit 20.6 mW and the
+top's own cells 12.5 mW. The reduced top gives 217.3 mW, because its own cells
+draw 12.529 mW against the base top's 12.494 mW, and its metal stage gives the
+reduced top's figures to the last digit. The engine's figure is that of
+u_engine_0, the copy that its design file names.
 
 Levels
 ------
@@ -104,38 +202,59 @@ Levels
      - Window (ns)
    * - ldpc_engine
      - PASS
-     - 43.957
-     - 36.562
-     - 6.719
-     - 0.676
-     - 3.097
-     - 7.463
-     - 5.745
-     - 27.651
-     - 6238.4
+     - 46.025
+     - 37.394
+     - 7.956
+     - 0.675
+     - 3.108
+     - 7.991
+     - 7.245
+     - 27.680
+     - 4416.0
    * - ldpc_edge
      - PASS
-     - 20.641
-     - 18.939
-     - 1.314
+     - 20.627
+     - 18.917
+     - 1.322
      - 0.388
-     - 1.077
-     - 2.098
-     - 0.895
-     - 16.570
-     - 6238.4
+     - 1.078
+     - 2.084
+     - 0.881
+     - 16.584
+     - 4416.0
    * - ldpc_top
      - PASS
-     - 149.428
-     - 6.719
-     - 4.407
+     - 158.694
+     - 7.236
+     - 5.256
      - 0.003
-     - 2.281
-     - 5.740
-     - 3.107
-     - 138.300
-     - 6238.4
-
+     - 2.377
+     - 6.344
+     - 3.773
+     - 146.200
+     - 4416.0
+   * - ldpc_top_reduced
+     - PASS
+     - 158.729
+     - 7.239
+     - 5.287
+     - 0.003
+     - 2.389
+     - 6.355
+     - 3.785
+     - 146.200
+     - 4416.0
+   * - ldpc_top_reduced_metal
+     - PASS
+     - 158.729
+     - 7.239
+     - 5.287
+     - 0.003
+     - 2.389
+     - 6.355
+     - 3.785
+     - 146.200
+     - 4416.0
 
 The engine's and the edge unit's macro power is their register files' power.
 The top's split by kind covers its own cells alone, and its macro power is the
@@ -170,54 +289,54 @@ less ``macro_mw``.
      - Share (%)
    * - Register files
      - 361
-     - 27.651
+     - 27.680
      - 0.000
-     - 62.9
+     - 60.1
    * - Lane logic
      - 6873
-     - 3.528
-     - 1.861
-     - 8.0
+     - 4.157
+     - 2.057
+     - 9.0
    * - Clock tree
      - 342
-     - 3.100
+     - 3.112
      - 0.000
-     - 7.1
+     - 6.8
    * - Check-state banks
      - 5584
-     - 2.302
-     - 2.236
+     - 2.372
+     - 2.288
      - 5.2
    * - Own and return message selection
      - 5890
-     - 1.680
-     - 0.732
-     - 3.8
+     - 1.975
+     - 0.795
+     - 4.3
    * - Link and port registers
      - 3053
-     - 1.573
-     - 1.070
-     - 3.6
+     - 1.798
+     - 1.154
+     - 3.9
    * - Rotators
      - 4008
-     - 1.493
-     - 0.606
-     - 3.4
+     - 1.790
+     - 0.669
+     - 3.9
    * - Check update
      - 13030
-     - 1.321
+     - 1.667
      - 0.000
-     - 3.0
+     - 3.6
    * - Schedule and roles
      - 1046
-     - 0.685
-     - 0.575
+     - 0.751
+     - 0.615
      - 1.6
    * - Retired least and known parity
      - 2989
-     - 0.624
-     - 0.384
-     - 1.4
+     - 0.723
+     - 0.413
+     - 1.6
    * - Other
      - 0
      - 0.000
@@ -225,10 +344,9 @@ less ``macro_mw``.
      - 0.0
    * - Sum
      - 43178
-     - 43.957
+     - 46.025
      -
      - 100.0
-
 
 .. list-table:: Group rules of ldpc_engine
    :header-rows: 1
@@ -273,11 +391,10 @@ less ``macro_mw``.
      - input ports, where a gate's sources count
      - its sources
 
-
-In the engine, the five register files take 27.7 mW of 44.0 mW. Of its own
-logic, 16.3 mW, the lanes take 3.5 mW, the clock tree 3.1 mW and the
-check-state registers 2.3 mW. The rotators take 1.5 mW and the check update
-1.3 mW.
+In the engine, the five register files take 27.7 mW of 46.0 mW. Of its own
+logic, 18.3 mW, the lanes take 4.2 mW, the clock tree 3.1 mW and the
+check-state banks 2.4 mW. The message selection takes 2.0 mW, the link and
+port registers and the rotators 1.8 mW each, and the check update 1.7 mW.
 
 .. list-table:: ldpc_edge, power by group
    :header-rows: 1
@@ -289,43 +406,43 @@ check-state registers 2.3 mW. The rotators take 1.5 mW and the check update
      - Share (%)
    * - Register files
      - 195
-     - 16.570
+     - 16.584
      - 0.000
-     - 80.3
-   * - Input register and quantizer
-     - 3338
-     - 1.216
-     - 0.665
-     - 5.9
+     - 80.4
    * - Clock tree
      - 78
-     - 1.077
+     - 1.078
      - 0.000
      - 5.2
-   * - Interval counters
-     - 2289
-     - 0.555
-     - 0.548
-     - 2.7
+   * - Input register and quantizer
+     - 3338
+     - 1.041
+     - 0.619
+     - 5.0
    * - Syndrome and uncorrected flag
      - 2591
-     - 0.547
-     - 0.357
-     - 2.6
-   * - Load master
-     - 582
-     - 0.267
-     - 0.220
-     - 1.3
+     - 0.624
+     - 0.368
+     - 3.0
+   * - Interval counters
+     - 2289
+     - 0.558
+     - 0.549
+     - 2.7
    * - Retire receiver
      - 713
-     - 0.267
-     - 0.194
-     - 1.3
+     - 0.302
+     - 0.203
+     - 1.5
+   * - Load master
+     - 582
+     - 0.286
+     - 0.228
+     - 1.4
    * - Decision output
      - 424
-     - 0.141
-     - 0.114
+     - 0.155
+     - 0.118
      - 0.7
    * - Other
      - 50
@@ -334,10 +451,9 @@ check-state registers 2.3 mW. The rotators take 1.5 mW and the check update
      - 0.0
    * - Sum
      - 10261
-     - 20.641
+     - 20.627
      -
      - 100.0
-
 
 .. list-table:: Group rules of ldpc_edge
    :header-rows: 1
@@ -373,6 +489,9 @@ check-state registers 2.3 mW. The rotators take 1.5 mW and the check update
      - input ports, where a gate's sources count
      - its sources
 
+In the edge unit, the three register files take 16.6 mW of 20.6 mW. Of its
+own logic, 4.0 mW, the clock tree takes 1.1 mW and the input register and
+quantizer 1.0 mW.
 
 .. list-table:: ldpc_top, power by group
    :header-rows: 1
@@ -383,106 +502,105 @@ check-state registers 2.3 mW. The rotators take 1.5 mW and the check update
      - Of it registers (mW)
      - Share (%)
    * - Clock tree
-     - 265
-     - 2.281
+     - 226
+     - 2.377
      - 0.000
-     - 20.5
-   * - Input pipeline
-     - 2611
-     - 1.144
-     - 0.805
-     - 10.3
+     - 19.0
    * - Forward rotator 1
-     - 1505
-     - 1.028
-     - 0.631
-     - 9.2
+     - 1481
+     - 1.184
+     - 0.693
+     - 9.5
    * - Forward rotator 3
-     - 1528
-     - 0.969
-     - 0.558
-     - 8.7
+     - 1512
+     - 1.174
+     - 0.651
+     - 9.4
    * - Forward rotator 2
-     - 1458
-     - 0.894
-     - 0.551
-     - 8.0
+     - 1479
+     - 1.039
+     - 0.611
+     - 8.3
    * - Forward rotator 0
-     - 1496
-     - 0.883
-     - 0.550
-     - 7.9
-   * - Return rotator 1
-     - 1612
-     - 0.717
-     - 0.471
-     - 6.4
+     - 1495
+     - 1.031
+     - 0.605
+     - 8.3
+   * - Input pipeline
+     - 2443
+     - 1.028
+     - 0.749
+     - 8.2
    * - Return rotator 3
-     - 1630
-     - 0.701
-     - 0.459
-     - 6.3
+     - 1550
+     - 0.807
+     - 0.519
+     - 6.5
+   * - Return rotator 1
+     - 1608
+     - 0.798
+     - 0.486
+     - 6.4
    * - Return rotator 0
-     - 1445
-     - 0.662
-     - 0.461
+     - 1469
+     - 0.731
+     - 0.474
      - 5.9
    * - Return rotator 2
-     - 1486
-     - 0.650
-     - 0.450
+     - 1435
+     - 0.721
+     - 0.472
      - 5.8
-   * - Output pipeline
-     - 1198
-     - 0.429
-     - 0.331
-     - 3.9
    * - Load broadcast
-     - 689
-     - 0.397
-     - 0.187
-     - 3.6
+     - 673
+     - 0.469
+     - 0.209
+     - 3.8
+   * - Output pipeline
+     - 1192
+     - 0.467
+     - 0.341
+     - 3.7
+   * - Register block
+     - 1699
+     - 0.309
+     - 0.278
+     - 2.5
    * - Retire select
-     - 521
-     - 0.163
-     - 0.096
+     - 525
+     - 0.190
+     - 0.104
      - 1.5
    * - Sequencer
-     - 311
-     - 0.121
-     - 0.108
-     - 1.1
-   * - Register block
-     - 843
-     - 0.087
-     - 0.080
-     - 0.8
+     - 314
+     - 0.129
+     - 0.113
+     - 1.0
    * - Reset synchronizers
      - 20
      - 0.004
      - 0.004
      - 0.0
    * - Port buffers
-     - 18
+     - 21
      - 0.000
      - 0.000
      - 0.0
    * - Partitions, counted by macro_mw
-     - 16
+     - 15
      - 0.000
      - 0.000
      - 0.0
    * - Other
-     - 1
-     - 0.000
-     - 0.000
-     - 0.0
+     - 248
+     - 0.036
+     - 0.036
+     - 0.3
    * - Sum
-     - 18653
-     - 11.128
+     - 19406
+     - 12.494
      -
      - 100.0
-
 
 .. list-table:: Group rules of ldpc_top
    :header-rows: 1
@@ -545,12 +663,233 @@ check-state registers 2.3 mW. The rotators take 1.5 mW and the check update
      - input ports, where a gate's sources count
      - its sources
 
-
-The top's own 11.1 mW is mostly its eight rotators with their two register
-ranks, 6.5 mW together, of which 4.1 mW is the ranks, and its clock tree, 2.3
+The top's own 12.5 mW is mostly its eight rotators with their two register
+ranks, 7.5 mW together, of which 4.5 mW is the ranks, and its clock tree, 2.4
 mW. The partitions' row holds the five partitions, which the top's table gives
-no power, and eleven buffers that carry partition outputs to other partitions
-or to the top's ports.
+no power, and ten buffers and inverters that carry partition outputs to other
+partitions or to the top's ports and draw only leakage. Other holds mostly the
+224 spare cells, whose 30 spare flip-flops draw 0.036 mW.
+
+.. list-table:: ldpc_top_reduced, power by group
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Of it registers (mW)
+     - Share (%)
+   * - Clock tree
+     - 226
+     - 2.389
+     - 0.000
+     - 19.1
+   * - Forward rotator 1
+     - 1481
+     - 1.184
+     - 0.693
+     - 9.5
+   * - Forward rotator 3
+     - 1516
+     - 1.176
+     - 0.651
+     - 9.4
+   * - Forward rotator 2
+     - 1481
+     - 1.039
+     - 0.611
+     - 8.3
+   * - Forward rotator 0
+     - 1495
+     - 1.031
+     - 0.605
+     - 8.2
+   * - Input pipeline
+     - 2459
+     - 1.030
+     - 0.749
+     - 8.2
+   * - Return rotator 3
+     - 1550
+     - 0.807
+     - 0.519
+     - 6.4
+   * - Return rotator 1
+     - 1608
+     - 0.798
+     - 0.486
+     - 6.4
+   * - Return rotator 0
+     - 1469
+     - 0.731
+     - 0.474
+     - 5.8
+   * - Return rotator 2
+     - 1438
+     - 0.721
+     - 0.472
+     - 5.8
+   * - Output pipeline
+     - 1192
+     - 0.484
+     - 0.352
+     - 3.9
+   * - Load broadcast
+     - 673
+     - 0.470
+     - 0.209
+     - 3.7
+   * - Register block
+     - 1699
+     - 0.309
+     - 0.278
+     - 2.5
+   * - Retire select
+     - 525
+     - 0.190
+     - 0.104
+     - 1.5
+   * - Sequencer
+     - 314
+     - 0.129
+     - 0.113
+     - 1.0
+   * - Reset synchronizers
+     - 20
+     - 0.004
+     - 0.004
+     - 0.0
+   * - Port buffers
+     - 21
+     - 0.000
+     - 0.000
+     - 0.0
+   * - Partitions, counted by macro_mw
+     - 15
+     - 0.000
+     - 0.000
+     - 0.0
+   * - Other
+     - 248
+     - 0.036
+     - 0.036
+     - 0.3
+   * - Sum
+     - 19431
+     - 12.529
+     -
+     - 100.0
+
+.. list-table:: ldpc_top_reduced_metal, power by group
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Of it registers (mW)
+     - Share (%)
+   * - Clock tree
+     - 226
+     - 2.389
+     - 0.000
+     - 19.1
+   * - Forward rotator 1
+     - 1481
+     - 1.184
+     - 0.693
+     - 9.5
+   * - Forward rotator 3
+     - 1516
+     - 1.176
+     - 0.651
+     - 9.4
+   * - Forward rotator 2
+     - 1481
+     - 1.039
+     - 0.611
+     - 8.3
+   * - Forward rotator 0
+     - 1495
+     - 1.031
+     - 0.605
+     - 8.2
+   * - Input pipeline
+     - 2459
+     - 1.030
+     - 0.749
+     - 8.2
+   * - Return rotator 3
+     - 1550
+     - 0.807
+     - 0.519
+     - 6.4
+   * - Return rotator 1
+     - 1608
+     - 0.798
+     - 0.486
+     - 6.4
+   * - Return rotator 0
+     - 1469
+     - 0.731
+     - 0.474
+     - 5.8
+   * - Return rotator 2
+     - 1438
+     - 0.721
+     - 0.472
+     - 5.8
+   * - Output pipeline
+     - 1192
+     - 0.484
+     - 0.352
+     - 3.9
+   * - Load broadcast
+     - 673
+     - 0.470
+     - 0.209
+     - 3.7
+   * - Register block
+     - 1699
+     - 0.309
+     - 0.278
+     - 2.5
+   * - Retire select
+     - 525
+     - 0.190
+     - 0.104
+     - 1.5
+   * - Sequencer
+     - 314
+     - 0.129
+     - 0.113
+     - 1.0
+   * - Reset synchronizers
+     - 20
+     - 0.004
+     - 0.004
+     - 0.0
+   * - Port buffers
+     - 21
+     - 0.000
+     - 0.000
+     - 0.0
+   * - Partitions, counted by macro_mw
+     - 15
+     - 0.000
+     - 0.000
+     - 0.0
+   * - Other
+     - 248
+     - 0.036
+     - 0.036
+     - 0.3
+   * - Sum
+     - 19431
+     - 12.529
+     -
+     - 100.0
+
+The reduced top's groups lie within 0.017 mW of the base top's, and its metal
+stage's table equals the reduced top's.
 
 Register files
 --------------
@@ -671,11 +1010,10 @@ give the same energies. The project's models in ``models/`` hold no power.
      - 128.9 uW
      - every state
 
-
 At the workload, sign-off's internal power of each macro is its two clocks'
 energy plus that of ren_in and wen_in, to within 1%, which the script checks.
 Sign-off's figure holds none of the energy that the views give the address,
-data and mask buses, 0.065 to 0.294 mW a macro at this activity, listed in the
+data and mask buses, 0.088 to 0.365 mW a macro at this activity, listed in the
 last column.
 
 .. list-table:: Register file power at the workload, one copy of each level (mW)
@@ -697,93 +1035,93 @@ last column.
      - 2.690
      - 2.690
      - 0.001
-     - 0.018
+     - 0.023
      - 0.129
-     - 5.528
-     - 0.168
+     - 5.533
+     - 0.208
    * - ldpc_engine
      - u_llr_high.u_macro
      - fakeregfile_128x64
      - 2.690
      - 2.690
-     - 0.000
-     - 0.016
+     - 0.001
+     - 0.020
      - 0.129
-     - 5.525
-     - 0.110
+     - 5.530
+     - 0.134
    * - ldpc_engine
      - u_llr_low.u_macro
      - fakeregfile_128x64
      - 2.690
      - 2.690
-     - 0.000
-     - 0.036
+     - 0.001
+     - 0.045
      - 0.129
-     - 5.545
-     - 0.109
+     - 5.555
+     - 0.133
    * - ldpc_engine
      - u_own_sign.u_macro
      - fakeregfile_128x64
      - 2.690
      - 2.690
      - 0.001
-     - 0.023
+     - 0.029
      - 0.129
-     - 5.532
-     - 0.294
+     - 5.539
+     - 0.365
    * - ldpc_engine
      - u_posterior.u_macro
      - fakeregfile_128x64
      - 2.690
      - 2.690
-     - 0.000
-     - 0.012
+     - 0.001
+     - 0.015
      - 0.129
-     - 5.521
-     - 0.294
+     - 5.525
+     - 0.365
    * - ldpc_edge
      - u_decisions.u_macro
      - fakeregfile_64x64
      - 2.690
      - 2.690
-     - 0.007
-     - 0.014
+     - 0.009
+     - 0.019
      - 0.129
-     - 5.529
-     - 0.065
+     - 5.537
+     - 0.088
    * - ldpc_edge
      - u_stage_high.u_macro
      - fakeregfile_128x64
      - 2.690
      - 2.690
-     - 0.000
-     - 0.006
+     - 0.001
+     - 0.007
      - 0.129
-     - 5.515
-     - 0.154
+     - 5.517
+     - 0.123
    * - ldpc_edge
      - u_stage_low.u_macro
      - fakeregfile_128x64
      - 2.690
      - 2.690
-     - 0.000
-     - 0.017
+     - 0.001
+     - 0.020
      - 0.129
-     - 5.526
-     - 0.153
+     - 5.530
+     - 0.122
 
-
-The accesses come from the workload's activity in the sign-off run: the
-fraction of cycles in which ren_in or wen_in is high, times the run's cycles.
-They are cross-checked against the schedule in the RTL and in the
-specification's section Window schedule. Every count is a whole number of the
-schedule's bursts: 52 issue bursts of 72 in u_engine_0, 14 loads and 12
-retires of 36, and in the edge unit 53 positions staged and 48 retired and
-sent out. The run's rates lie below a steady step's because the 1.2 run had no
-power window, so the run's 6,238 cycles, about 65 steps, include reset, the
-window's fill and its drain. The clock in idle cycles is each clock pin's
-power in the cycles in which its enable is low, at the run's rates and at the
-steady schedule's.
+The accesses come from the workload's activity in the sign-off run's window:
+the fraction of cycles in which ren_in or wen_in is high, times the window's
+cycles. They are cross-checked against the schedule in the RTL and in the
+specification's section Window schedule. The window holds 4,416 cycles, exactly
+46 steps, and the engine's counts are whole numbers of the schedule's bursts:
+46 issue bursts of 72 in u_engine_0, 12 loads and 11 retires of 36. In the
+edge unit, 46 positions were loaded, retired and sent out. The stage macros'
+writes, 44.74 bursts of 36, are the one count that is not whole, so the
+window's edges cut input bursts. The run's rates therefore match a steady
+step's to within one access a step. The clock in idle cycles is each clock
+pin's power in the cycles in which its enable is low, at the window's rates and
+at the steady schedule's.
 
 .. list-table:: Register file accesses at the workload, one copy of each level
    :header-rows: 1
@@ -800,85 +1138,84 @@ steady schedule's.
      - Clock in idle cycles, schedule (mW)
    * - ldpc_engine
      - u_coupled_sign.u_macro
-     - 57.6
+     - 72.0
      - 72
-     - 52.00 x 72
-     - 57.6
+     - 46.00 x 72
+     - 72.0
      - 72
-     - 52.00 x 72
-     - 2.151
+     - 46.00 x 72
+     - 1.345
      - 1.345
    * - ldpc_engine
      - u_llr_high.u_macro
-     - 57.6
+     - 72.0
      - 72
-     - 52.00 x 72
-     - 7.8
+     - 46.00 x 72
+     - 9.4
      - 9
-     - 14.00 x 36
-     - 3.548
+     - 12.00 x 36
+     - 3.099
      - 3.110
    * - ldpc_engine
      - u_llr_low.u_macro
-     - 57.6
+     - 72.0
      - 72
-     - 52.00 x 72
-     - 7.8
+     - 46.00 x 72
+     - 9.4
      - 9
-     - 14.00 x 36
-     - 3.548
+     - 12.00 x 36
+     - 3.099
      - 3.110
    * - ldpc_engine
      - u_own_sign.u_macro
-     - 57.6
+     - 72.0
      - 72
-     - 52.00 x 72
-     - 57.6
+     - 46.00 x 72
+     - 72.0
      - 72
-     - 52.00 x 72
-     - 2.151
+     - 46.00 x 72
+     - 1.345
      - 1.345
    * - ldpc_engine
      - u_posterior.u_macro
-     - 6.6
+     - 8.6
      - 9
-     - 12.00 x 36
-     - 57.6
+     - 11.00 x 36
+     - 72.0
      - 72
-     - 52.00 x 72
-     - 3.579
+     - 46.00 x 72
+     - 3.121
      - 3.110
    * - ldpc_edge
      - u_decisions.u_macro
-     - 11.8
+     - 16.0
      - 16
-     - 48.00 x 16
-     - 13.3
+     - 46.00 x 16
+     - 18.0
      - 18
-     - 48.00 x 18
-     - 4.676
+     - 46.00 x 18
+     - 4.427
      - 4.427
    * - ldpc_edge
      - u_stage_high.u_macro
-     - 29.4
+     - 36.0
      - 36
-     - 53.00 x 36
-     - 29.4
+     - 46.00 x 36
+     - 35.0
      - 36
-     - 53.00 x 36
-     - 3.734
+     - 44.74 x 36
+     - 3.390
      - 3.362
    * - ldpc_edge
      - u_stage_low.u_macro
-     - 29.4
+     - 36.0
      - 36
-     - 53.00 x 36
-     - 29.4
+     - 46.00 x 36
+     - 35.0
      - 36
-     - 53.00 x 36
-     - 3.734
+     - 44.74 x 36
+     - 3.390
      - 3.362
-
 
 .. list-table:: Register file bursts, from the RTL's schedule
    :header-rows: 1
@@ -911,7 +1248,6 @@ steady schedule's.
      - 16 accesses, a position's output beats, 1 a step
      - 18 accesses, a retire, 2 columns a word, 1 a step
 
-
 .. list-table:: Register files in the decoder (mW)
    :header-rows: 1
 
@@ -924,30 +1260,29 @@ steady schedule's.
    * - ldpc_engine
      - 4
      - 20
-     - 110.604
-     - 59.909
-     - 48.081
+     - 110.722
+     - 48.040
+     - 48.084
    * - ldpc_edge
      - 1
      - 3
-     - 16.570
-     - 12.145
+     - 16.584
+     - 11.208
      - 11.152
    * - Decoder
      -
      - 23
-     - 127.174
-     - 72.054
-     - 59.233
+     - 127.306
+     - 59.248
+     - 59.236
 
-
-Of the decoder's 127.2 mW in register files, the views charge 72.1 mW at the
-run's rates, and 59.2 mW at the steady schedule, to clock edges in cycles
-without an access. That is the most that gating a macro's clocks by its
-enables can save as these views charge it. Gating the enables alone saves
-nothing, since the clock pins carry the energy in every state. The llr and
-posterior macros write or read in one step of four, and the edge unit's macros
-use at most 36 cycles of 96, so most of that energy lies there.
+Of the decoder's 127.3 mW in register files, the views charge 59.2 mW to clock
+edges in cycles without an access, at the window's rates as at the steady
+schedule. That is the most that gating a macro's clocks by its enables can
+save as these views charge it. Gating the enables alone saves nothing, since
+the clock pins carry the energy in every state. The llr and posterior macros
+write or read in one step of four, and the edge unit's macros use at most 36
+cycles of 96, so most of that energy lies there.
 
 Workload
 --------
@@ -978,7 +1313,6 @@ unchanged, and its record compares their digests with these.
      - 1728
      - ``d86fbf54b06580426c753ada7c2c68ace8ecc9ba41a0bc885dcff0dfcc4dc97b``
 
-
 .. list-table:: Workload run in each design file
    :header-rows: 1
 
@@ -988,29 +1322,24 @@ unchanged, and its record compares their digests with these.
      - SHA-256
    * - ``designs/ldpc_edge.json``
      - ``+test=workload``
-     - none
-     - ``572c9350f8fc3c7f559f287e3933c54edfa3a298449ecc18e5b8622b33afd86e``
+     - LDPC_MASK_REVISION=32'h0000_0030
+     - ``14b7348ba079176966005706fc836faed4831b70841714c4e96eb2167224b495``
    * - ``designs/ldpc_engine.json``
      - ``+test=workload``
-     - none
-     - ``c18b9598ac13ff692b15b74be17cfde12509cf4776a586d0405892b9936593c9``
+     - LDPC_MASK_REVISION=32'h0000_0030
+     - ``b8dd4cbaee6a711398271b82fded352ee4b1dd137581ab31395268f826553a88``
    * - ``designs/ldpc_top.json``
      - ``+test=workload``
-     - none
-     - ``a420f423791c24addfb2287c7a77db1b5b90732c4e343c927482d7d82e3f5495``
-   * - ``designs/ldpc_top_metal.json``
-     - ``+test=workload``
-     - none
-     - ``497dbc0255e31d60dd9dd60bb0b0644acd77affeee6f8e3b9392649473e95112``
+     - LDPC_MASK_REVISION=32'h0000_0030
+     - ``7a1cd730e996de7e38605c006a083fc8721caf611940f0616057a75830f114f0``
    * - ``designs/ldpc_top_reduced_metal.json``
      - ``+test=workload``
-     - LDPC_OUTLINE_REDUCED
-     - ``79e98c18b6132dde3f2f2bde867c73e1272e7c806a44bde4171a8a23d3ef767d``
-   * - ``designs/ldpc_top_snapshot.json``
-     - ``+test=workload``
-     - none
-     - ``d96eef7ac027dea4c4ba7767506efeac21e33e316913b8a7cc0084a1d30f50fb``
+     - LDPC_MASK_REVISION=32'h0000_0130
+     - ``2a6440317e89620e75176aa344bc568f6c7fd521a5f5f8f330d170066f13deaa``
 
+Every design file now sets LDPC_MASK_REVISION, to 0x30 for the partitions and
+the base top and to 0x130 for the reduced top's metal stage. The reduced top
+signs off with the base top's design file.
 
 .. list-table:: Power window of each configuration
    :header-rows: 1
@@ -1024,57 +1353,40 @@ unchanged, and its record compares their digests with these.
    * - ``signoff/ldpc_edge.toml``
      - ``designs/ldpc_edge.json``
      - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``a5c8afc0a7f017701fe919ecc3ca88b510fbc3494fc3a8479a9c6a77e369ab11``
+     - FIGURE steady_from_ns (1110 ns in this build)
+     - FIGURE steady_to_ns (5526 ns in this build)
+     - ``ea2e81d12b7c6930ba4541a9b0c565039c6b3818dc1e390ad17ab205ff8af6b3``
    * - ``signoff/ldpc_engine.toml``
      - ``designs/ldpc_engine.json``
      - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``fc54f0bb165f88e500c12982b5eea5285daf36358d4e33e287cd3548d535fd80``
+     - FIGURE steady_from_ns (1110 ns in this build)
+     - FIGURE steady_to_ns (5526 ns in this build)
+     - ``7f727b61e28273d9581613db4c0000297c337e2faa5621127f042785882a2eca``
    * - ``signoff/ldpc_top.toml``
      - ``designs/ldpc_top.json``
      - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``f41656c0183f4b9f3d68e83b5853e3a681ae4b0f6f80f31a64f358443640d126``
-   * - ``signoff/ldpc_top_metal.toml``
-     - ``designs/ldpc_top_metal.json``
-     - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``2162c134e86bcfc199fa44de127c58033f0ccb444059a14f75385ffe7e7a0e69``
+     - FIGURE steady_from_ns (1110 ns in this build)
+     - FIGURE steady_to_ns (5526 ns in this build)
+     - ``d0244d43417afa04f0de986381dd08402a10e5267952a7c8514e83f681e71e6d``
    * - ``signoff/ldpc_top_reduced.toml``
      - ``designs/ldpc_top.json``
      - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``7968f44363adc6d5a9e2e7795023d2148e213264bb67b103371983e066b18c8c``
+     - FIGURE steady_from_ns (1110 ns in this build)
+     - FIGURE steady_to_ns (5526 ns in this build)
+     - ``f4efcf7fbafbc03625310ed5c2d2e90429752485c6858c44518c3837b0809aa2``
    * - ``signoff/ldpc_top_reduced_metal.toml``
      - ``designs/ldpc_top_reduced_metal.json``
      - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``6cedf90a31f75ccd89d93d289aa86cda4c9dfe24757594f223c4ddc4b61e6da7``
-   * - ``signoff/ldpc_top_reduced_snapshot.toml``
-     - ``designs/ldpc_top_snapshot.json``
-     - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``c08d5837899ee7a5a0229123d54d2b2acc9533b75317bc305025c573dc909d59``
-   * - ``signoff/ldpc_top_snapshot.toml``
-     - ``designs/ldpc_top_snapshot.json``
-     - ``+test=workload``
-     - none, the whole run
-     - none, the whole run
-     - ``da0c3e39a57da33291965592d056bf2c75782f06b59b0375a8be6b6af0e75679``
+     - FIGURE steady_from_ns (1110 ns in this build)
+     - FIGURE steady_to_ns (5526 ns in this build)
+     - ``2a7aeef89b30e705381e5597cd67bc99f99b8fe7c255b91a9ec855912e27bf1f``
 
-
-No configuration of release 1.2 sets a window, so its power averages the whole
-run of 6,238 ns with reset and the window's fill. The bench prints its steady
-span as FIGURE lines, 1,110 to 5,526 ns in every level's run, and step 1 sets
-every window to it, so its figures will cover 4,416 ns of steady steps.
+Every configuration now sets its power window from the bench's FIGURE lines,
+from steady_from_ns to steady_to_ns, which were 1,110 and 5,526 ns in every
+level's run of this build. The figures therefore cover 4,416 ns of steady
+steps, without reset or the decoding window's fill and drain. Release 1.2 set
+no window, so its power averaged the whole run of 6,238 ns, and its decoder
+figure of 208.0 mW on its tops is not directly comparable with these.
 
 Drop against release 1.2
 ------------------------
@@ -1084,22 +1396,173 @@ Drop against release 1.2
 ``build/signoff/TOP/ir/``. It prints each rail's drop against release 1.2's
 (0.97% / 0.81% on the base top, 0.82% / 0.83% on the reduced top), flags a
 difference above 0.05 points, and lists each partition's node and the worst
-cells of the map. It stops when the base or the reduced top is missing, and
-``make drop-compare-test`` sees it flag and stop (4 of 4 passed). On this
-build only the base top is present, so ``--tops ldpc_top`` was run::
+cells of the map. On this build it printed::
 
-  drop: ldpc_top VDD 0.802% (5.61 mV) at clkbuf_1_0_0_clk, release 1.2 0.97% (1.0 0.80%), -0.168 points FLAG
-  drop: ldpc_top VSS 0.747% (5.23 mV) at clkbuf_1_0_0_clk, release 1.2 0.81% (1.0 0.75%), -0.063 points FLAG
+  drop: ldpc_top VDD 0.788% (5.52 mV) at clkbuf_leaf_144_clk, release 1.2 0.97% (1.0 0.80%), -0.182 points FLAG
+  drop: ldpc_top VSS 0.923% (6.46 mV) at u_fwd_rot_0.rank_data[107]$_DFF_P_, release 1.2 0.81% (1.0 0.75%), +0.113 points FLAG
+  drop: ldpc_top_reduced VDD 0.777% (5.44 mV) at clkbuf_leaf_144_clk, release 1.2 0.82% (1.0 0.82%), -0.043 points
+  drop: ldpc_top_reduced VSS 0.928% (6.49 mV) at u_fwd_rot_0.rank_data[107]$_DFF_P_, release 1.2 0.83% (1.0 0.74%), +0.098 points FLAG
+  drop compare: 4 rails differ from release 1.2 by more than 0.05 points
 
-Both flags are expected here, because this base top is release 1.0's layout,
-and release 1.2's figures are those of its metal tops.
+The reduced top's metal stage printed the reduced top's figures again. VDD is
+lower than in release 1.2 on both tops, and VSS is higher.
+
+Release 1.2's worst VDD, 0.97% at clkbuf_leaf_22_clk (28.5, 120.7), was a
+single hot spot at the centre channel's west end, beside the edge unit, where
+the release 1.1 ECO had placed part of the read copy. The new top is placed
+afresh with the read copy in its RTL, and that region now reads 0.67% at worst.
+Release 1.2's worst VSS, 0.81% at clkbuf_leaf_5_clk (5.6, 20.0) in the
+south-west corner, now reads 0.56%. The new worst places lie elsewhere. On VDD
+it is the centre channel east of the spine, at clkbuf_leaf_144_clk (213.6,
+122.9). On VSS it is the spine, at a forward rotator's rank register beside
+clkbuf_8_8__f_clk (165.6, 203.6) at its north end and at clkbuf_6_2_0_clk
+(165.2, 69.1) at its south end. Buffers of the new clock tree stand there
+beside the forward and return rotators' ranks, and the worst VSS pins are
+mostly those buffers and rank registers.
+
+The table gives the worst and the mean drop over the M1 cell pins of each
+region in the base top's drop maps, against release 1.2's base top. It was
+measured from the maps by hand.
+
+.. list-table:: Sign-off drop of the base top by region (%)
+   :header-rows: 1
+
+   * - Region
+     - Bounds (um)
+     - Rail
+     - Worst, 1.3
+     - Mean, 1.3
+     - Worst, 1.2
+     - Mean, 1.2
+   * - Centre channel, west end
+     - 26 to 37 x 112 to 130
+     - VDD
+     - 0.67
+     - 0.51
+     - 0.97
+     - 0.53
+   * - Centre channel, east of the spine
+     - 205 to 220 x 115 to 130
+     - VDD
+     - 0.79
+     - 0.61
+     - 0.68
+     - 0.49
+   * - Spine, north
+     - 160 to 172 x 195 to 210
+     - VSS
+     - 0.92
+     - 0.44
+     - 0.62
+     - 0.40
+   * - Spine, south
+     - 160 to 172 x 45 to 75
+     - VSS
+     - 0.91
+     - 0.51
+     - 0.69
+     - 0.44
+   * - South-west corner
+     - 0 to 12 x 12 to 28
+     - VSS
+     - 0.56
+     - 0.40
+     - 0.81
+     - 0.40
+   * - Whole die
+     -
+     - VDD
+     - 0.79
+     - 0.26
+     - 0.97
+     - 0.24
+   * - Whole die
+     -
+     - VSS
+     - 0.92
+     - 0.24
+     - 0.81
+     - 0.22
+
+Across the die the mean drop rose by 0.02 points on each rail, and by 0.04 to
+0.12 points in the three regions of the new worst places. The new top draws
+more current than release 1.2's did. The partitions are charged 33.3 and 13.0
+mW, against 31.3 and 13.1 mW in release 1.2, and the top's own cells draw 12.5
+mW over the steady span against 11.5 mW over the whole run of release 1.2's
+base top. Over the steady span, the cells placed in the two spine regions draw
+19% and 16% more than release 1.2's cells there over its whole run. Every rail
+stays well under the top's 2% share of the drop limit. The reduced top's
+regions read within 0.01 points of the base top's.
+
+``make drop-compare-test`` passed 2 of 4 cases on this build. It still stops
+when the reduced top is missing and when a report lacks the VSS drop. Its
+first case expects the base top to flag VDD alone at a margin of 0.1 points,
+as the release 1.0 top did, and both rails now differ by more (-0.182 and
++0.113 points). Its last case deletes the map's lowest line and expects the
+script to stop, but three pins share the worst VDD voltage here (a filler,
+clkbuf_leaf_144_clk and rebuffer3343), so the report's cell stays in the map
+and the script passes. Both misses lie in the test's inputs, not in the
+comparison.
+
+The project's drop estimate (``make ldpc_top-ir ldpc_top_reduced-ir``) solves
+the grid with sign-off's power of the top's cells and each partition at its
+``macro_mw``, and gives the worst node of the top's cells and of each
+partition's supply pins, as the record Drop estimate on sign-off's power
+describes. It read the following, 1.29% at worst on the base top and 1.45% on
+the reduced top.
+
+.. list-table:: Drop estimate by group (% and mV)
+   :header-rows: 1
+
+   * - Group
+     - Base, VDD
+     - Base, VSS
+     - Reduced, VDD
+     - Reduced, VSS
+   * - Top's cells
+     - 0.97 (6.8)
+     - 1.02 (7.1)
+     - 0.97 (6.8)
+     - 1.02 (7.1)
+   * - u_edge
+     - 1.01 (7.0)
+     - 0.85 (6.0)
+     - 1.01 (7.0)
+     - 0.85 (6.0)
+   * - u_engine_0
+     - 1.29 (9.0)
+     - 0.44 (3.1)
+     - 1.29 (9.0)
+     - 0.44 (3.1)
+   * - u_engine_1
+     - 1.16 (8.1)
+     - 0.39 (2.7)
+     - 1.36 (9.5)
+     - 0.59 (4.1)
+   * - u_engine_2
+     - 0.52 (3.6)
+     - 0.90 (6.3)
+     - 0.54 (3.8)
+     - 1.45 (10.1)
+   * - u_engine_3
+     - 0.62 (4.3)
+     - 1.03 (7.2)
+     - 0.62 (4.3)
+     - 1.03 (7.2)
+
+The estimate's worst top cell on VDD is clkbuf_leaf_36_clk (4.05, 224.37) at
+the north-west corner, and on VSS clkbuf_6_2_0_clk (165.19, 69.12) in the
+spine, on both tops. Every group stays under the 2% share.
 
 Not checked
 -----------
 
-The reduced tops are not in this build, so neither their decoder sums nor
-their drop were produced. Only u_engine_0's power is measured, and the other
+The release run release_1_3_1 had not finished, so these figures are not yet
+compared with its runs. Only u_engine_0's power is measured, and the other
 three engines are taken to draw the same. The register file figures rest on a
 typical-only view and are estimates, and sign-off's figure leaves out the
 views' bus pin energy. The groups of unnamed gates follow the rule above and
-are not a synthesis of each unit alone.
+are not a synthesis of each unit alone. The drop estimate was not run on the
+reduced top's metal stage, and the drop regions were measured by hand on the
+base top and checked on the reduced top, with no script of the project. Two
+cases of ``make drop-compare-test`` fail on this build, as described above.
