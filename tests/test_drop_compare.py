@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # Drop comparison on doctored sign-off folders
 #
-# The base top's folder is read as it stands, with a margin that flags VDD and not VSS. The
-# comparison must then stop when the reduced top is missing, when the report lacks a rail, and
-# when the drop map's worst cell is not the report's.
+# The base top's folder is read as it stands, with a margin between its two rails' differences
+# from release 1.2, so that one rail is flagged and the other not. The comparison must then stop
+# when the reduced top is missing, when the report lacks a rail, and when the drop map's worst
+# places are not the report's.
 
 import argparse
 import json
@@ -43,10 +44,22 @@ def drop_vss_item(text):
     return json.dumps(report)
 
 
-def drop_worst_cell(text):
+def drop_worst_cells(text):
+    """Take out every map line within 0.05% of the supply of the worst VDD drop."""
     lines = text.splitlines(keepends=True)
-    worst = min(range(1, len(lines)), key=lambda index: float(lines[index].rsplit(",", 1)[1]))
-    return "".join(lines[:worst] + lines[worst + 1:])
+    volts = [float(line.rsplit(",", 1)[1]) for line in lines[1:]]
+    lowest = min(volts)
+    kept = [line for line, value in zip(lines[1:], volts) if value > lowest + 0.0005 * 0.7]
+    return "".join(lines[:1] + kept)
+
+
+def rail_differences(build):
+    """Return each rail's difference from release 1.2 on the base top, read as the comparison reads it."""
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import drop_compare  # noqa: E402
+    rails, _ = drop_compare.read_items(build / "signoff" / TOP / "report.json")
+    reference = drop_compare.RELEASE_1_2["base"]
+    return {net: abs(rails[net][0] - reference[net]) for net in ("VDD", "VSS")}
 
 
 def run_compare(build, *options):
@@ -70,10 +83,13 @@ def main():
     results = Results()
 
     # Flag a rail beyond the margin and pass one within it
-    run = run_compare(build, "--tops", TOP, "--margin", "0.1")
+    differences = rail_differences(build)
+    larger = max(differences, key=differences.get)
+    margin = sum(differences.values()) / 2
+    run = run_compare(build, "--tops", TOP, "--margin", f"{margin:.4f}")
     flagged = re.findall(rf"^drop: {TOP} (VDD|VSS) .* FLAG$", run.stdout, re.M)
-    results.check("flags beyond 0.1 points", run.returncode == 0 and flagged == ["VDD"],
-                  f"exit code {run.returncode}, flagged {flagged or 'none'}")
+    results.check(f"flags beyond {margin:.3f} points", run.returncode == 0 and flagged == [larger],
+                  f"exit code {run.returncode}, flagged {flagged or 'none'}, expected {larger}")
 
     # Stop when the reduced top has no sign-off folder
     link_top(build, work / "no_reduced")
@@ -90,9 +106,9 @@ def main():
 
     # Stop on a drop map without its worst cell
     link_top(build, work / "no_worst")
-    replace(work / "no_worst", "ir/VDD.voltage.csv", drop_worst_cell)
+    replace(work / "no_worst", "ir/VDD.voltage.csv", drop_worst_cells)
     run = run_compare(work / "no_worst", "--tops", TOP)
-    results.check("map without its worst cell", run.returncode == 1 and "is not the report's" in last_error(run),
+    results.check("map without its worst cells", run.returncode == 1 and "is not the report's" in last_error(run),
                   f"exit code {run.returncode}, {last_error(run)[:160]}")
     return results.finish()
 
