@@ -102,6 +102,7 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(EARLY_$(level)) ; \
   signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --early $(EARLY_$(level)) --out build/signoff_early_$(level)))
 
 # Whole sign-off, partitions first, since the tops need their runs and views
+# The ECO stages' own synthesis levels, such as the reduced outline's reference, are built too.
 # The three tops follow the partitions in any order. SIGNOFF_PARALLEL runs that many
 # configurations side by side, each at SIGNOFF_JOBS, with its output in build/signoff_runs.
 # The project's own checks follow, and every configuration runs even after one fails.
@@ -120,7 +121,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 
 signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
     $(foreach level,$(PARTITIONS),$(VIEW_LEF_$(level)) $(foreach corner,SS TT FF,$(VIEW_LIB_$(level)_$(corner)))) \
-    ldpc_top_reduced-route ldpc_top_reduced_metal-route
+    $(foreach level,$(ECO_SYNTH_LEVELS),$(NETLIST_$(level))) ldpc_top_reduced-route ldpc_top_reduced_metal-route
 	@rm -rf $(SIGNOFF_RUNS)
 	@mkdir -p $(SIGNOFF_RUNS)
 	@$(MAKE) -k --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)); \
