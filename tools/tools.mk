@@ -51,6 +51,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Equivalence of a placed netlist, with scan stitched
 # Scan enable is held low, and the scan outputs, which only the netlist drives, leave both designs.
+# The check takes its hints from the level's synthesis, so it follows that synthesis.
 reference_scan_command = $(SYNTH) ref --top $(call synth_top,$(1)) $(foreach lib,$(LIB_SS) $(MACRO_LIBS),--lib $(lib)) \
   $(foreach module,$(BLACKBOXES_$(1)),--blackbox $(module)) $(foreach name,$(DEFINES_$(1)),-D $(name)) --remove-port scan_out \
   --findings build/synth_$(1)/reference_scan.findings -o build/synth_$(1)/reference_scan.v $(SOURCES_$(1))
@@ -68,7 +69,8 @@ build/synth_$(1)/reference_scan.v: $(call content,$(SOURCES_$(1))) \
 	@$(call reference_scan_command,$(1)) > build/synth_$(1)/reference_scan.log 2>&1 \
 	  || { tail -20 build/synth_$(1)/reference_scan.log; exit 1; }
 
-build/synth_$(1)/placed_equivalent: $(call content,$(PLACED_NETLIST_$(1)) build/synth_$(1)/reference_scan.v $(EQUIV_SCRIPT)) \
+build/synth_$(1)/placed_equivalent: $(call content,$(PLACED_NETLIST_$(1)) build/synth_$(1)/reference_scan.v $(EQUIV_SCRIPT) \
+    $(NETLIST_$(or $(SYNTH_LEVEL_$(1)),$(1)))) \
     $(call content_command,build/synth_$(1)/placed_equivalent,$(call placed_equivalence_command,$(1)))
 	@rm -f $$@
 	@$(call placed_equivalence_command,$(1))
