@@ -331,7 +331,7 @@ each partition 1% inside it. The analysis at the top assumes the following.
   plus 3 mW a register file. The logic is taken from each partition's sign-off
   run over the workload's steady span: 18.3 mW of the engine's 46.0 mW, whose
   five register files take 27.7 mW, and 4.0 mW of the edge unit's 20.6 mW,
-  whose three take 16.6 mW (release_1_3_1).
+  whose three take 16.6 mW (release_1_3_2).
 
 Both partition figures are estimates on the register files' typical-only view.
 The top's own cells take their power from the top's sign-off workload. Run

@@ -57,3 +57,13 @@ top_1_3_2,ldpc_top,place,90.9,0.0,,0,,,
 top_1_3_2,ldpc_top,grt,122.6,0.0,-26.3,38,,2884.9,18889
 top_1_3_2,ldpc_top,route,167.3,0.0,11.7,,0,2925.0,19401
 top_1_3_2,ldpc_top,signoff,185.8,0.0,9.7,,0,2925.0,19401
+release_1_3_1,ldpc_engine,signoff,30.4,0.0,10.3,,0,6208.3,43173
+release_1_3_1,ldpc_edge,signoff,44.8,0.0,10.0,,0,1382.7,10258
+release_1_3_1,ldpc_top,signoff,185.8,0.0,9.7,,0,2925.0,19401
+release_1_3_1,ldpc_top_reduced,signoff,142.8,0.0,8.2,,0,2927.2,19426
+release_1_3_1,ldpc_top_reduced_metal,signoff failed,142.8,0.0,8.2,,0,2927.2,19426
+release_1_3_2,ldpc_engine,signoff,30.4,0.0,10.3,,0,6208.3,43173
+release_1_3_2,ldpc_edge,signoff,44.8,0.0,10.0,,0,1382.7,10258
+release_1_3_2,ldpc_top,signoff,185.8,0.0,9.7,,0,2925.0,19401
+release_1_3_2,ldpc_top_reduced,signoff,142.8,0.0,8.2,,0,2927.2,19426
+release_1_3_2,ldpc_top_reduced_metal,signoff,142.8,0.0,8.2,,0,2927.2,19426
