@@ -405,8 +405,10 @@ placed level and brings its placement up to date first.
      - Base top 1.22% on VDD and 1.06% on VSS, reduced top 1.27% and 1.36%
 
 The results in the last column come from the checks that ``make signoff`` ran
-in the release run (``runs/release_1_0.rst``), the floorplan results from the
-placements of that run. The
+in release 1.0's release run (``runs/release_1_0.rst``), the floorplan results
+from the placements of that run. Every one of these checks passed again on
+release 1.3's tops in run release_1_3_2, whose figures ``runs/release_1_3_1.rst``
+gives. The
 schedule check and its test need no layout and took under a second, the
 four-state check a few seconds, and each scan, SLVT and floorplan check
 seconds on the routed or placed layouts.
@@ -587,8 +589,9 @@ eight cores, simulation on six and synthesis and layout on two.
      - The floorplan, scan shift and SLVT share checks on the placed engine,
        and the scan shift test
 
-A whole run from a clean clone with an empty home folder is recorded in
-``runs/release_1_3_1.rst`` with its time against the 20-minute aim.
+A whole run from a clean clone of commit 035c557 with an empty home folder
+passed all 15 steps in 11 minutes 24 seconds, against the 20-minute aim
+(``runs/release_1_3_1.rst``). The top's mutants and coverage take most of it.
 
 
 What is not covered

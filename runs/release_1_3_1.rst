@@ -158,3 +158,16 @@ What was not run
 The clones had no locked limits beside them, so ``lock`` was not compared in
 these runs; it passed in the working build's runs. The figures ``runs/`` gives
 for release 1.2 come from its own records, not from a new run of that release.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` ran from a clean clone of commit 035c557 with an empty home
+folder, its two lanes on eight cores::
+
+  ci: signoff_mutants passed in 559 s
+  ci: 11 min 24 s in all
+  15 passed, 0 failed
+
+The mutants and coverage of the top's configuration take most of it, within
+the 20-minute aim.
