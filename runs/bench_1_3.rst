@@ -54,11 +54,11 @@ Sign-off of the top
 
 ``signoff run signoff/ldpc_top.toml -j 4 --only
 lock,design,bench,coverage,mutants --out build/signoff_bench13`` took 12.0
-minutes and ended in SIGNOFF PARTIAL with every check that ran passing:
+minutes and ended in SIGNOFF PARTIAL with every check that ran passing. The
+working copy had no locked limits beside it, so ``lock`` was not applicable:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 8 s
    PASS  bench        16 of 16 items passed, 141 s
    PASS  coverage     3 of 3 items passed, 147 s
