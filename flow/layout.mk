@@ -283,72 +283,17 @@ ldpc_top-route-picture: build/ldpc_top/route/ldpc_top.png
 
 .PHONY: ldpc_top-route ldpc_top-route-picture ldpc_top-ir ldpc_top-ir-test
 
-# Hand-off views of the top
-# They come from the routed top as it stands, which make names by its full path, so that
-# asking for the views never reruns the top's layout. The partitions' views come in with it.
+# Hand-off views
+# The release's rules in the Makefile write them under build/handoff, one folder a release,
+# at these corners and modes and with fewer threads than the layout stages.
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 4
-HANDOFF_ROUTE := $(abspath build/ldpc_top/route/ldpc_top)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/ldpc_top.,gds v lef pins.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).latency $(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc))
 
 $(HANDOFF_DIR)/%: LAYOUT_THREADS := $(HANDOFF_THREADS)
-
-$(HANDOFF_ROUTE).odb $(HANDOFF_ROUTE).def $(HANDOFF_ROUTE).v $(HANDOFF_ROUTE).gds:
-	@echo "handoff: $@ is missing, make ldpc_top-route builds it"; exit 1
-
-# Copy the layout and the netlist
-$(HANDOFF_DIR)/ldpc_top.gds: $(call content,$(HANDOFF_ROUTE).gds)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_ROUTE).gds $@
-
-$(HANDOFF_DIR)/ldpc_top.v: $(call content,$(HANDOFF_ROUTE).v)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_ROUTE).v $@
-
-# Write the abstract, timing view, clock arrival and parasitics of each corner
-handoff_view_settings = TIMING_VIEW=1 VIEW_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR)
-$(HANDOFF_DIR)/ldpc_top.%.lib: $(call content,$(HANDOFF_ROUTE).odb $(SDC_ldpc_top_func) $(CLOSING_LIBRARY) \
-    flow/stages/views.tcl flow/stages/handoff.tcl $(call closing_settings,ldpc_top)) \
-    $(call content_command,$(HANDOFF_DIR)/ldpc_top.lib,$(call closing_command,ldpc_top,flow/stages/handoff.tcl,$(call handoff_view_settings,$*)))
-	@mkdir -p $(HANDOFF_DIR)
-	$(call closing_command,ldpc_top,flow/stages/handoff.tcl,$(call handoff_view_settings,$*)) \
-	  > $(HANDOFF_DIR)/ldpc_top.$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/ldpc_top.$*.log; exit 1; }
-
-$(HANDOFF_DIR)/ldpc_top.%.latency $(HANDOFF_DIR)/ldpc_top.%.spef: $(HANDOFF_DIR)/ldpc_top.%.lib ;
-
-$(HANDOFF_DIR)/ldpc_top.lef: $(HANDOFF_DIR)/ldpc_top.SS.lib ;
-
-# Write each mode's constraints as the timer reads them
-# The mode's file takes the place of the functional one that the layout stages read.
-handoff_sdc_settings = SDC=constraints/ldpc_top.$(1).sdc HANDOFF_MODE=$(1) HANDOFF_DIR=$(HANDOFF_DIR)
-$(HANDOFF_DIR)/ldpc_top.%.sdc: $(call content,$(HANDOFF_ROUTE).odb constraints/ldpc_top.%.sdc $(CLOSING_LIBRARY) \
-    flow/stages/handoff_sdc.tcl) \
-    $(call content_command,$(HANDOFF_DIR)/ldpc_top.sdc,$(call closing_command,ldpc_top,flow/stages/handoff_sdc.tcl,$(call handoff_sdc_settings,$*)))
-	@mkdir -p $(HANDOFF_DIR)
-	$(call closing_command,ldpc_top,flow/stages/handoff_sdc.tcl,$(call handoff_sdc_settings,$*)) \
-	  > $(HANDOFF_DIR)/ldpc_top.$*.sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/ldpc_top.$*.sdc.log; exit 1; }
 
 # Write the pin order per edge, and hold the abstract and timing views to the netlist's ports
 handoff_pins_command = python3 flow/stages/handoff_pins.py --top ldpc_top --def $(2) --netlist $(HANDOFF_DIR)/$(1).v \
   --lef $(HANDOFF_DIR)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_DIR)/$(1).$(corner).lib)
 handoff_pins_inputs = $(2) $(addprefix $(HANDOFF_DIR)/$(1).,v lef $(addsuffix .lib,$(HANDOFF_CORNERS))) flow/stages/handoff_pins.py
-$(HANDOFF_DIR)/ldpc_top.pins.csv: $(call content,$(call handoff_pins_inputs,ldpc_top,$(HANDOFF_ROUTE).def)) \
-    $(call content_command,$(HANDOFF_DIR)/ldpc_top.pins.csv,$(call handoff_pins_command,ldpc_top,$(HANDOFF_ROUTE).def))
-	$(call handoff_pins_command,ldpc_top,$(HANDOFF_ROUTE).def) --out $@.new
-	@mv $@.new $@
-
-# Gather the views of release 1.0, and fail on any that is missing or empty
-handoff-1.0: $(HANDOFF_FILES)
-	@for file in $^; do \
-	  test -s $$file || { echo "handoff: $$file is empty"; exit 1; }; \
-	done
-	@ls -l $^
-	@echo "handoff: $(words $^) files in $(HANDOFF_DIR)"
-
-.PHONY: handoff-1.0
