@@ -507,8 +507,9 @@ is empty. The rest of this list comes from ``runs/``.
      - The 224 spare cells are checked for layout, place and scan alone; none
        is used yet.
    * - Reserved M7 bands
-     - The top lays two of the east bands twice, 1 nm apart. The blocked span
-       is the band's, 1 nm wider.
+     - Each band is laid once, 20.25 um wide, and mirrors its partner about
+       the centre line to the nanometre. Release 1.3 step 1's tops still lay
+       two east bands twice, 1 nm apart.
    * - Extraction
      - The kit has one set of extraction rules, so the three SPEF files carry
        the same parasitics and only the cells differ between corners.

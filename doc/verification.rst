@@ -377,16 +377,18 @@ placed level and brings its placement up to date first.
      - Engine placements with a macro turned to face its back, a macro lying
        on its side, and a chain ending on a synchronizer. Final layouts of the
        top (``check-floorplan-final-test``) with a logic cell in the east
-       strip, a spare scan flop in no chain, two clk chains 25% apart, and a
-       reduced die one site too wide
+       strip, a spare scan flop in no chain, two clk chains 25% apart, a
+       reduced die one site too wide, bands under a third of the width, and
+       one band laid twice 1 nm apart
      - Passes on the placed engine (15 items), edge unit (14) and top (14).
        The strip's edge is 8% of the width rounded up to whole sites, as the
        ECO cuts it
    * - Reserved bands
-     - ``ldpc_top-route`` (no test target)
-     - Every M7 shape of the merged GDS of the top, partitions included,
-       outside the reserved bands.
-     - A copy of the GDS with one M7 box inside a band (commit 633f808)
+     - ``ldpc_top-route`` (``check-bands-test``)
+     - Each reserved band laid once, and every M7 shape of the merged GDS of
+       the top, partitions included, outside the bands.
+     - The top's floorplan with one band laid twice 1 nm apart, and a layout
+       with an M7 strap inside a band
      - Passed on both revisions, with no M7 shape in a band
    * - Kept pins
      - ``check-kept-pins`` (``check-kept-pins-test``)

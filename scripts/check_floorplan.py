@@ -463,11 +463,19 @@ def check_top_floorplan(placed, masters, results, base_die=None):
     results.check("plain channels", channels and widest[0] <= CHANNEL_MAX,
                   f"{len(channels)} channels, widest {widest[0]:.2f} um between {widest[1]} and {widest[2]}, limit {CHANNEL_MAX:.0f} um; spine {spine or 0:.2f} um")
 
-    # Reserved M7 bands
-    # Overlapping blockages count as one band, so that a band laid twice adds nothing.
+    # Reserved M7 bands, each as laid
+    laid = sorted((box[0], box[2]) for layer, box in placed.blockages if layer == "M7"
+                  and box[1] <= die[1] + 1e-3 and box[3] >= die[3] - 1e-3)
+    for low, high in laid:
+        print(f"Band: M7 from {low:.3f} to {high:.3f} um", flush=True)
+    doubled = [f"{low:.3f}-{high:.3f} and {next_low:.3f}-{next_high:.3f}"
+               for (low, high), (next_low, next_high) in zip(laid, laid[1:]) if next_low < high]
+    results.check("M7 bands laid once", laid and not doubled,
+                  f"{len(laid)} full-height M7 blockages" + ("" if not doubled else ", overlapping: " + "; ".join(doubled)))
+
+    # Measure the bands' union, so that a band laid twice adds nothing to the share
     bands = []
-    for low, high in sorted((box[0], box[2]) for layer, box in placed.blockages if layer == "M7"
-                            and box[1] <= die[1] + 1e-3 and box[3] >= die[3] - 1e-3):
+    for low, high in laid:
         if bands and low <= bands[-1][1]:
             bands[-1] = (bands[-1][0], max(bands[-1][1], high))
         else:
@@ -479,8 +487,8 @@ def check_top_floorplan(placed, masters, results, base_die=None):
                        for low, high in bands)
     results.check("M7 bands", len(bands) >= M7_BAND_COUNT_MIN and all(high - low <= M7_BAND_MAX for low, high in bands)
                   and total >= M7_SHARE_MIN * width - 0.01 and mirrored and over_engines,
-                  f"{len(bands)} full-height bands of {min((h - l for l, h in bands), default=0):.1f} to "
-                  f"{max((h - l for l, h in bands), default=0):.1f} um, {100 * total / width:.1f}% of the width, "
+                  f"{len(bands)} full-height bands of {min((h - l for l, h in bands), default=0):.2f} to "
+                  f"{max((h - l for l, h in bands), default=0):.2f} um, {100 * total / width:.1f}% of the width, "
                   f"{'symmetric' if mirrored else 'not symmetric'} about the centre line, "
                   f"{'over the engines' if over_engines else 'not all over engines'}")
     intruders = [shape for shape in placed.special_shapes if shape[0] == "M7"

@@ -163,6 +163,12 @@ check-floorplan-final-test:
 	  --reduced $(CHECK_DEF_ldpc_top_reduced) --base $(CHECK_DEF_ldpc_top) \
 	  $(foreach lef,$(call layout_lefs,ldpc_top),--lef $(lef))
 
+# The reserved band check seen failing on a band laid twice and on an M7 strap inside a band
+.PHONY: check-bands-test
+check-bands-test:
+	$(CHECK_PYTHON) tests/test_check_bands.py --floorplan build/ldpc_top/floorplan/ldpc_top.def --python $(PYTHON_EXE) \
+	  --work build/checks_bands
+
 # Pins of both tops against release 1.2's pin table, where each pin keeps its place and layer
 # The test spoils one pin or the die at a time in copies of each top's DEF and sees the check fail.
 RELEASE_PINS := tests/cases/pins/release_1_2.csv
@@ -201,5 +207,5 @@ checks: check-four-state check-schedule check-scan check-vt-share check-flat-tim
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir \
   check-release-pins check-spares
 checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
-  check-kept-pins-test check-floorplan-test check-floorplan-final-test ldpc_top-ir-test \
+  check-kept-pins-test check-floorplan-test check-floorplan-final-test check-bands-test ldpc_top-ir-test \
   check-release-pins-test check-spares-test

@@ -3,8 +3,8 @@
 #
 # Each case copies a final DEF of the top with one fault: a logic cell moved into the east strip,
 # a spare scan flop in no chain, two clk chains that trade their tails so that their lengths
-# part by more than the spread allows, or a reduced die one site too wide. The floorplan check must pass both copies as they
-# are and fail each fault by the item that names it.
+# part by more than the spread allows, a reduced die one site too wide, bands too narrow, or one band laid twice. The floorplan
+# check must pass both copies as they are and fail each fault by the item that names it.
 
 import argparse
 import pathlib
@@ -87,6 +87,19 @@ def thin_bands_twice(text, design):
     return text[:header.start()] + f"BLOCKAGES {count} ;\n" + doubled + body.lstrip("\n")
 
 
+def lay_band_twice(text, design):
+    """Lay the first M7 band a second time, 1 nm further east, and leave the others as they are."""
+    header = re.search(r"^BLOCKAGES (\d+) ;\n", text, re.M)
+    band = re.search(r"^    - LAYER M7 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;\n", text, re.M)
+    if not header or not band:
+        raise ValueError("no M7 blockage")
+    x0, y0, x1, y1 = (int(value) for value in band.groups())
+    second = f"    - LAYER M7 RECT ( {x0 + 1} {y0} ) ( {x1 + 1} {y1} ) ;\n"
+    print(f"test: band from {x0 / design.units:.3f} um laid again from {(x0 + 1) / design.units:.3f} um", flush=True)
+    text = text[:band.end()] + second + text[band.end():]
+    return text[:header.start()] + f"BLOCKAGES {int(header.group(1)) + 1} ;\n" + text[header.end():]
+
+
 def run_check(lefs, layout, base):
     command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "ldpc_top", "--placed", str(layout)]
     if base:
@@ -127,6 +140,7 @@ def main():
         ("clk chains trade tails", "base", trade_tails, "scan balance"),
         ("reduced die one site too wide", "reduced", widen_die, "east strip cut"),
         ("bands under a third, each laid twice", "base", thin_bands_twice, "M7 bands"),
+        ("one band laid twice, 1 nm apart", "base", lay_band_twice, "M7 bands laid once"),
     ]
     for name, outline, fault, expected in cases:
         text, design = layouts[outline]

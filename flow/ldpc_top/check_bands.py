@@ -16,6 +16,16 @@ print(f"Bands: {len(bands)} reserved on M7, {sum(box[2] - box[0] for box in band
 if not bands:
     sys.exit("Bands: the floorplan reserves no band")
 
+# Stop on a band laid twice, or on two that overlap
+bands.sort()
+for band in bands:
+    print(f"Bands: M7 from {band[0]:.3f} to {band[2]:.3f} um", flush=True)
+doubled = [(band, following) for band, following in zip(bands, bands[1:]) if following[0] < band[2]]
+for band, following in doubled:
+    print(f"Bands: {band[0]:.3f} to {band[2]:.3f} um overlaps {following[0]:.3f} to {following[2]:.3f} um")
+if doubled:
+    sys.exit(f"Bands: {len(doubled)} bands laid over another")
+
 # Gather every M7 shape of the layout, its partitions and cells included
 layout = db.Layout()
 layout.read(gds)

@@ -85,26 +85,36 @@ place_taps $partition_halo
 
 # Reserve the M7 bands over the engines
 # The bands lie at the same share of each engine's width, counted from its own west
-# edge, and mirror with it, so they are symmetric about the die's centre line.
+# edge, and mirror with it, so they are symmetric about the die's centre line. Their
+# edges are rounded once in the engine's frame, so that both engines of a column give
+# the same band to the database unit. R180 flips x as MY does.
 set bands {}
 foreach engine $engines {
-  set box [[[current_block] findInst $engine] getBBox]
-  set mirrored [string match *Y* [[[current_block] findInst $engine] getOrient]]
+  set inst [[current_block] findInst $engine]
+  set box [$inst getBBox]
+  set flipped [expr {[$inst getOrient] in {MY R180}}]
   foreach band [engine_m7_bands $engine_width] {
-    lassign $band from to
-    if {$mirrored} {
-      set band [list [expr {[to_microns [$box xMax]] - $to}] [expr {[to_microns [$box xMax]] - $from}]]
+    lassign [lmap edge $band {to_dbu $edge}] from to
+    if {$flipped} {
+      lappend bands [list [expr {[$box xMax] - $to}] [expr {[$box xMax] - $from}]]
     } else {
-      set band [list [expr {[to_microns [$box xMin]] + $from}] [expr {[to_microns [$box xMin]] + $to}]]
+      lappend bands [list [expr {[$box xMin] + $from}] [expr {[$box xMin] + $to}]]
     }
-    lappend bands [lmap edge $band {format %.3f $edge}]
+  }
+}
+
+# Lay each band once, and stop on two that overlap
+set bands [lsort -integer -index 0 [lsort -unique $bands]]
+foreach band [lrange $bands 0 end-1] next [lrange $bands 1 end] {
+  if {[lindex $next 0] < [lindex $band 1]} {
+    error "M7 bands overlap: [lmap edge [concat $band $next] {to_microns $edge}] um"
   }
 }
 set reserved [[ord::get_db_tech] findLayer $reserved_layer]
-foreach band [lsort -unique -real -index 0 $bands] {
+foreach band $bands {
   lassign $band from to
-  odb::dbObstruction_create [current_block] $reserved [to_dbu $from] [$die yMin] [to_dbu $to] [$die yMax]
-  puts "Reserved: $reserved_layer from $from to $to um"
+  odb::dbObstruction_create [current_block] $reserved $from [$die yMin] $to [$die yMax]
+  puts [format "Reserved: %s from %.3f to %.3f um" $reserved_layer [to_microns $from] [to_microns $to]]
 }
 
 # Keep the east strip for the decision path
