@@ -409,7 +409,7 @@ one.
 * A register acknowledge in flight when the core resets has a stated outcome,
   in the interface.
 * Counters saturate and are read as a snapshot numbered by interval.
-* Clock gates are open while their domain is in reset.
+* Clock gates of registers with a reset are open while their domain is in reset.
 * The uncorrected flag also fires for a clean position next to one with a
   residual error.
 * The last positions of a stream leave only when more positions have entered.

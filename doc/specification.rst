@@ -719,8 +719,9 @@ The modes are func, and shift with both clocks at 10 ns and scan_en high.
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps
 setup uncertainty and 10 ps hold uncertainty. Each crossing between clk and
 reg_clk, and each asynchronous input, is bounded at 1.0 ns. The clocks run
-during reset, and every clock gate is open while its domain is in reset. Clock
-gates take scan_en as their test enable.
+during reset. A clock gate whose registers have a reset is open while its
+domain is in reset, and a gate whose registers have none follows its enable.
+Clock gates take scan_en as their test enable.
 
 Resets
 ------
@@ -1014,6 +1015,72 @@ The reduced outline is made as before by the outline ECO on the routed base
 top. Its outline bit is then set by a metal-only stage on the reduced database
 that moves bit 8 to its revision cell's high tie and changes nothing else.
 ``eco/README.rst`` describes both stages.
+
+Release 1.3, step 2: power recovery
+-----------------------------------
+
+The power baseline of step 1 (``runs/power_baseline.rst``) puts the decoder at
+217.2 mW over the workload's steady span, of which the 23 register files take
+127.3 mW. Their Liberty view charges 1.345 pJ at every edge of rclk and of wclk,
+whatever the enables, and most ports are idle in most cycles, so the baseline's
+register-file table charges 59.2 mW to clock edges in cycles without an access.
+That record is the reason for the RTL change after the freeze. Step 2 lowers the
+decoder to at most 173.7 mW, and the decoder's logic, every cell but the
+register files, to at most 85.4 mW, with the behaviour at every port and
+register unchanged.
+
+Each register-file wrapper clocks its read port through one clock gate enabled
+by read_enable, and its write port through another enabled by write_enable
+(46 gates). Every enable comes from registers, or from an AND of registers, so
+the gate's enable is timed against its own clock pin like any register input.
+Read data still follows a read and holds while read_enable is low, because the
+macro then sees no read clock edge. In the layout the gate stands beside the
+macro's clock pin and drives it alone, in the place of the buffer that step 1
+put there, so that the tree balances the gate's clock input with the flops.
+
+The logic gates were chosen from each register group's enable duty at the
+workload, measured on step 1's sign-off activity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Registers
+     - Gate enable
+     - Duty
+     - Why the gate changes no output
+   * - New check states, one gate per row
+     - the row's own a or b message, its coupled message, or a pass boundary
+     - about 0.5
+     - A row without a message computes its own state again, so the gated
+       flops take the value that they hold.
+   * - Engine load word and address
+     - load_valid
+     - 0.10
+     - They feed only the register files' write port, which load_write
+       enables a cycle later.
+   * - Edge unit input beat (data, first flag, shift setting)
+     - sm_ready and sm_valid
+     - 0.38
+     - Nothing reads them without beat_valid.
+   * - Edge unit staging write address and data
+     - the next staging write
+     - 0.38
+     - They feed only the staging write port, enabled by the same condition
+       a cycle later.
+
+Registers that drive an engine output port are not gated, since their idle
+values are seen at the port. The forward link stages (fwd_out, the top's ranks
+and fwd_in) stay ungated too. A gate there would have to open for the parity
+beat that follows a column's last beat as well as for the column valid.
+
+None of the gated registers has a reset, so these gates follow their enable
+alone during reset. The older gates of the check-state banks stay open while
+the core is in reset. In shift mode scan_en opens every gate, the register
+files' gates included. The register files' enables then come from flops that
+are shifting, so a shift writes arbitrary data at arbitrary addresses, and the
+register files' contents are undefined after any shift. A decode that follows a
+shift starts from a reset and a fresh load, as after power-up.
 
 RTL freeze
 ----------

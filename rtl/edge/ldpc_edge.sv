@@ -86,6 +86,7 @@ module ldpc_edge
   ldpc_edge_input u_input (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .sm_valid            (sm_valid),
     .sm_first            (sm_first),
     .sm_data             (sm_data),
@@ -103,6 +104,7 @@ module ldpc_edge
   // Staging memories, lanes 0 to 15 and 16 to 31
   ldpc_ram_128x64 u_stage_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
     .read_data     (stage_read_data[HALF-1:0]),
@@ -113,6 +115,7 @@ module ldpc_edge
 
   ldpc_ram_128x64 u_stage_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (stage_read_enable),
     .read_address  (stage_read_address),
     .read_data     (stage_read_data[LOAD_BITS-1:HALF]),
@@ -163,6 +166,7 @@ module ldpc_edge
   // Decision memory, two slots of 18 words
   ldpc_ram_64x64 u_decisions (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (decisions_read_enable),
     .read_address  (decisions_read_address),
     .read_data     (decisions_read_data),

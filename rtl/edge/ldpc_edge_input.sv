@@ -4,6 +4,7 @@ module ldpc_edge_input
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Soft metric port
   input  logic                       sm_valid,
@@ -58,12 +59,21 @@ module ldpc_edge_input
   end
 
   // Take the shift with each beat, as it stands when the beat is accepted
-  always_ff @(posedge clk) begin
-    if (sm_ready) begin
-      beat_first <= sm_first;
-      beat_data <= sm_data;
-      beat_setting <= cfg_shift;
-    end
+  // The beat's fields are clocked only when a beat is accepted, since nothing reads them
+  // without beat_valid.
+  logic beat_clk;
+
+  ldpc_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (sm_ready & sm_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_first <= sm_first;
+    beat_data <= sm_data;
+    beat_setting <= cfg_shift;
   end
 
   // Framing
@@ -137,15 +147,29 @@ module ldpc_edge_input
   );
 
   // Staging write register
+  logic stage_write_next;
+
+  assign stage_write_next = start || extend;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_write_enable <= 1'b0;
     end else begin
-      stage_write_enable <= start || extend;
+      stage_write_enable <= stage_write_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the write address and data only for a write
+  logic stage_clk;
+
+  ldpc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_write_next),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     stage_write_address <= {write_slot, start ? COLUMN_BITS'(0) : column};
     stage_write_data <= llrs;
   end

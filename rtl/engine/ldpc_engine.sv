@@ -71,6 +71,20 @@ module ldpc_engine
     in_offset <= seq_offset;
     fwd_in_word <= fwd_in_data;
     ret_in <= ret_in_data;
+  end
+
+  // Load registers, clocked only with a load
+  // They feed only the register files' write port, which load_write enables a cycle later.
+  logic load_clk;
+
+  ldpc_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     load_address <= load_column;
     load_word <= load_data;
   end
@@ -268,6 +282,7 @@ module ldpc_engine
 
   ldpc_ram_128x64 u_llr_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (issue),
     .read_address  ({bank, stage_issue.column}),
     .read_data     (llr_word[LOAD_BITS/2-1:0]),
@@ -278,6 +293,7 @@ module ldpc_engine
 
   ldpc_ram_128x64 u_llr_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (issue),
     .read_address  ({bank, stage_issue.column}),
     .read_data     (llr_word[LOAD_BITS-1:LOAD_BITS/2]),
@@ -288,6 +304,7 @@ module ldpc_engine
 
   ldpc_ram_128x64 u_own_sign (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (issue),
     .read_address  ({1'b0, stage_issue.column}),
     .read_data     (own_sign_word),
@@ -298,6 +315,7 @@ module ldpc_engine
 
   ldpc_ram_128x64 u_coupled_sign (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (issue),
     .read_address  ({1'b0, stage_issue.column}),
     .read_data     (coupled_sign_word),
@@ -308,6 +326,7 @@ module ldpc_engine
 
   ldpc_ram_128x64 u_posterior (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (retire_read),
     .read_address  ({!bank, stage_return.column}),
     .read_data     (posterior_word),

@@ -70,8 +70,21 @@ module ldpc_engine_check_bank
   // New states
   // Hold them inverted: the flops have only an inverted output, so the old bank then takes the
   // true states straight from the flops instead of through an inverter per bit.
-  always_ff @(posedge clk) begin
-    new_state_inverted <= ~next_state;
+  // A row without a message and outside a pass boundary computes its own state again, so each
+  // row is clocked only in the cycles in which it takes a message or restarts.
+  for (genvar row = 0; row < ROWS; row++) begin : g_new_row
+    logic new_clk;
+
+    ldpc_clock_gate u_new_gate (
+      .clk         (clk),
+      .enable      (own_row_a[row] | own_row_b[row] | coupled_row[row] | transfer),
+      .test_enable (scan_en),
+      .gated_clk   (new_clk)
+    );
+
+    always_ff @(posedge new_clk) begin
+      new_state_inverted[row * CIRCULANT +: CIRCULANT] <= ~next_state[row * CIRCULANT +: CIRCULANT];
+    end
   end
 
   assign new_state = ~new_state_inverted;
