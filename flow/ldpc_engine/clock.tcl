@@ -13,9 +13,16 @@ set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx
 # skew that the derates on that delay would have taken back.
 set clock_max_skew 60
 
-# Register files join the register tree through buffers of their own
+# Register files join the register tree through their wrappers' clock gates
+# Each gate drives one 25 fF clock pin. Into that load the kit's largest gate, ICGx8DC, takes
+# 30 ps at SS and 16 ps at FF in SLVT, as fast as the BUFx12f in SLVT that repair left on these
+# pins before they were gated. In LVT it takes 37 and 18 ps, in RVT 49 and 22, and ICGx5 in
+# SLVT 46 ps at SS.
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx6f_ASAP7_75t_R
+set macro_clock_gate ICGx8DC_ASAP7_75t_SL
+
+# Count the hold buffers in front of the register files under the top's M7 bands
+set hold_under_bands 1
 
 # Repair margins
 # Hold keeps 10 ps beyond the constraint's own uncertainty at both corners, for the

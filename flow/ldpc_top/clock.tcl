@@ -12,7 +12,6 @@ set clock_max_skew 40
 
 # Partitions take the tree at their own clock pins
 set macro_clock_pins {}
-set macro_clock_buffer BUFx6f_ASAP7_75t_R
 set partition_clock_pin clk
 
 # Delay the top's register branches by no buffer

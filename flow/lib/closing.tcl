@@ -119,12 +119,13 @@ proc latency_figures {clock corners} {
   return $figures
 }
 
-# Give each clock pin of the macros a buffer of its own beside it
-# The tree builder then takes the buffer for a register of the main tree and balances it
-# with the flops around it, where it would otherwise build the macros a tree of their own
-# that clocks them far ahead of the flops. The buffer also keeps the pin's 25 fF off the
-# leaf nets.
-proc buffer_macro_clocks {pins buffer} {
+# Size the clock gate that drives each clock pin of the macros, and place it beside the pin
+# The gate must drive the pin alone, so that the tree reaches the pin through the gate's clock
+# input, a sink that it balances with the flops around it. A buffer or another load behind the
+# gate would add its delay to the pin unbalanced, so the step stops on one. The gate and its net
+# are kept, since the tree builder otherwise buffers the net behind the gate, and repair sizes
+# the gate for its enable's slack rather than for the pin.
+proc place_macro_clock_gates {pins cell} {
   set count 0
   foreach inst [[current_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -132,17 +133,38 @@ proc buffer_macro_clocks {pins buffer} {
     }
     foreach pin $pins {
       set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
       }
+      set gates {}
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend gates [$term getInst]
+        } elseif {$term ne $iterm} {
+          lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+      }
+      set gate [lindex $gates 0]
+      if {[llength $gates] != 1 || [[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+        error "[$inst getName]/$pin is driven by [lmap driver $gates {[$driver getMaster] getName}], not by one clock gate"
+      }
+      if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} {
+        error "[$gate getName] drives [join $loads {, }] beside [$inst getName]/$pin"
+      }
+
+      # Size the gate and stand it on the pin, for the legalizer to place beside it
+      replace_cell [get_cells [$gate getName]] $cell
       lassign [$iterm getAvgXY] found x y
-      regsub -all {[^A-Za-z0-9]} "[$inst getName]_$pin" _ name
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins "[$inst getName]/$pin"] \
-        -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name -location [list [to_microns $x] [to_microns $y]]
+      $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+      $gate setPlacementStatus PLACED
+      set_dont_touch [get_cells [$gate getName]]
+      set_dont_touch [get_nets [$net getName]]
       incr count
     }
   }
-  puts "Macro clocks: $count pins behind buffers of their own"
+  puts "Macro clocks: $count pins on clock gates of their own ($cell)"
 }
 
 # Keep vias off the pins of the macros on a layer
@@ -192,22 +214,125 @@ proc corner_slack {corner side} {
     [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
 }
 
-# Return how far the macros' clock pins lie from the registers' mean arrival, as a figure
-proc macro_clock_figures {clock corner} {
-  set mean [mean_clock_arrival $clock [string tolower $corner]]
-  set worst 0.0
+# Return the late arrival of a pin's rising clock edge at one corner, in ps
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene [string tolower $corner] -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text match late]} {
+    error "no rising clock edge reaches [get_full_name $pin] at $corner"
+  }
+  return $late
+}
+
+# Write each macro clock pin's insertion delay and its offset from the registers' mean arrival
+# The offset is the pin's late arrival less the mean, as hold at the macro's inputs sees it. The
+# figures give the latest pin and the pin farthest from the mean at each corner.
+proc macro_clock_figures {stage clock corners} {
+  set file [open [stage_file $stage macro_clocks] w]
+  puts $file "pin driver [join [lmap corner $corners {format {latency_%1$s_ps offset_%1$s_ps} [string tolower $corner]}]]"
+  set figures {}
+  foreach corner $corners {
+    dict set latest $corner 0.0
+    dict set farthest $corner 0.0
+    dict set mean $corner [mean_clock_arrival $clock [string tolower $corner]]
+  }
+  set count 0
   foreach inst [[current_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach pin $::macro_clock_pins {
-      set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-      if {abs($arrival - $mean) > abs($worst)} {
-        set worst [expr {$arrival - $mean}]
+    foreach name $::macro_clock_pins {
+      set pin [get_pins "[$inst getName]/$name"]
+      set driver NULL
+      foreach term [[[$inst findITerm $name] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [[$term getInst] getMaster]
+        }
+      }
+      set line "[$inst getName]/$name [expr {$driver eq "NULL" ? "-" : [$driver getName]}]"
+      foreach corner $corners {
+        set latency [clock_pin_arrival $pin $corner]
+        set offset [expr {$latency - [dict get $mean $corner]}]
+        append line [format " %.1f %.1f" $latency $offset]
+        if {$latency > [dict get $latest $corner]} {
+          dict set latest $corner $latency
+        }
+        if {abs($offset) > abs([dict get $farthest $corner])} {
+          dict set farthest $corner $offset
+        }
+      }
+      puts $file $line
+      incr count
+    }
+  }
+  close $file
+  if {$count == 0} {
+    return {}
+  }
+  foreach corner $corners {
+    set tag [string tolower $corner]
+    lappend figures macro_clock_latency_${tag}_ps [format %.1f [dict get $latest $corner]] \
+      macro_clock_offset_${tag}_ps [format %.1f [dict get $farthest $corner]]
+  }
+  return $figures
+}
+
+# Count the hold buffers, and those that stand in front of the macros' inputs
+# Repair names each hold buffer hold followed by a number. A chain of them in front of a macro
+# input is followed back from the pin to the first cell that is no hold buffer. Where the level
+# lies under the top's reserved M7 bands, those of the chains that stand under a band are
+# counted too.
+proc hold_buffer_figures {} {
+  set block [current_block]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      incr total
+    }
+  }
+  if {[llength $::macro_clock_pins] == 0} {
+    return [list hold_buffers $total]
+  }
+  set in_front {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $::macro_clock_pins} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver NULL
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {^hold\d+$} [$driver getName]] || [dict exists $in_front [$driver getName]]} {
+          break
+        }
+        dict set in_front [$driver getName] 1
+        set net [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
       }
     }
   }
-  return [list macro_clock_offset_[string tolower $corner]_ps [format %.1f $worst]]
+  set figures [list hold_buffers $total macro_input_hold_buffers [dict size $in_front]]
+  if {[info exists ::hold_under_bands] && $::hold_under_bands} {
+    set die [$block getDieArea]
+    set under 0
+    foreach name [dict keys $in_front] {
+      set box [[$block findInst $name] getBBox]
+      set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]]
+      foreach band [engine_m7_bands [to_microns [$die dx]]] {
+        if {$x >= [lindex $band 0] && $x <= [lindex $band 1]} {
+          incr under
+        }
+      }
+    }
+    lappend figures macro_input_hold_buffers_under_bands $under
+  }
+  return $figures
 }
 
 # Write a closing stage's figures: slack at each corner, clock, cells and area

@@ -15,9 +15,11 @@ set_routing_layers -signal $signal_layers
 buffer_ports -inputs -outputs
 detailed_placement
 
-# Put the macros' clock pins behind buffers of their own, and build the register tree
-buffer_macro_clocks $macro_clock_pins $macro_clock_buffer
-detailed_placement
+# Size and place the macros' clock gates, and build the register tree
+if {[llength $macro_clock_pins] > 0} {
+  place_macro_clock_gates $macro_clock_pins $macro_clock_gate
+  detailed_placement
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # Time the ports against the tree
@@ -38,4 +40,4 @@ check_supplies
 save_stage cts
 estimate_parasitics -placement
 report_paths cts
-report_closed cts $corners [concat [latency_figures clk $corners] [macro_clock_figures clk SS]]
+report_closed cts $corners [concat [latency_figures clk $corners] [macro_clock_figures cts clk $corners] [hold_buffer_figures]]

@@ -24,4 +24,5 @@ save_stage drt
 # Time the extracted wires and report
 extract_routed
 report_paths drt
-report_closed drt $corners [concat [latency_figures clk $corners] [list router_violations [router_markers [stage_file drt drc]]]]
+report_closed drt $corners [concat [latency_figures clk $corners] [macro_clock_figures drt clk $corners] \
+  [list router_violations [router_markers [stage_file drt drc]]]]

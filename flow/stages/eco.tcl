@@ -32,4 +32,5 @@ save_stage eco
 # Time the extracted wires and report
 extract_routed
 report_paths eco
-report_closed eco $corners [concat [latency_figures clk $corners] [list router_violations [router_markers [stage_file eco drc]]]]
+report_closed eco $corners [concat [latency_figures clk $corners] [macro_clock_figures eco clk $corners] [hold_buffer_figures] \
+  [list router_violations [router_markers [stage_file eco drc]]]]

@@ -26,4 +26,4 @@ write_verilog -remove_cells [concat $::env(TAP_CELL) $filler_cells] [stage_file 
 # Time the extracted wires and report
 extract_routed
 report_paths route
-report_closed route $corners [latency_figures clk $corners]
+report_closed route $corners [concat [latency_figures clk $corners] [macro_clock_figures route clk $corners] [hold_buffer_figures]]

@@ -41,4 +41,5 @@ save_stage grt
 lassign [congestion_overflow [stage_file grt congestion]] overflow congested
 estimate_parasitics -global_routing
 report_paths grt
-report_closed grt $corners [concat [latency_figures clk $corners] [list overflow $overflow congested_gcells $congested]]
+report_closed grt $corners [concat [latency_figures clk $corners] [macro_clock_figures grt clk $corners] [hold_buffer_figures] \
+  [list overflow $overflow congested_gcells $congested]]
