@@ -67,3 +67,7 @@ release_1_3_2,ldpc_edge,signoff,44.8,0.0,10.0,,0,1382.7,10258
 release_1_3_2,ldpc_top,signoff,185.8,0.0,9.7,,0,2925.0,19401
 release_1_3_2,ldpc_top_reduced,signoff,142.8,0.0,8.2,,0,2927.2,19426
 release_1_3_2,ldpc_top_reduced_metal,signoff,142.8,0.0,8.2,,0,2927.2,19426
+macro_clock_gates_1,ldpc_engine,cts,16.2,0.0,10.0,,,6101.0,41773
+macro_clock_gates_1,ldpc_engine,route,19.0,0.0,9.3,,0,6219.5,43190
+macro_clock_gates_1,ldpc_edge,cts,25.0,0.0,10.0,,,1383.4,10288
+macro_clock_gates_1,ldpc_edge,route,21.5,0.0,11.2,,0,1401.4,10424
