@@ -5,27 +5,19 @@ import argparse
 import collections
 import hashlib
 import json
-import math
 import pathlib
 import re
 import sys
-import tomllib
 
 from check_common import ROOT, read_netlist
+from power_reports import (POWER_FIGURES, REGISTER_FILE_VIEWS, ReportError, macro_additions, read_activity,
+                           read_configuration, read_power_table, read_report, relative, split_level, table)
 
 LEVELS = ("ldpc_engine", "ldpc_edge", "ldpc_top", "ldpc_top_reduced", "ldpc_top_reduced_metal")
 REQUIRED_LEVELS = ("ldpc_engine", "ldpc_edge", "ldpc_top")
 TOPS = ("ldpc_top", "ldpc_top_reduced", "ldpc_top_reduced_metal")
 PARTITIONS = ("ldpc_engine", "ldpc_edge")
-REGISTER_FILE_VIEWS = ("fakeregfile_128x64", "fakeregfile_64x64")
-
-POWER_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
-                 "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns",
-                 "workload_energy_nj")
-POWER_HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
-ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 SEQUENTIAL_CELL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
-TOLERANCE_MW = 0.01
 
 # Instance groups
 # Each rule gives a group, the pattern of the instance names that it holds, and the group that
@@ -111,80 +103,6 @@ def say(message):
 
 def digest(path):
     return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
-
-
-def relative(path):
-    path = pathlib.Path(path)
-    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
-
-
-# Sign-off's report and power table
-
-def read_report(folder):
-    path = folder / "report.json"
-    say(f"reading {relative(path)}")
-    try:
-        report = json.loads(path.read_text())
-        figures = report["figures"]
-        verdict = report["verdict"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        fail(f"cannot read {path}: {error}")
-    for name in POWER_FIGURES:
-        if not isinstance(figures.get(name), (int, float)) or isinstance(figures.get(name), bool):
-            fail(f"{path} gives no figure {name}")
-    if report.get("checks", {}).get("power", {}).get("status") is None:
-        fail(f"{path} has no power check")
-    return report, figures, verdict
-
-
-def read_power_table(path):
-    say(f"reading {relative(path)}")
-    rows = []
-    try:
-        with open(path) as file:
-            header = file.readline().rstrip("\n")
-            if header != POWER_HEADER:
-                fail(f"{path} does not start with the power table's header")
-            for number, line in enumerate(file, start=2):
-                fields = line.rstrip("\n").split("\t")
-                try:
-                    if len(fields) != 6:
-                        raise ValueError
-                    watts = [float(value) for value in fields[2:]]
-                except ValueError:
-                    fail(f"{path} line {number} does not parse: {line.strip()[:100]}")
-                if min(watts) < 0 or not all(math.isfinite(value) for value in watts):
-                    fail(f"{path} line {number} gives a negative or infinite power")
-                rows.append((fields[0], fields[1], *watts))
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    if not rows:
-        fail(f"{path} lists no instance")
-    return rows
-
-
-def read_activity(path):
-    say(f"reading {relative(path)}")
-    activity = {}
-    try:
-        with open(path) as file:
-            for number, line in enumerate(file, start=1):
-                # Stop at the loop that applies the table
-                if line.startswith("foreach "):
-                    break
-                match = ACTIVITY_LINE.match(line.rstrip("\n"))
-                try:
-                    if match is None:
-                        raise ValueError
-                    density, duty = float(match.group(2)), float(match.group(3))
-                except ValueError:
-                    fail(f"{path} line {number} does not parse: {line.strip()[:100]}")
-                activity[match.group(1).replace("\\", "")] = (density, duty)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    if not activity:
-        fail(f"{path} gives no activity")
-    return activity
 
 
 # Library views
@@ -487,28 +405,6 @@ def instance_groups(level, netlist_path, lefs, rows):
 
 # Workload definition
 
-def read_configuration(path):
-    """Read a configuration with its included files, as one table."""
-    merged = {}
-    try:
-        data = tomllib.loads(pathlib.Path(path).read_text())
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        fail(f"cannot read {path}: {error}")
-    includes = data.get("include", [])
-    for include in [includes] if isinstance(includes, str) else includes:
-        for key, value in read_configuration(ROOT / include).items():
-            if isinstance(value, dict):
-                merged.setdefault(key, {}).update(value)
-            else:
-                merged.setdefault(key, value)
-    for key, value in data.items():
-        if isinstance(value, dict):
-            merged.setdefault(key, {}).update(value)
-        else:
-            merged[key] = value
-    return merged
-
-
 def workload_run(design, selection):
     """Pick the design file's run that gives power, by sign-off's rule."""
     plusargs = design.get("bench", {}).get("plusargs", [])
@@ -533,16 +429,6 @@ def window_value(value, figures):
     return f"{value:g} ns"
 
 
-# Tables
-
-def table(title, headers, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [headers] + rows:
-        for index, cell in enumerate(row):
-            lines.append(f"   {'*' if index == 0 else ' '} - {cell}".rstrip())
-    return "\n".join(lines) + "\n"
-
-
 def milliwatts(watts):
     return f"{1e3 * watts:.3f}"
 
@@ -553,8 +439,18 @@ def main():
     parser.add_argument("--kit-lef", required=True, help="the kit's LEF folder")
     parser.add_argument("--kit-lib", required=True, help="the kit's Liberty folder")
     parser.add_argument("--output", required=True, help="reStructuredText file of the tables")
+    parser.add_argument("--configurations", default=str(ROOT / "signoff"),
+                        help="folder of the configurations that the runs used")
     args = parser.parse_args()
+    try:
+        write_figures(args)
+    except ReportError as error:
+        fail(str(error))
+
+
+def write_figures(args):
     build = pathlib.Path(args.build)
+    configurations_folder = pathlib.Path(args.configurations)
     signoff = build / "signoff"
     sections = []
 
@@ -583,21 +479,14 @@ def main():
                            "Combinational", "Macro", "Window (ns)"], rows))
 
     # Check that the power table holds each level's figure
-    configurations = {}
+    # Sign-off's power and macro power hold macro_mw's addition, which the power table leaves out.
+    splits = {}
     for level in levels:
-        configurations[level] = read_configuration(ROOT / "signoff" / f"{level}.toml")
-        figures = reports[level][1]
-        counts = collections.Counter(cell for _, cell, *_ in tables[level])
-        added = sum(value * counts[master] for master, value in
-                    configurations[level].get("power", {}).get("macro_mw", {}).items())
-        listed = 1e3 * sum(row[5] for row in tables[level])
-        if abs(listed + added - figures["power_mw"]) > TOLERANCE_MW:
-            fail(f"{level}: the power table's {listed:.3f} mW and {added:.3f} mW of macro_mw do not make "
-                 f"the report's {figures['power_mw']:.3f} mW")
-        if added and abs(added - figures["macro_power_mw"]) > TOLERANCE_MW:
-            fail(f"{level}: macro_mw adds {added:.3f} mW, the report's macro power is "
-                 f"{figures['macro_power_mw']:.3f} mW")
-        say(f"{level}: {listed:.3f} mW in the power table, {added:.3f} mW added by macro_mw")
+        path = configurations_folder / f"{level}.toml"
+        additions = macro_additions(read_configuration(path), path)
+        splits[level] = split_level(level, reports[level][1], tables[level], additions)
+        say(f"{level}: {splits[level]['listed_mw']:.3f} mW in the power table, "
+            f"{splits[level]['added_mw']:.3f} mW added by macro_mw")
 
     # Group each level's instances
     lef_files = sorted(pathlib.Path(args.kit_lef).glob("*.lef"))
@@ -725,8 +614,10 @@ def main():
                           rows))
 
     # Add up the decoder from its levels
-    engine = reports["ldpc_engine"][1]
-    edge = reports["ldpc_edge"][1]
+    # Each partition counts at its power less macro_mw's addition, and the engine's one run stands
+    # for all four copies.
+    engine = splits["ldpc_engine"]
+    edge = splits["ldpc_edge"]
     for top in [level for level in TOPS if level in levels]:
         figures = reports[top][1]
         copies = collections.Counter(cell for _, cell, *_ in tables[top])
@@ -738,7 +629,7 @@ def main():
         decoder = own
         register_files = 0.0
         for label, level, count, level_figures in parts:
-            power, macros = level_figures["power_mw"], level_figures["macro_power_mw"]
+            power, macros = level_figures["power_mw"], level_figures["macro_mw"]
             rows.append([label, level, str(count), f"{power:.3f}", f"{count * (power - macros):.3f}",
                          f"{count * macros:.3f}", f"{count * power:.3f}"])
             decoder += count * power

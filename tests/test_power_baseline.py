@@ -3,7 +3,8 @@
 #
 # The figures are written once from the build as it stands. Each other case links a copy of the
 # build's sign-off folders with one input spoiled, and the script must stop on it with the
-# message given.
+# message given. The addition cases put macro_mw's figure into the engine's report, its
+# configuration or both, where only both together may pass, with the decoder's figures unchanged.
 
 import argparse
 import json
@@ -80,9 +81,38 @@ CASES = (
 )
 
 
-def run_script(build, output, kit):
+def add_engine_addition(text):
+    """Give each engine register file 0.5 mW more, as macro_mw would."""
+    report = json.loads(text)
+    for name in ("power_mw", "macro_power_mw"):
+        report["figures"][name] += 5 * 0.5
+    return json.dumps(report)
+
+
+def write_configurations(folder, addition):
+    """Copy the configurations, with an addition for the engine's register files where one is given."""
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in (ROOT / "signoff").glob("*.toml"):
+        text = path.read_text()
+        if path.name == "ldpc_engine.toml" and addition is not None:
+            text = re.sub(r'^(to_ns = .*)$', rf"\1\nmacro_mw.fakeregfile_128x64 = {addition}", text, count=1, flags=re.M)
+            if "macro_mw.fakeregfile_128x64" not in text:
+                raise SystemExit(f"test: cannot add macro_mw to {path}")
+        (folder / path.name).write_text(text)
+    return folder
+
+
+def decoder_table(path):
+    text = path.read_text() if path.is_file() else ""
+    match = re.search(r"\.\. list-table:: Decoder power on ldpc_top \(mW\).*?\n\n(.*?)(?=\n\.\. |\Z)", text, re.S)
+    return match.group(1) if match else None
+
+
+def run_script(build, output, kit, configurations=None):
     command = [sys.executable, str(ROOT / "scripts/power_baseline.py"), "--build", str(build), "--output", str(output),
                *kit]
+    if configurations:
+        command += ["--configurations", str(configurations)]
     print(f"test: running {' '.join(command)}", flush=True)
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 
@@ -105,6 +135,32 @@ def main():
     results.check("build as it stands", run.returncode == 0 and written is not None,
                   f"exit code {run.returncode}, " + (f"{written.group(1)} tables" if written
                                                      else run.stderr.strip()[-200:]))
+
+    # Subtract exactly the configured addition, and stop on a wrong one
+    baseline = decoder_table(work / "figures.rst")
+    additions = (("engine addition in report and configuration", True, 0.5, None),
+                 ("engine addition in the configuration alone", False, 0.5,
+                  r"ldpc_engine: the power table's .* mW of macro_mw do not make the report's"),
+                 ("engine addition in the report alone", True, None,
+                  r"ldpc_engine: the power table's .* mW of macro_mw do not make the report's"),
+                 ("wrong engine addition", True, 0.4,
+                  r"ldpc_engine: the power table's .* mW of macro_mw do not make the report's"))
+    for name, in_report, addition, expected in additions:
+        copy = work / re.sub(r"\W+", "_", name)
+        link_build(build, copy)
+        if in_report:
+            replace(copy, "signoff/ldpc_engine/report.json", add_engine_addition)
+        configurations = write_configurations(copy / "configurations", addition)
+        run = run_script(copy, copy / "figures.rst", kit, configurations)
+        message = run.stderr.strip().splitlines()[-1] if run.stderr.strip() else "no message"
+        if expected is None:
+            same = baseline is not None and decoder_table(copy / "figures.rst") == baseline
+            results.check(name, run.returncode == 0 and same,
+                          f"exit code {run.returncode}, decoder table "
+                          + ("equal to the build's" if same else f"differs from the build's, {message[:160]}"))
+        else:
+            results.check(name, run.returncode == 1 and re.search(expected, message) is not None,
+                          f"exit code {run.returncode}, {message[:160]}")
 
     # Stop on each spoiled input
     for name, path, change, expected in CASES:
