@@ -68,6 +68,26 @@ power-baseline-test:
 checks: power-baseline
 checks-test: power-baseline-test
 
+# Power of each engine copy at the top
+# The engine's own sign-off run measures u_engine_0, the copy that its design file names. Each
+# other copy gets a design file and a configuration that differ from the engine's in that alone,
+# and a power run on the engine's layout as it stands, which follows each new run of the engine.
+ENGINE_COPIES := 1 2 3
+ENGINE_COPY_DIR := build/power_engines
+ENGINE_COPY_CONFIGS := $(foreach copy,$(ENGINE_COPIES),$(ENGINE_COPY_DIR)/u_engine_$(copy)/ldpc_engine.toml)
+ENGINE_COPY_REPORTS := $(foreach copy,$(ENGINE_COPIES),$(ENGINE_COPY_DIR)/u_engine_$(copy)/signoff/report.json)
+$(ENGINE_COPY_CONFIGS): $(ENGINE_COPY_DIR)/u_engine_%/ldpc_engine.toml: designs/ldpc_engine.json \
+    signoff/ldpc_engine.toml scripts/engine_copy.py
+	$(CHECK_PYTHON) scripts/engine_copy.py --copy $* --folder $(@D)
+
+$(ENGINE_COPY_REPORTS): $(ENGINE_COPY_DIR)/u_engine_%/signoff/report.json: $(ENGINE_COPY_DIR)/u_engine_%/ldpc_engine.toml \
+    build/signoff/ldpc_engine/report.json
+	signoff run $< -j $(SIGNOFF_JOBS) --only power --out $(@D) > $(@D).log 2>&1 || { tail -5 $(@D).log; rm -f $@; exit 1; }
+	@grep -h "^figures:\|^SIGNOFF" $(@D).log
+
+.PHONY: power-engines
+power-engines: $(ENGINE_COPY_REPORTS)
+
 # Sign-off drop of both tops against release 1.2's, with each rail's worst places
 .PHONY: drop-compare drop-compare-test
 drop-compare:
