@@ -183,7 +183,7 @@ def read_level(folder, configuration_path, level, say=quiet):
     rows = read_power_table(pathlib.Path(folder) / "power/instances.tsv", say)
     configuration = read_configuration(configuration_path)
     split = split_level(level, figures, rows, macro_additions(configuration, configuration_path))
-    return {"report": report, "figures": figures, "verdict": verdict, "rows": rows,
+    return {"folder": pathlib.Path(folder), "report": report, "figures": figures, "verdict": verdict, "rows": rows,
             "configuration": configuration, **split}
 
 
