@@ -68,6 +68,27 @@ power-baseline-test:
 checks: power-baseline
 checks-test: power-baseline-test
 
+# Register file additions to the partitions' power, so that the drop charges each at least 3 mW
+# The check compares each partition's configuration with the figures that its sign-off run needs.
+# The update runs the partition's power alone and writes the figures into its configuration, which
+# is then committed and signed off in full.
+POWER_ADDITION_DIR := build/power_additions
+.PHONY: power-additions power-additions-update power-additions-test
+power-additions:
+	$(foreach level,$(CHECK_PARTITIONS),$(CHECK_PYTHON) scripts/macro_addition.py $(level) --report build/signoff/$(level) --check \
+	  || failed=1;) test -z "$$failed"
+
+power-additions-update:
+	$(foreach level,$(CHECK_PARTITIONS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --only power \
+	  --out $(POWER_ADDITION_DIR)/$(level) && \
+	  $(CHECK_PYTHON) scripts/macro_addition.py $(level) --report $(POWER_ADDITION_DIR)/$(level) --update &&) true
+
+power-additions-test:
+	$(CHECK_PYTHON) tests/test_macro_addition.py --build build --work build/checks_power_additions
+
+checks: power-additions
+checks-test: power-additions-test
+
 # Power of each engine copy at the top
 # The engine's own sign-off run measures u_engine_0, the copy that its design file names. Each
 # other copy gets a design file and a configuration that differ from the engine's in that alone,
@@ -87,6 +108,33 @@ $(ENGINE_COPY_REPORTS): $(ENGINE_COPY_DIR)/u_engine_%/signoff/report.json: $(ENG
 
 .PHONY: power-engines
 power-engines: $(ENGINE_COPY_REPORTS)
+
+# Each top's charge for a partition, its logic over the steady span and 3 mW a register file
+.PHONY: check-top-macro-mw check-top-macro-mw-test
+check-top-macro-mw:
+	$(CHECK_PYTHON) scripts/check_top_macro_mw.py --build build
+
+check-top-macro-mw-test:
+	$(CHECK_PYTHON) tests/test_top_macro_mw.py --build build --work build/checks_top_macro_mw
+
+# Decoder power and logic power against release 1.3's targets, with the four engines measured
+.PHONY: check-power-targets check-power-targets-test
+check-power-targets: $(ENGINE_COPY_REPORTS)
+	$(CHECK_PYTHON) scripts/check_power_targets.py --build build
+
+check-power-targets-test: $(ENGINE_COPY_REPORTS)
+	$(CHECK_PYTHON) tests/test_power_targets.py --build build --work build/checks_power_targets
+
+# Register file clock edges against their ports' accesses, and the clock gates' enable duty
+.PHONY: check-macro-clocks check-macro-clocks-test
+check-macro-clocks:
+	$(CHECK_PYTHON) scripts/check_macro_clocks.py --build build --output build/power_clocks/clocks.rst
+
+check-macro-clocks-test:
+	$(CHECK_PYTHON) tests/test_macro_clocks.py --build build --work build/checks_macro_clocks
+
+checks: check-top-macro-mw check-power-targets check-macro-clocks
+checks-test: check-top-macro-mw-test check-power-targets-test check-macro-clocks-test
 
 # Sign-off drop of both tops against release 1.2's, with each rail's worst places
 .PHONY: drop-compare drop-compare-test
