@@ -480,6 +480,63 @@ routed netlist equal to the RTL with LDPC_OUTLINE_REDUCED defined, and
 ``make power-baseline`` and ``make drop-compare`` write the power baseline's
 tables and the drop comparison with release 1.2 (``runs/power_baseline.rst``).
 
+Release 1.3 power
+-----------------
+
+The decoder's power is the sum of its four engines, its edge unit and the
+top's own cells, each from a sign-off run at the workload with the register
+files at their Liberty power. These checks hold the figures that step 2 of
+release 1.3 must meet and the way they are added up. Their targets are in
+``tests/checks.mk``, and ``make checks`` runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 19 26 21 21
+
+   * - Check
+     - Make target (test)
+     - Covers
+     - Seen failing on
+     - Result on step 1's build
+   * - Register file additions
+     - ``power-additions`` (``power-additions-test``)
+     - Each partition's ``macro_mw`` for each register file master is the
+       smallest figure, to 0.01 mW, that brings the master's lowest instance
+       to the drop's 3 mW. ``make power-additions-update`` writes the
+       figures into the configurations.
+     - Copies of the edge unit's run with gated powers, and a figure too
+       small, too large or missing, or unlike the run's
+     - Every register file at 5.5 mW, no addition needed or configured
+   * - Partition charge at the tops
+     - ``check-top-macro-mw`` (``check-top-macro-mw-test``)
+     - Each top's ``macro_mw`` of a partition equals the partition's logic
+       over the steady span plus 3 mW for each register file, to 0.1 mW.
+     - A figure 0.1 mW high, a missing one, and a partition window over the
+       whole run
+     - 33.3 and 13.0 mW pass on all three tops
+   * - Decoder targets
+     - ``check-power-targets`` (``check-power-targets-test``)
+     - Decoder power at most 173.7 mW and decoder logic at most 85.4 mW on
+       each top, with every engine copy from its own power run
+       (``make power-engines``) and each partition's ``macro_mw`` subtracted.
+     - Copies scaled above each target alone, and an engine copy run on
+       another layout
+     - Fails both on every top: 217.2 mW and 89.9 mW on the base top
+   * - Register file clocks
+     - ``check-macro-clocks`` (``check-macro-clocks-test``)
+     - Rising edges of each register file's rclk and wclk in the power window
+       against its cycles with ren_in or wen_in high, at most two apart, and
+       each clock gate's ENA duty. Writes ``build/power_clocks/clocks.rst``.
+     - Gated activity with three edges more, no toggles or no line on one pin
+     - Fails all 16 pins, which rise in every cycle
+
+Every decoder sum subtracts from a partition's power and macro power the
+instances of each master times its ``macro_mw``, because sign-off adds the
+figure to both but not to ``power/instances.tsv``, and stops when the rest
+differs from the power table by more than 0.01 mW. ``make power-baseline``
+does the same, and its test sees it stop on an addition in the report or in
+the configuration alone.
+
 Drop estimate
 -------------
 

@@ -183,6 +183,160 @@ draw 12.529 mW against the base top's 12.494 mW, and its metal stage gives the
 reduced top's figures to the last digit. The engine's figure is that of
 u_engine_0, the copy that its design file names.
 
+Four engines measured
+---------------------
+
+Each engine copy at the top sees its own traffic, so the decoder sum now takes
+each of the four from its own power run. ``make power-engines`` writes, for
+u_engine_1 to u_engine_3, a design file under ``build/power_engines/`` that
+differs from ``designs/ldpc_engine.json`` in its bench instance alone, and a
+configuration that differs from ``signoff/ldpc_engine.toml`` in its design file
+alone. It then runs ``signoff run CONFIG --only power`` on each, which exports
+the engine's routed layout, extracts it, runs the workload on its netlist and
+writes the power figures and ``power/instances.tsv`` in about five minutes.
+u_engine_0 stays the engine's own sign-off run.
+
+The three runs were made on the layout of the release run release_1_3_2
+(commit 035c557), copied into a scratch build, from a checkout of this
+branch whose RTL, bench, constraints, design files and configurations equal
+035c557's. Each run's report lists the same input digests as the engine's
+sign-off report of release_1_3_2, layout, netlists and RTL included, apart
+from its own design file and the GDS, which a power run does not read. Every
+run has the same window, 4,416 ns from 1,110 ns.
+
+.. list-table:: Engine copies at the workload, release_1_3_2 layout (mW)
+   :header-rows: 1
+
+   * - Copy
+     - Power
+     - Logic
+     - Register files (estimate)
+     - Clock
+     - Sequential
+     - Combinational
+   * - u_engine_0
+     - 46.025
+     - 18.345
+     - 27.680
+     - 3.108
+     - 7.991
+     - 7.245
+   * - u_engine_1
+     - 46.064
+     - 18.384
+     - 27.680
+     - 3.108
+     - 8.009
+     - 7.266
+   * - u_engine_2
+     - 46.018
+     - 18.338
+     - 27.680
+     - 3.107
+     - 7.988
+     - 7.243
+   * - u_engine_3
+     - 46.020
+     - 18.337
+     - 27.682
+     - 3.107
+     - 7.983
+     - 7.248
+
+The four copies lie within 0.05 mW of each other, and their register files
+within 0.002 mW. With them the decoder sum becomes the figure that step 2 is
+measured against:
+
+.. list-table:: Decoder power with four engines measured (mW)
+   :header-rows: 1
+
+   * - Top
+     - Logic
+     - Register files (estimate)
+     - Decoder
+     - One engine four times
+   * - ldpc_top
+     - 89.941
+     - 127.307
+     - 217.248
+     - 217.221
+   * - ldpc_top_reduced
+     - 89.976
+     - 127.307
+     - 217.283
+     - 217.256
+   * - ldpc_top_reduced_metal
+     - 89.976
+     - 127.307
+     - 217.283
+     - 217.256
+
+The measured sum is 0.027 mW above the sum with u_engine_0 taken four times,
+and both round to 217.2 mW of decoder and 89.9 mW of logic on the base top.
+``make check-power-targets`` prints this table for each top, and on this build
+it fails both targets on every top, as step 1 must (217.2 mW against 173.7 mW,
+and 89.9 mW against 85.4 mW).
+
+Register file additions
+-----------------------
+
+Step 2's gated register files draw less than the 3 mW that the drop limit
+assumes, so each partition's configuration will add, with ``[power]
+macro_mw.MASTER``, the smallest figure that brings the master's lowest instance
+to 3 mW. A power run of the edge unit on this layout with 0.5 mW added to
+fakeregfile_128x64 and 0.25 mW to fakeregfile_64x64 showed how sign-off applies
+the figure. The power and the macro power grow by exactly the instances times
+the addition, and the power table, the internal, switching and leakage figures
+and the activity stay as they were:
+
+.. list-table:: Edge unit power run with and without the additions (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With 2 x 0.5 + 1 x 0.25
+   * - power_mw
+     - 20.627
+     - 21.877
+   * - macro_power_mw
+     - 16.584
+     - 17.834
+   * - internal, switching and leakage
+     - 18.917, 1.322, 0.388
+     - the same
+   * - power/instances.tsv and activity
+     - as in release_1_3_2
+     - equal byte for byte
+
+Every script that adds up the decoder therefore subtracts the instances times
+the addition from each partition's power and macro power, and stops when the
+rest differs from the power table by more than 0.01 mW, so that a wrong or
+missing addition is found. ``make power-additions`` compares each partition's
+configuration with the figures that its sign-off run needs, and ``make
+power-additions-update`` runs each partition's power alone and writes them into
+its configuration. On this build every register file draws 5.5 mW, so no
+addition is needed and none is configured, and the check passes.
+
+The tops charge each partition at its logic over the steady span plus 3 mW a
+register file, which ``make check-top-macro-mw`` holds to 0.1 mW. It passes on
+all three tops: 33.3 mW for the engine (18.345 mW + 5 x 3 mW) and 13.0 mW for
+the edge unit (4.043 mW + 3 x 3 mW).
+
+Register file clocks
+--------------------
+
+``make check-macro-clocks`` counts, for each register file of each
+partition, the rising edges of rclk and wclk in the power window (toggle
+density times window over two, from the activity of the partition's sign-off
+run) against the cycles with ren_in or wen_in high (duty times the window's
+cycles). They must differ by at most two, one access at each end of the
+window. On this build all 16 pins fail, and the check says that every clock
+pin rises in every cycle, 4,416 times, against 396 to 3,312 accesses. The
+same script lists every clock gate's ENA duty with its gated clock's edges.
+This build has the five check-state bank gates of the engine, whose GCLK edges
+equal their enabled cycles exactly (361 for each retired row's gate and 92 for
+the old-state gate), which shows that the count matches on a gated clock.
+
 Levels
 ------
 
@@ -1558,9 +1712,15 @@ Not checked
 -----------
 
 Only u_engine_0's power is measured, and the other
-three engines are taken to draw the same. The register file figures rest on a
-typical-only view and are estimates, and sign-off's figure leaves out the
-views' bus pin energy. The groups of unnamed gates follow the rule above and
-are not a synthesis of each unit alone. The drop estimate was not run on the
+three engines are taken to draw the same. The other three were later measured
+on the same layout (section Four engines measured), within 0.05 mW of
+u_engine_0, and the baseline's own tables keep u_engine_0 four times. The
+register file figures rest on a typical-only view and are estimates, and
+sign-off's figure leaves out the views' bus pin energy. The groups of unnamed
+gates follow the rule above and are not a synthesis of each unit alone. The drop estimate was not run on the
 reduced top's metal stage, and the drop regions were measured by hand on the
 base top and checked on the reduced top, with no script of the project.
+The checks of the additions, the tops' charge, the targets and the register
+file clocks have run on this build alone. Their count of a gated register
+file clock has been seen on the check-state bank's gates and on doctored
+activity, not yet on a gated register file.
