@@ -23,6 +23,10 @@ def say(message):
     print(f"power targets: {message}", flush=True)
 
 
+def shown(folder, build):
+    return f"build/{folder.relative_to(build)}" if folder.is_relative_to(build) else relative(folder)
+
+
 def read_engine_copy(folder, copy, configurations, engine):
     """Read an engine copy's power run and hold it to the engine's own run."""
     configuration = folder / "ldpc_engine.toml"
@@ -96,10 +100,10 @@ def main():
             continue
         rows = []
         for name, part in decoder["parts"]:
-            rows.append([name, relative(part["folder"]),
+            rows.append([name, shown(part["folder"], build),
                          f"{part['logic_mw']:.3f}", f"{part['macro_mw']:.3f}", f"{part['added_mw']:.3f}",
                          f"{part['logic_mw'] + part['macro_mw']:.3f}"])
-        rows.append(["own cells", relative(level["folder"]), f"{decoder['own_mw']:.3f}", "0.000", "",
+        rows.append(["own cells", shown(level["folder"], build), f"{decoder['own_mw']:.3f}", "0.000", "",
                      f"{decoder['own_mw']:.3f}"])
         rows.append(["decoder", "", f"{decoder['logic_mw']:.3f}", f"{decoder['register_file_mw']:.3f}", "",
                      f"{decoder['power_mw']:.3f}"])
