@@ -15,7 +15,8 @@ fixes the same two documents carry in their sections on release 1.2. R26 to R29
 are the findings of the review of release 1.3's first step, which writes
 releases 1.1 and 1.2 into the RTL, lays out the top afresh and measures the
 power baseline, and the specification's section on release 1.3 carries their
-fixes.
+fixes. R30 to R35 are the findings of the review of its second step, the power
+recovery, whose fixes the specification's section on that step carries.
 
 The last column names what covers each finding, which is testbench runs, the
 model and generator tests, the project's own checks (four-state, schedule model
@@ -397,6 +398,75 @@ and after its fix.
      - ``make check-release-pins`` on both new tops against
        ``tests/cases/pins/release_1_2.csv``, and its test, which sees it fail
        on nine spoiled copies of each top.
+   * - R30
+     - One sign-off run gives one power, used for both the power figure and
+       the drop. Gated, 15 of the 23 register files draw below 3 mW by their
+       view, so the drop would be analysed below the specification's 3 mW,
+       while one macro_mw of 3 mW on every instance reads about 227 mW.
+     - High
+     - Each partition's configuration adds, per master, the smallest figure
+       that brings its lowest instance to 3 mW. The decoder's figures subtract
+       exactly instances times that figure, check the rest against the
+       instance power list, and treat step 1's reports the same way.
+     - The partitions' ir items in sign-off, ``make power-additions`` and the
+       decoder script's check against ``power/instances.tsv``, whose test sees
+       it fail on a wrong addition (``runs/power_recovery.rst``).
+   * - R31
+     - The register files' view charges an idle clock edge as much as an
+       access, so gating their clocks alone gives up to 59.2 mW against the
+       43.5 mW that the 20% asks for.
+     - High
+     - A second target holds the decoder's logic, every cell but the register
+       files, to 85.4 mW, 5% below its baseline of 89.9 mW. Every figure is
+       given split into register files (an estimate on the view) and logic.
+     - ``make check-power-targets`` in ``make checks``, both figures, and its
+       test, which sees it fail on reports above each target.
+   * - R32
+     - A forward link stage gated by its column valid would hold column 35's
+       bits in place of the known-parity beat that follows in the first
+       column-free cycle, and the neighbour would take them as its known
+       parities.
+     - High
+     - Any gate on a forward link stage is enabled by the stage's own column
+       valid or its parity flag. Step 2 gates no forward link stage.
+     - The twelve runs of the locked testbench on every level's RTL and
+       netlists, the workload and case runs above all.
+   * - R33
+     - The engine catches 14 of 20 control mutants, exactly the bar, and the
+       testbench is locked. A gated register that drives an engine port would
+       change the port only in idle cycles, which no run sees and the proof
+       cannot settle.
+     - High
+     - No register that drives an engine output port is gated, and every
+       gated register either computes the value it holds when its gate is
+       closed or feeds only a register file's write port. Every level's step 2
+       RTL ran design, bench, coverage and mutants before layout.
+     - Sign-off's mutants on ldpc_engine, ldpc_edge and ldpc_top before
+       layout and in the release run. The engine's control mutants stay 14 of
+       20 with the same six survivors. Two new survivors in the draw over all
+       modules are listed in *Mauritius-LDPC verification*.
+   * - R34
+     - With a gate in the wrapper, the buffer that the flow put on each
+       register-file clock pin would stand behind the gate and add the gate's
+       delay to the pin, and about 640 register-file inputs would need more
+       hold delay in the channel under the M7 band.
+     - Medium
+     - The gate itself is the pin's driver, sized for the pin and placed
+       beside it, and the tree balances the gate's clock input with the
+       flops. Nothing else may hang on the gate's net.
+     - The clock tree and route stages' register-file clock figures at SS and
+       FF against step 1's, the hold buffers in front of the register files,
+       and sign-off's hold at FF on every level (``runs/macro_clock_gates_1.rst``,
+       ``runs/power_recovery.rst``).
+   * - R35
+     - Every port has at most one burst a step, so a check of clock edges
+       "within one burst a step" passes a clock pin with no activity at all.
+     - Low
+     - Each register file's clock pin must rise in the power window exactly
+       as often as its port is accessed, within one access at each end of
+       the window.
+     - ``make check-clock-edges`` in ``make checks``, and its test, which sees
+       it fail on a pin with no activity.
 
 Noted for the specification
 ===========================

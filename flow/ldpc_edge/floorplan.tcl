@@ -1,8 +1,8 @@
 # Edge unit floorplan
 
-# Size the core
-set core_area [core_area_at $core_utilization]
-make_die $core_width [expr {$core_area / $core_width}] $core_margin $signal_layers
+# Make the frozen outline, and report its utilization
+report_core_utilization $core_width $core_height $core_utilization
+make_die $core_width $core_height $core_margin $signal_layers
 set core [[current_block] getCoreArea]
 set core_bottom [to_microns [$core yMin]]
 set core_top [to_microns [$core yMax]]

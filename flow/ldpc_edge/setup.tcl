@@ -4,10 +4,13 @@ set is_partition 1
 
 # Core
 # The edge unit stands in the west column, which is as wide as the east strip so that the
-# engines sit symmetric about the die's centre line. Its core width is fixed and its height
-# follows from the cells after the scan swap and the three macros at 54%.
+# engines sit symmetric about the die's centre line. The outline is the frozen one of
+# release 1.2, 18.9 x 219.24 um, whose height then followed from the cells after the scan
+# swap and the three macros at 54%. The top's floorplan and pins rest on it, so a change of
+# the cells changes the utilization, which the floorplan reports, and not the outline.
 set core_utilization 54
 set core_width 16.74
+set core_height 217.08
 set core_margin 1.08
 
 # Layers

@@ -1,10 +1,9 @@
 # Window engine floorplan
 
-# Size the core
+# Make the frozen outline, and report its utilization
 # Utilization counts the flops as their scan twins, which the swap puts in after the floorplan.
-set core_area [core_area_at $core_utilization]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-make_die $core_width [expr {$core_area / $core_width}] $core_margin $signal_layers
+report_core_utilization $core_width $core_height $core_utilization
+make_die $core_width $core_height $core_margin $signal_layers
 set core [[current_block] getCoreArea]
 set core_left [to_microns [$core xMin]]
 set core_top [to_microns [$core yMax]]

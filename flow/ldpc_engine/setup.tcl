@@ -3,12 +3,15 @@
 set is_partition 1
 
 # Core
-# The core holds the cells after the scan swap and the five macros at 46%. Its height
-# over width sets the die: with the engines 0.85 times as high as wide, two engine rows
-# and the centre channel give a die 1.44 times as wide as high that still leaves a spine
-# of about 25 um and an 8% strip on either side.
+# The outline is the frozen one of release 1.0, 135.0 x 115.02 um, which then held the cells
+# after the scan swap and the five macros at 46% with the core 0.85 times as high as wide.
+# With the engines that shape, two engine rows and the centre channel give a die 1.44 times
+# as wide as high that still leaves a spine of about 25 um and an 8% strip on either side.
+# The top's floorplan, pins and bands rest on it, so a change of the cells changes the
+# utilization, which the floorplan reports, and not the outline.
 set core_utilization 46
-set core_aspect 0.85
+set core_width 132.84
+set core_height 112.86
 set core_margin 1.08
 
 # Layers

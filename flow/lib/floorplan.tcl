@@ -3,13 +3,15 @@
 set site_width 0.054
 set row_height 0.27
 
-# Return the core area that holds the cells after the scan swap and the macros at a utilization
-proc core_area_at {utilization} {
-  set cell_area [cell_area_after_scan_swap]
-  set macro_area [macro_area]
-  puts [format "Core: %.1f um2 of cells after the scan swap and %.1f um2 of macros at %s%%" \
-    $cell_area $macro_area $utilization]
-  return [expr {($cell_area + $macro_area) * 100.0 / $utilization}]
+# Report the utilization of a fixed core, and stop more than 2 points off the starting target
+proc report_core_utilization {core_width core_height target} {
+  set area [expr {[cell_area_after_scan_swap] + [macro_area]}]
+  set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+  puts [format "Core: %.1f um2 of cells after the scan swap and macros, %.1f%% of %.2f x %.2f um, target %s%%" \
+    $area $utilization $core_width $core_height $target]
+  if {abs($utilization - $target) > 2.0} {
+    error [format "the core is %.1f%% used, more than 2 points from %s%%" $utilization $target]
+  }
 }
 
 # Make the die with a core of the given size inside an even margin, then rows, tracks and layers
