@@ -465,7 +465,7 @@ and after its fix.
      - Each register file's clock pin must rise in the power window exactly
        as often as its port is accessed, within one access at each end of
        the window.
-     - ``make check-clock-edges`` in ``make checks``, and its test, which sees
+     - ``make check-macro-clocks`` in ``make checks``, and its test, which sees
        it fail on a pin with no activity.
 
 Noted for the specification

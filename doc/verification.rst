@@ -682,6 +682,18 @@ What is not covered
   compare that takes an equal magnitude as new changes only the index of two
   equal least magnitudes, which sends the same messages. The last two rest on
   reasoning, and sign-off's own proof did not finish on them.
+* Two mutants of release 1.3 step 2 survive in the draw over all modules, one
+  in the engine (survivor 12) and one in the edge unit (survivor 9), and no
+  run can reach them. Each inverts the test input of one register file's
+  read clock gate, which then stays open in functional mode. The register
+  file then sees a read clock edge in every cycle, but with read_enable low it
+  reads nothing and its read data holds, so no port changes. The testbench
+  ties scan_en low and is locked, so no new run or case can raise the test
+  input either. Sign-off's proof cuts the register file out and counts its
+  clock pin as an output, so it cannot settle them, and they were not set
+  aside as a change of a register file's pins while idle. The engine still
+  catches 28 of 30 and 14 of 20, with the same six control survivors as step
+  1, and the edge unit 28 of 30 and 18 of 20 (``runs/power_recovery.rst``).
 * The retired_least case catches a retired least that is stored too small, not
   one stored too large.
 * Only LANES = 32 is built and tested.

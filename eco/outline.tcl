@@ -414,8 +414,10 @@ foreach inst $moved {
     set y [$box yMin]
   }
   set y [lindex [lsort -integer -index 1 [lmap row $edge_rows {list $row [expr {abs($row - $y)}]}]] 0 0]
-  $inst setLocation [expr {$x - $x % $site}] $y
+
+  # Free a spare cell first, since the database keeps a firm cell where it stands
   $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $x % $site}] $y
 }
 
 # Legalize the moved cells alone
