@@ -14,6 +14,9 @@ gds = "build/ldpc_edge/route/ldpc_edge.gds"
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+# Register files raised to the drop's 3 mW at their lowest instance (make power-additions-update)
+macro_mw.fakeregfile_128x64 = 0.88
+macro_mw.fakeregfile_64x64 = 1.90
 
 # Modes
 [[mode]]

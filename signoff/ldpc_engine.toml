@@ -14,6 +14,8 @@ gds = "build/ldpc_engine/route/ldpc_engine.gds"
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+# Register files raised to the drop's 3 mW at their lowest instance (make power-additions-update)
+macro_mw.fakeregfile_128x64 = 0.60
 
 # Modes
 [[mode]]
