@@ -42,3 +42,4 @@ set synchronizer_first_stage {*sync*.stage1*}
 
 # Placement
 set place_density 0.62
+set band_density 40
