@@ -23,6 +23,9 @@ ROUNDING = 0.05
 GATE_CELL = re.compile(r"^ICG")
 MACRO_GATE = re.compile(r"^(.*)\.u_(read|write)_gate\.u_cell$")
 
+EDGE_HEADERS = ["Level", "Register file", "Clock pin", "Rising edges", "Enable", "Accesses", "Difference", "Verdict"]
+GATE_HEADERS = ["Level", "Clock gate", "Cell", "ENA duty", "Cycles enabled", "GCLK rising edges", "Register file pin"]
+
 
 def say(message):
     print(f"macro clocks: {message}", flush=True)
@@ -40,6 +43,62 @@ def read_run(folder, say):
         raise ReportError(f"{folder}/activity/activity.tcl gives no activity of the clock port {CLOCK_PORT}")
     cycles = activity[CLOCK_PORT][0] * window_s / 2
     return {"figures": figures, "rows": rows, "activity": activity, "window_s": window_s, "cycles": cycles}
+
+
+def clock_edge_rows(runs, results, missing):
+    """Count each register file port's clock edges and accesses in its level's window."""
+    edge_rows = []
+    free_running = 0
+    pins = 0
+    for level in [level for level in PARTITIONS if level in runs]:
+        run = runs[level]
+        activity = run["activity"]
+        macros = sorted(name for name, cell, *_ in run["rows"] if cell in REGISTER_FILE_VIEWS)
+        if not macros:
+            missing(f"{level} register files", "its power table lists none")
+            continue
+        say(f"{level}: {len(macros)} register files, window {run['figures']['workload_ns']:g} ns, "
+            f"{run['cycles']:.1f} cycles of {CLOCK_PORT}")
+        for macro in macros:
+            for clock, enable in PORTS:
+                pins += 1
+                if f"{macro}.{clock}" not in activity or f"{macro}.{enable}" not in activity:
+                    absent = clock if f"{macro}.{clock}" not in activity else enable
+                    edge_rows.append([level, macro, clock, "none", enable, "", "", "FAIL"])
+                    missing(f"{level} {macro}.{clock}", f"the activity gives nothing for {macro}.{absent}")
+                    continue
+                edges = activity[f"{macro}.{clock}"][0] * run["window_s"] / 2
+                accesses = activity[f"{macro}.{enable}"][1] * run["cycles"]
+                difference = edges - accesses
+                ok = abs(difference) <= ALLOWED_DIFFERENCE + ROUNDING
+                if abs(edges - run["cycles"]) < 0.5:
+                    free_running += 1
+                edge_rows.append([level, macro, clock, f"{edges:.1f}", enable, f"{accesses:.1f}", f"{difference:+.1f}",
+                                  "PASS" if ok else "FAIL"])
+                results.check(f"{level} {macro}.{clock}", ok,
+                              f"{edges:.1f} rising edges, {accesses:.1f} cycles with {enable} high, "
+                              f"difference {difference:+.1f}, at most {ALLOWED_DIFFERENCE} allowed")
+    return edge_rows, pins, free_running
+
+
+def gate_duty_rows(runs, missing):
+    """List each clock gate's enable duty and its gated clock's edges in the window."""
+    gate_rows = []
+    for level, run in runs.items():
+        activity = run["activity"]
+        for name, cell, *_ in sorted(run["rows"]):
+            if not GATE_CELL.match(cell):
+                continue
+            enable = activity.get(f"{name}.ENA")
+            gated = activity.get(f"{name}.GCLK")
+            if enable is None or gated is None:
+                missing(f"{level} {name}", "the activity gives nothing for its ENA or GCLK pin")
+                continue
+            served = MACRO_GATE.match(name)
+            macro_pin = f"{served.group(1)}.u_macro.{'rclk' if served.group(2) == 'read' else 'wclk'}" if served else ""
+            gate_rows.append([level, name, cell, f"{enable[1]:.4f}", f"{enable[1] * run['cycles']:.1f}",
+                              f"{gated[0] * run['window_s'] / 2:.1f}", macro_pin])
+    return gate_rows
 
 
 def main():
@@ -60,39 +119,11 @@ def main():
         return results.finish()
 
     # Count each register file port's clock edges and accesses in the window
-    edge_rows = []
-    free_running = 0
-    pins = 0
-    for level in PARTITIONS:
-        run = runs[level]
-        activity = run["activity"]
-        macros = sorted(name for name, cell, *_ in run["rows"] if cell in REGISTER_FILE_VIEWS)
-        if not macros:
-            results.check(f"{level} register files", False, "its power table lists none")
-            continue
-        say(f"{level}: {len(macros)} register files, window {run['figures']['workload_ns']:g} ns, "
-            f"{run['cycles']:.1f} cycles of {CLOCK_PORT}")
-        for macro in macros:
-            for clock, enable in PORTS:
-                pins += 1
-                if f"{macro}.{clock}" not in activity or f"{macro}.{enable}" not in activity:
-                    missing = clock if f"{macro}.{clock}" not in activity else enable
-                    edge_rows.append([level, macro, clock, "none", enable, "", "", "FAIL"])
-                    results.check(f"{level} {macro}.{clock}", False, f"the activity gives nothing for {macro}.{missing}")
-                    continue
-                edges = activity[f"{macro}.{clock}"][0] * run["window_s"] / 2
-                accesses = activity[f"{macro}.{enable}"][1] * run["cycles"]
-                difference = edges - accesses
-                ok = abs(difference) <= ALLOWED_DIFFERENCE + ROUNDING
-                if abs(edges - run["cycles"]) < 0.5:
-                    free_running += 1
-                edge_rows.append([level, macro, clock, f"{edges:.1f}", enable, f"{accesses:.1f}", f"{difference:+.1f}",
-                                  "PASS" if ok else "FAIL"])
-                results.check(f"{level} {macro}.{clock}", ok,
-                              f"{edges:.1f} rising edges, {accesses:.1f} cycles with {enable} high, "
-                              f"difference {difference:+.1f}, at most {ALLOWED_DIFFERENCE} allowed")
-    headers = ["Level", "Register file", "Clock pin", "Rising edges", "Enable", "Accesses", "Difference", "Verdict"]
-    print(text_table(headers, edge_rows), flush=True)
+    def missing(name, detail):
+        results.check(name, False, detail)
+
+    edge_rows, pins, free_running = clock_edge_rows(runs, results, missing)
+    print(text_table(EDGE_HEADERS, edge_rows), flush=True)
     if pins and free_running == pins:
         say(f"every register file clock pin rises in every cycle of the window ({pins} of {pins}), so no clock "
             f"is gated and each idle cycle is charged")
@@ -100,32 +131,15 @@ def main():
         say(f"{free_running} of {pins} register file clock pins rise in every cycle of the window")
 
     # List each clock gate's enable duty
-    gate_rows = []
-    for level in GATE_LEVELS:
-        run = runs[level]
-        activity = run["activity"]
-        for name, cell, *_ in sorted(run["rows"]):
-            if not GATE_CELL.match(cell):
-                continue
-            enable = activity.get(f"{name}.ENA")
-            gated = activity.get(f"{name}.GCLK")
-            if enable is None or gated is None:
-                results.check(f"{level} {name}", False, "the activity gives nothing for its ENA or GCLK pin")
-                continue
-            served = MACRO_GATE.match(name)
-            macro_pin = f"{served.group(1)}.u_macro.{'rclk' if served.group(2) == 'read' else 'wclk'}" if served else ""
-            gate_rows.append([level, name, cell, f"{enable[1]:.4f}", f"{enable[1] * run['cycles']:.1f}",
-                              f"{gated[0] * run['window_s'] / 2:.1f}", macro_pin])
-    gate_headers = ["Level", "Clock gate", "Cell", "ENA duty", "Cycles enabled", "GCLK rising edges",
-                    "Register file pin"]
-    print(text_table(gate_headers, gate_rows), flush=True)
-    say(f"{len(gate_rows)} clock gates in {', '.join(GATE_LEVELS)}")
+    gate_rows = gate_duty_rows(runs, missing)
+    print(text_table(GATE_HEADERS, gate_rows), flush=True)
+    say(f"{len(gate_rows)} clock gates in {', '.join(runs)}")
 
     # Write both tables
     output = pathlib.Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
-    output.write_text(table("Register file clock edges against accesses in the power window", headers, edge_rows)
-                      + "\n" + table("Clock gate enable duty in the power window", gate_headers, gate_rows))
+    output.write_text(table("Register file clock edges against accesses in the power window", EDGE_HEADERS, edge_rows)
+                      + "\n" + table("Clock gate enable duty in the power window", GATE_HEADERS, gate_rows))
     say(f"wrote {output}")
     return results.finish()
 

@@ -115,7 +115,7 @@ def lef_directions(paths):
         try:
             lines = pathlib.Path(path).read_text().splitlines()
         except OSError as error:
-            fail(f"cannot read {path}: {error.strerror}")
+            raise ReportError(f"cannot read {path}: {error.strerror}")
         for line in lines:
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
@@ -240,7 +240,7 @@ def level_kind(level):
     return "ldpc_top" if level.startswith("ldpc_top") else level
 
 
-def instance_groups(level, netlist_path, lefs, rows):
+def instance_groups(level, netlist_path, lefs, rows, say=say):
     """Split a level's power table into its groups, with the power of each group's registers."""
     rules, vias, port_group = GROUPING[level_kind(level)]
     compiled = [(group, re.compile(pattern), feeder) for group, pattern, feeder in rules]
@@ -248,9 +248,9 @@ def instance_groups(level, netlist_path, lefs, rows):
     try:
         modules = read_netlist(netlist_path)
     except (OSError, ValueError, IndexError) as error:
-        fail(f"cannot read {netlist_path}: {error}")
+        raise ReportError(f"cannot read {netlist_path}: {error}")
     if len(modules) != 1:
-        fail(f"{netlist_path} holds {len(modules)} modules, not one")
+        raise ReportError(f"{netlist_path} holds {len(modules)} modules, not one")
     module = next(iter(modules.values()))
 
     # Connect every net to its driver and loads
@@ -268,11 +268,11 @@ def instance_groups(level, netlist_path, lefs, rows):
         name = raw_name.lstrip("\\")
         masters[name] = master
         if master not in lefs:
-            fail(f"{netlist_path}: no LEF view gives the pins of {master} ({name})")
+            raise ReportError(f"{netlist_path}: no LEF view gives the pins of {master} ({name})")
         for pin, bits in connections.items():
             direction = lefs[master].get(pin)
             if direction is None:
-                fail(f"{netlist_path}: the LEF view of {master} has no signal pin {pin} ({name})")
+                raise ReportError(f"{netlist_path}: the LEF view of {master} has no signal pin {pin} ({name})")
             for bit in bits:
                 if re.fullmatch(r"\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+", bit):
                     continue
@@ -373,7 +373,7 @@ def instance_groups(level, netlist_path, lefs, rows):
     power = {name: (cell, total) for name, cell, _, _, _, total in rows}
     missing = [name for name in masters if name not in power]
     if missing:
-        fail(f"the power table lacks {len(missing)} instances of {netlist_path}, the first {missing[0]}")
+        raise ReportError(f"the power table lacks {len(missing)} instances of {netlist_path}, the first {missing[0]}")
     groups = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
     for name, (cell, watts) in power.items():
         if name in fixed or name not in masters:

@@ -136,6 +136,29 @@ check-macro-clocks-test:
 checks: check-top-macro-mw check-power-targets check-macro-clocks
 checks-test: check-top-macro-mw-test check-power-targets-test check-macro-clocks-test
 
+# Power recovery of release 1.3 step 2 against the baseline's sign-off build
+# The baseline is step 1's release build, linked as build/baseline or given on the command line,
+# with its commit and its engine copies. Step 1's layouts predate the macro clock figures, so
+# POWER_RECOVERY_BASELINE_CLOCKS can name a folder of LEVEL.route.macro_clocks measured on them.
+# The figures are a record for runs/, so neither target is part of make checks.
+POWER_RECOVERY_BASELINE ?= build/baseline
+POWER_RECOVERY_BASELINE_COMMIT ?= 035c557
+POWER_RECOVERY_BASELINE_COPIES ?= $(POWER_RECOVERY_BASELINE)/power_engines
+POWER_RECOVERY_BASELINE_CLOCKS ?=
+power_recovery_inputs = --baseline $(POWER_RECOVERY_BASELINE) --baseline-files $(POWER_RECOVERY_BASELINE_COMMIT) \
+  --baseline-copies $(POWER_RECOVERY_BASELINE_COPIES) \
+  $(if $(POWER_RECOVERY_BASELINE_CLOCKS),--baseline-macro-clocks $(POWER_RECOVERY_BASELINE_CLOCKS)) \
+  --kit-lef $(KIT_LEF_DIR)
+.PHONY: power-recovery power-recovery-test
+power-recovery:
+	$(CHECK_PYTHON) scripts/power_recovery.py $(power_recovery_inputs) --build build \
+	  --output build/power_recovery/figures.rst
+
+power-recovery-test:
+	$(CHECK_PYTHON) tests/test_power_recovery.py $(power_recovery_inputs) --build build --work build/checks_power_recovery
+
+checks-test: power-recovery-test
+
 # Sign-off drop of both tops against release 1.2's, with each rail's worst places
 .PHONY: drop-compare drop-compare-test
 drop-compare:
