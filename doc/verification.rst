@@ -539,6 +539,18 @@ differs from the power table by more than 0.01 mW. ``make power-baseline``
 does the same, and its test sees it stop on an addition in the report or in
 the configuration alone.
 
+``make power-recovery`` writes the tables of step 2's record against the
+baseline's sign-off build: the decoder on each top with four engines measured
+on both sides, each level's groups and levers, the clock gates' duties and the
+register file clock edges, the workload compared by digest, and timing, drop
+and register file clock insertion at every level. It is a record, not a check,
+so ``make checks`` does not run it. It stops on a missing file, figure or line
+that it cannot read, when a run read other inputs than its build and commit
+hold, and when a configuration's power window, a run's measured window or the
+workload run differs from the baseline's. ``make power-recovery-test`` sees it
+stop on a missing report, a window moved in a configuration or in a report, and
+a wrong ``macro_mw`` addition.
+
 Drop estimate
 -------------
 

@@ -81,7 +81,9 @@ class Files:
             self.commit = run.stdout.strip()
 
     def __str__(self):
-        return relative(self.folder) if self.folder else f"commit {self.commit[:7]}"
+        if self.folder and self.folder.resolve() == ROOT:
+            return "this checkout"
+        return str(self.folder) if self.folder else f"commit {self.commit[:7]}"
 
     def read(self, path):
         if path not in self.cache:
@@ -285,6 +287,8 @@ def lever_parts(level, rows):
     if not tree:
         raise ReportError(f"{level}'s power table holds no clock tree buffer")
     add("3", "Clock tree buffers", len(tree), 1e3 * sum(total for _, total in tree), {name for name, _ in tree})
+    gates = [(name, total) for name, cell, _, _, _, total in rows if cell.startswith("ICG") and name not in taken]
+    add("3", "Other clock gates", len(gates), 1e3 * sum(total for _, total in gates), {name for name, _ in gates})
     rest = [(name, cell, total) for name, cell, _, _, _, total in rows if name not in taken]
     parts.append(("", "Other cells", sum(not PHYSICAL_CELL.match(cell) for _, cell, _ in rest),
                   1e3 * sum(total for _, _, total in rest)))
@@ -292,6 +296,7 @@ def lever_parts(level, rows):
 
 
 def group_section(baseline, step2, levels, lefs, sections):
+    savings = collections.defaultdict(dict)
     for level in levels:
         groups = []
         for side in (baseline, step2):
@@ -324,6 +329,7 @@ def group_section(baseline, step2, levels, lefs, sections):
                 raise ReportError(f"{level}: the lever parts of both sides differ")
             rows.append([before[0], before[1], str(before[2]), str(after[2]), f"{before[3]:.3f}", f"{after[3]:.3f}",
                          f"{before[3] - after[3]:.3f}"])
+            savings[before[0]][level] = savings[before[0]].get(level, 0.0) + before[3] - after[3]
         totals = [sum(part[3] for part in side) for side in split]
         for total, side in zip(totals, (baseline, step2)):
             listed = side.levels[level]["listed_mw"]
@@ -334,6 +340,17 @@ def group_section(baseline, step2, levels, lefs, sections):
         sections.append(table(f"{level}, power by lever, baseline and step 2",
                               ["Lever", "Part", "Cells, baseline", "Cells, step 2", "Power, baseline (mW)",
                                "Power, step 2 (mW)", "Saving (mW)"], rows))
+
+    # Add up each lever over the decoder
+    # The engine's saving is its own sign-off run's, which the four copies share to within their spread.
+    parts = [level for level in ("ldpc_engine", "ldpc_edge", "ldpc_top") if level in levels]
+    rows = []
+    for lever, label in (("1", "1"), ("2", "2"), ("3", "3"), ("", "Other cells")):
+        by_level = savings.get(lever, {})
+        decoder = sum((4 if level == "ldpc_engine" else 1) * by_level.get(level, 0.0) for level in parts)
+        rows.append([label] + [f"{by_level.get(level, 0.0):.3f}" for level in parts] + [f"{decoder:.3f}"])
+    sections.append(table("Saving by lever, one run of each level, the engine counted four times in the sum (mW)",
+                          ["Lever"] + parts + [f"Sum of {', '.join(parts)}"], rows))
 
 
 # Clock gates and register file clocks
@@ -590,7 +607,8 @@ def timing_section(baseline, step2, levels, sections):
             drivers = sorted({pin[0] for pin in pins.values()})
             rows.append([level, side.label, ", ".join(drivers), f"{latest_ss:.1f}", f"{offsets['SS']:+.1f}",
                          f"{figures['latency_ss_ps']:.1f}", f"{latest_ff:.1f}", f"{offsets['FF']:+.1f}",
-                         f"{figures['latency_ff_ps']:.1f}", f"``{relative(path)}``"])
+                         f"{figures['latency_ff_ps']:.1f}", f"``{path.name}``"])
+            say(f"{side.label}: {level}'s register-file clock pins from {path}")
     if rows:
         sections.append(table("Register-file clock pins against the flops' mean arrival, finished layout (ps)",
                               ["Level", "Side", "Pin drivers", "Latest pin, SS", "Farthest offset, SS",
