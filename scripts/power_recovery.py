@@ -275,7 +275,11 @@ def lever_parts(level, rows):
             raise ReportError(f"{level}'s power table lists no register file")
         add("1", "Register files (estimate)", len(macros), 1e3 * sum(total for _, total in macros),
             {name for name, _ in macros})
-        add("1", "Register-file clock drivers", *named_power(rows, REGISTER_FILE_DRIVER.pattern))
+        drivers = named_power(rows, REGISTER_FILE_DRIVER.pattern)
+        if drivers[0] != 2 * len(macros):
+            raise ReportError(f"{level}'s power table holds {drivers[0]} register-file clock drivers for "
+                              f"{len(macros)} register files, not two each")
+        add("1", "Register-file clock drivers", *drivers)
     for part, registers, gates in GATED_SETS.get(level_kind(level), ()):
         count, power, names = named_power(rows, registers, sequential=True)
         if not count:
