@@ -13,6 +13,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx
 # skew that the derates on that delay would have taken back.
 set clock_max_skew 60
 
+# Fill the leaves
+# Each leaf takes up to 48 registers, since an ungated leaf buffer draws 3 to 5 uW inside whatever
+# it drives, and a register's clock pin draws the same power at any slew below 80 ps. Left to
+# itself the tree builder gave 30 registers a leaf, two more levels and 0.10 mW more.
+set clock_leaf_sinks 48
+
 # Register files join the register tree through their wrappers' clock gates
 # Each gate drives one 25 fF clock pin. Into that load the kit's largest gate, ICGx8DC, takes
 # 30 ps at SS and 16 ps at FF in SLVT, as fast as the BUFx12f in SLVT that repair left on these

@@ -15,12 +15,18 @@ set_routing_layers -signal $signal_layers
 buffer_ports -inputs -outputs
 detailed_placement
 
-# Size and place the macros' clock gates, and build the register tree
+# Size and place the macros' clock gates
 if {[llength $macro_clock_pins] > 0} {
   place_macro_clock_gates $macro_clock_pins $macro_clock_gate
   detailed_placement
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Build the register tree, with the level's own leaf size where it sets one
+set tree_options {}
+if {[info exists clock_leaf_sinks]} {
+  lappend tree_options -sink_clustering_size $clock_leaf_sinks
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 
 # Time the ports against the tree
 set ::clock_tree_built 1
