@@ -147,6 +147,16 @@ drop-compare-test:
 checks: drop-compare
 checks-test: drop-compare-test
 
+# Clock tree power of each partition's sign-off power run, by level and cell
+.PHONY: clock-tree-power clock-tree-power-test
+clock-tree-power:
+	$(foreach level,$(CHECK_PARTITIONS),$(CHECK_PYTHON) scripts/clock_tree_power.py build/signoff/$(level) &&) true
+
+clock-tree-power-test:
+	$(CHECK_PYTHON) tests/test_clock_tree_power.py --work build/checks_clock_tree_power
+
+checks-test: clock-tree-power-test
+
 # SLVT share of each level's final layout, together or one level alone
 .PHONY: check-vt-share check-vt-share-test $(addprefix check-vt-share-,$(CHECK_LEVELS))
 check-vt-share:
