@@ -71,3 +71,12 @@ macro_clock_gates_1,ldpc_engine,cts,16.2,0.0,10.0,,,6101.0,41773
 macro_clock_gates_1,ldpc_engine,route,19.0,0.0,9.3,,0,6219.5,43190
 macro_clock_gates_1,ldpc_edge,cts,25.0,0.0,10.0,,,1383.4,10288
 macro_clock_gates_1,ldpc_edge,route,21.5,0.0,11.2,,0,1401.4,10424
+clock_tree_power_1_before,ldpc_engine,route,19.0,0.0,9.3,,0,6219.5,43190
+clock_tree_power_1_before,ldpc_edge,route,15.8,0.0,11.0,,0,1391.9,10234
+clock_tree_power_1_buffers,ldpc_engine,cts,15.7,0.0,10.0,,,6191.6,43028
+clock_tree_power_1_leaf40,ldpc_engine,cts,3.6,0.0,9.9,,,6051.5,41381
+clock_tree_power_1_leaf40,ldpc_edge,cts,17.0,0.0,10.0,,,1380.0,10213
+clock_tree_power_1,ldpc_engine,cts,19.3,0.0,10.0,,,6061.6,41415
+clock_tree_power_1,ldpc_engine,route,28.6,0.0,9.9,,0,6172.3,42631
+clock_tree_power_1,ldpc_edge,cts,27.7,0.0,10.0,,,1366.6,10077
+clock_tree_power_1,ldpc_edge,route,35.5,0.0,11.1,,0,1392.0,10307
