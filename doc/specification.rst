@@ -608,11 +608,17 @@ and timing through the macros takes a 10% derate either way. Every figure that
 rests on that view (macro timing, macro power and the drop it causes) is an
 estimate.
 
-That Liberty gives each macro about 5 mW at 1 GHz with both clocks running,
-above the 3 mW per macro that the requirements assume for the static drop. The
-drop analysis uses the activity of the sustained workload. Where that activity
-gives a macro less than 3 mW, the sign-off configuration raises it to 3 mW, so
-the analysis never assumes less than the requirements do.
+That Liberty gives each macro about 5.5 mW at 1 GHz with both clocks running,
+and charges a clock edge as much as an access. With the clocks gated (see the
+section on release 1.3, step 2), the macros draw 1.1 to 4.2 mW at the
+workload, some below the 3 mW per macro that the requirements assume for the
+static drop. A sign-off run gives one power for both the power figure and the
+drop, so each partition's configuration adds to every instance of a master
+the smallest figure that brings the master's lowest instance to 3 mW: 0.60 mW
+to the engine's 128x64 (its posterior reads in 9% of cycles), 0.88 mW to the
+edge unit's 128x64 and 1.90 mW to its 64x64. The drop analysis therefore never
+assumes less than 3 mW a macro, and the decoder's power figures subtract these
+additions again.
 
 
 Units and levels
@@ -1039,7 +1045,8 @@ macro's clock pin and drives it alone, in the place of the buffer that step 1
 put there, so that the tree balances the gate's clock input with the flops.
 
 The logic gates were chosen from each register group's enable duty at the
-workload, measured on step 1's sign-off activity:
+workload, read first from step 1's sign-off activity. The duties below are
+those of the gates' enables in step 2's activity:
 
 .. list-table::
    :header-rows: 1
@@ -1051,7 +1058,7 @@ workload, measured on step 1's sign-off activity:
      - Why the gate changes no output
    * - New check states, one gate per row
      - the row's own a or b message, its coupled message, or a pass boundary
-     - about 0.5
+     - 0.46 to 0.47
      - A row without a message computes its own state again, so the gated
        flops take the value that they hold.
    * - Engine load word and address
@@ -1061,11 +1068,11 @@ workload, measured on step 1's sign-off activity:
        enables a cycle later.
    * - Edge unit input beat (data, first flag, shift setting)
      - sm_ready and sm_valid
-     - 0.38
+     - 0.36
      - Nothing reads them without beat_valid.
    * - Edge unit staging write address and data
      - the next staging write
-     - 0.38
+     - 0.36
      - They feed only the staging write port, enabled by the same condition
        a cycle later.
 

@@ -31,6 +31,21 @@ if {[info exists macro_clock_lift] && $macro_clock_lift} {
   lift_macro_clock_gates $macro_clock_pins
 }
 
+# Keep each port's own net in a partition, so that repair sizes its buffer but never takes it out
+# Without it, setup repair took the edge unit's sm_valid buffer out and left the pin on a gate.
+# The top buffers its ports again after its own repairs.
+if {$is_partition} {
+  set port_nets {}
+  foreach bterm [[current_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend port_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_nets $port_nets]
+  puts "Port nets: [llength $port_nets] kept"
+}
+
 # Time the ports against the tree
 set ::clock_tree_built 1
 read_closing_constraints
