@@ -27,12 +27,6 @@ set clock_leaf_sinks 48
 set macro_clock_pins {rclk wclk}
 set macro_clock_gate ICGx8DC_ASAP7_75t_SL
 
-# Take the gates' clock a tree level up
-# The input and staging gates put the edge unit's flops 13 ps later than step 1's, and each
-# register file's pin then came the gate's 30 ps after them, 34 ps after the flops' mean.
-# From one level up the pins come 16 ps after it at SS, as step 1's buffers did.
-set macro_clock_lift 1
-
 # Repair margins
 # Hold keeps 10 ps beyond the constraint's own uncertainty at both corners, for the
 # coupling and the extraction that routing brings.

@@ -167,38 +167,6 @@ proc place_macro_clock_gates {pins cell} {
   puts "Macro clocks: $count pins on clock gates of their own ($cell)"
 }
 
-# Take each macro clock gate's clock from the input of the tree buffer that drives it
-# The tree balances a gate's clock input with the flops, so the pin behind it comes the gate's
-# delay after them. One level up, the gate's clock comes about a buffer's delay earlier.
-proc lift_macro_clock_gates {pins} {
-  set count 0
-  foreach inst [[current_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin $pins {
-      set gate [[[$inst findITerm $pin] getNet] getFirstOutput]
-      set clock [[$gate getInst] findITerm CLK]
-      set buffer {}
-      foreach term [[$clock getNet] getITerms] {
-        if {[$term isOutputSignal]} {
-          set buffer [$term getInst]
-        }
-      }
-      if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} {
-        error "[[$gate getInst] getName] takes its clock from no tree buffer"
-      }
-      set parent [[$buffer findITerm A] getNet]
-      [$gate getInst] setDoNotTouch 0
-      $clock disconnect
-      $clock connect $parent
-      [$gate getInst] setDoNotTouch 1
-      incr count
-    }
-  }
-  puts "Macro clocks: $count gates take their clock a tree level up"
-}
-
 # Keep vias off the pins of the macros on a layer
 # Each register-file pin is a 24 nm square on M4, 24 nm from the end of a supply bar
 # inside the macro. A via from M5 onto it overhangs the pin by 22 nm and breaks the end

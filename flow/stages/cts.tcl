@@ -27,9 +27,6 @@ if {[info exists clock_leaf_sinks]} {
   lappend tree_options -sink_clustering_size $clock_leaf_sinks
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
-if {[info exists macro_clock_lift] && $macro_clock_lift} {
-  lift_macro_clock_gates $macro_clock_pins
-}
 
 # Keep each port's own net in a partition, so that repair sizes its buffer but never takes it out
 # Without it, setup repair took the edge unit's sm_valid buffer out and left the pin on a gate.
