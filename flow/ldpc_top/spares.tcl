@@ -269,7 +269,28 @@ proc release_spare_sites {spine_count channel_count beside_count beside_patterns
       lappend sites [list $place {*}[lindex $places [expr {($count * (2 * $index + 1)) / (2 * $beside_count)}]]]
     }
   }
-  return $sites
+
+  # Keep every site inside the reduced outline's core, so that the outline ECO moves none
+  # The east strip's fence starts at the reduced die's east edge, and the reduced core ends
+  # the base's core margin west of it. A site picked from the output pipeline's cells by that
+  # edge is moved west until its cells, legalized around it, stay clear of it.
+  set region [$block findRegion east_strip]
+  if {$region eq "NULL"} {
+    error "no east_strip region for the spare sites"
+  }
+  set core [$block getCoreArea]
+  set strip_west [tcl::mathfunc::min {*}[lmap box [$region getBoundaries] {$box xMin}]]
+  set kept_east [expr {$strip_west - ([$die xMax] - [$core xMax]) - [to_dbu 5]}]
+  set kept {}
+  foreach site $sites {
+    lassign $site place x y
+    if {$x > $kept_east} {
+      puts "Spare site by $place moved west from [format %.3f [to_microns $x]] to [format %.3f [to_microns $kept_east]] um"
+      set x $kept_east
+    }
+    lappend kept [list $place $x $y]
+  }
+  return $kept
 }
 
 # Add the spare cells of one site, with every input on the site's own tie
