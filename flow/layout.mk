@@ -171,6 +171,21 @@ $(1)-views: build/$(1)/views/$(1).lef $(foreach corner,$(CLOSING_CORNERS),build/
 endef
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call closing_level,$(level))))
 
+# Register-file clock figures of another build's finished partitions
+# MEASURE_BUILD names a build folder whose stages predate the figures, such as release 1.3
+# step 1's. Each partition's finished database there is read at SS and FF by this commit's
+# procedure, and its figures go to build/macro_clocks_measured/LEVEL.route.macro_clocks.
+MEASURE_BUILD ?=
+MEASURED_CLOCKS := build/macro_clocks_measured
+measure_command = $(call closing_command,$(1),flow/stages/macro_clocks.tcl,MEASURE_ODB=$(MEASURE_BUILD)/$(1)/route/$(1).odb \
+  MEASURE_OUT=$(MEASURED_CLOCKS)/$(1).route.macro_clocks BUILD_DIR=$(MEASURED_CLOCKS)/work_$(1))
+.PHONY: macro-clocks-measure
+macro-clocks-measure:
+	@test -n "$(MEASURE_BUILD)" || { echo "macro clocks: give MEASURE_BUILD, a build folder"; exit 1; }
+	@mkdir -p $(MEASURED_CLOCKS)
+	$(foreach level,$(LAYOUT_PARTITIONS),$(call measure_command,$(level)) > $(MEASURED_CLOCKS)/$(level).log 2>&1 \
+	  || { tail -20 $(MEASURED_CLOCKS)/$(level).log; exit 1; }; grep -h "^Figure" $(MEASURED_CLOCKS)/$(level).log;)
+
 # Closing stages of the top
 # The top follows the partitions' stages from its placement, timed by the partitions' routed
 # views at each corner, and its GDS takes in the partitions' own. Its clock tree stage then
