@@ -16,7 +16,7 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 # Register files raised to the drop's 3 mW at their lowest instance (make power-additions-update)
 macro_mw.fakeregfile_128x64 = 0.88
-macro_mw.fakeregfile_64x64 = 1.90
+macro_mw.fakeregfile_64x64 = 1.89
 
 # Modes
 [[mode]]

@@ -40,14 +40,14 @@ max = 1.34
 # The window is the bench's steady span, as in the partitions' runs.
 # The drop assumes 3 mW for each register file, so each partition counts its own logic from
 # its own run and 3 mW a register file: over the workload's steady span the engine's logic
-# draws 17.0 mW and the edge unit's 3.6 mW, in the partitions' own sign-off runs.
+# draws 16.6 mW and the edge unit's 3.4 mW, in the partitions' own sign-off runs.
 # The bumps, on the M9 straps that the reduced die keeps, are in signoff/ldpc_top_reduced.bumps.toml.
 [power]
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
-macro_mw.ldpc_engine = 32.0
-macro_mw.ldpc_edge = 12.6
+macro_mw.ldpc_engine = 31.6
+macro_mw.ldpc_edge = 12.4
 
 # Modes
 [[mode]]
