@@ -1104,9 +1104,12 @@ up the 28.3 um east strip, 8.0% of its width, leaves 324.9 x 244.4 um (aspect
 1.33) for the reduced revision. Both hold the same partitions in the same
 places, and the east strip holds no partition or macro.
 
-Release 1.3 changes the frozen RTL of the top's register block, because the
-next base layers need releases 1.1 and 1.2 in the RTL (see its section above).
-The partitions' RTL is unchanged.
+Release 1.3's first step changes the frozen RTL of the top's register block,
+because the next base layers need releases 1.1 and 1.2 in the RTL (see its
+section above). Its second step changes the partitions' RTL, for the reason
+that the section on power recovery gives: clock gates on the register files and
+on four register groups, with every port, register, reset value, scan chain
+count and step count as before.
 
 Pins
 ----
