@@ -112,7 +112,7 @@ def main():
     run, message = run_script(forwarded + ["--build", str(build), "--configurations", str(spoiled)],
                               work / "moved_window/figures.rst", ["--sections", "workload"])
     results.check("window moved in a configuration", run.returncode == 1 and re.search(
-        r"the power window of signoff/ldpc_engine\.toml differs from the baseline's: sets to_ns to 5000", message)
+        r"the power window of signoff/ldpc_engine\.toml differs from the baseline's: (.*; )?sets to_ns to 5000", message)
         is not None, f"exit code {run.returncode}, {message[:200]}")
 
     # Stop on a window moved in an engine copy's report
