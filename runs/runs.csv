@@ -80,3 +80,8 @@ clock_tree_power_1,ldpc_engine,cts,19.3,0.0,10.0,,,6061.6,41415
 clock_tree_power_1,ldpc_engine,route,28.6,0.0,9.9,,0,6172.3,42631
 clock_tree_power_1,ldpc_edge,cts,27.7,0.0,10.0,,,1366.6,10077
 clock_tree_power_1,ldpc_edge,route,35.5,0.0,11.1,,0,1392.0,10307
+power_recovery,ldpc_engine,signoff,28.3,0.0,8.8,,0,6176.6,42894
+power_recovery,ldpc_edge,signoff,26.2,0.0,11.3,,0,1388.4,10260
+power_recovery,ldpc_top,signoff,168.7,0.0,10.6,,0,2986.7,20233
+power_recovery,ldpc_top_reduced,signoff,119.1,0.0,5.1,,0,2987.3,20237
+power_recovery,ldpc_top_reduced_metal,signoff,119.1,0.0,5.1,,0,2987.3,20237
