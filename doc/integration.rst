@@ -17,10 +17,11 @@ Release 1.0 (commit d4d3c2e) is signed off at every level in both revisions.
 Release 1.1 added a read copy of the interval snapshot and spare cells to the
 top of both revisions, by a functional ECO that moved no pin, and release 1.2
 added a mask revision register in metal alone on release 1.1's base layers.
-Release 1.2 (commit fe3a692) is the last signed-off release. Main holds the
-work of release 1.3, whose first step writes releases 1.1 and 1.2 into the RTL
-and lays out the top afresh with new base layers and the same pins (see
-`Revisions`_). The README says how to build each release from its own commit.
+Release 1.3 (commit 7d89a2d) is the last signed-off release. It writes
+releases 1.1 and 1.2 into the RTL, lays out every level afresh with new base
+layers and the same pins (see `Revisions`_), and gates the register files' and
+four register groups' clocks, which lowers the decoder's power at the
+workload from 217.2 to 150.6 mW (an estimate on the register files' view). The README says how to build each release from its own commit.
 See `Known limits and open items`_ for what the checks leave uncovered.
 
 
@@ -142,6 +143,27 @@ each revision, supply shapes included, stands on the layer and at the place
 that it has in release 1.2, so a chip floorplanned for release 1.2 takes the
 new tops as they are. This step is not a release.
 
+Release 1.3
+-----------
+
+Release 1.3's second step, the power recovery, changes the partitions' RTL
+and every layout but no port, register, reset value, scan chain count or step
+count. Each register file's read and write clocks pass through clock gates
+enabled by the port's enable, and the engine's new check states, its load word
+and address and the edge unit's input beat and staging write are gated by
+their loads (*Mauritius-LDPC specification*, section "Release 1.3, step 2:
+power recovery"). The partitions keep their outlines, macro places and pins,
+and the top keeps release 1.2's pins on both revisions. What an integrator
+sees changed:
+
+* The register files' contents are undefined after any scan shift, since
+  scan_en opens every gate while their enables come from shifting flops. A
+  decode after a shift starts from a reset and a fresh load.
+* The partitions' timing views and the tops' SPEF are new, and the edge unit's
+  register-file clock pins come 33 ps later at SS than in step 1. Flat timing
+  across the hierarchy passes on both tops.
+* The decoder draws 150.6 mW at the workload (estimate), its logic 82.5 mW.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -161,21 +183,26 @@ marked dont_touch, and the reduced top keeps every spare at its base place.
    * - Sites
      - Place (um)
    * - spare_0 to spare_9
-     - Along the spine at x 176.5, from y 10.3 to 234.5, 25 um apart
+     - Along the spine at x 176.5 to 176.8, from y 10.2 to 234.5, 25 um apart
    * - spare_10 to spare_19
-     - Along the centre channel at y 122, from x 38.4 to 314.9, 30.7 um apart
+     - Along the centre channel at y 122.0 to 122.5, from x 38.4 to 314.7,
+       30.7 um apart
    * - spare_20 to spare_24
-     - Beside the register block: (3.6, 43.1), (3.7, 59.2), (3.3, 84.0),
-       (1.6, 89.6), (121.3, 117.7)
+     - Beside the register block: (3.0, 43.7), (165.1, 58.8), (3.1, 67.6),
+       (1.6, 88.5), (84.2, 118.1)
    * - spare_25 to spare_29
-     - Beside the output pipe: (322.8, 118.5), (313.0, 119.1), (308.9, 122.0),
-       (315.8, 123.9), (322.9, 126.0)
+     - Beside the output pipe: (318.9, 117.7), (312.6, 120.4), (314.0, 121.8),
+       (318.6, 124.4), (318.8, 126.8)
    * - spare_30, spare_31
-     - Beside the read multiplexer, one on each side: (1.5, 79.4) and
-       (5.6, 71.8)
+     - Beside the read multiplexer, one on each side: (1.6, 79.9) and
+       (5.7, 74.8)
 
 Each place is the mean of the site's cells, in um from the die's south-west
-corner. ``runs/top_1_3_spares.rst``, written by ``make check-spares``, lists
+corner, in release 1.3's layout. The sites beside a block follow that block's
+cells, so they moved when step 2 laid the top out afresh, and a site that
+would stand within 5 um of the reduced core's east edge, or east of it, is
+moved west to that distance, so that the reduced outline keeps every spare
+where the base has it. ``runs/top_1_3_spares.rst``, written by ``make check-spares``, lists
 every site with its cells and every revision cell with its place.
 
 Revision cells
@@ -324,14 +351,18 @@ each partition 1% inside it. The analysis at the top assumes the following.
   32.4 um east and 21.6 um north of the VDD one. ``make ldpc_top-route``
   writes the feed points into ``signoff/ldpc_top.bumps.toml``. If your bumps
   are sparser or lie elsewhere, the top's drop has to be analysed again.
-* Each register file draws 3 mW, as the requirements assume. Their typical
-  Liberty gives about 5.5 mW each at the sustained workload, so the
-  partitions' own drop runs, which use the Liberty, see more current than this.
-* Each engine counts as 33.3 mW and the edge unit as 13.0 mW, their own logic
+* Each register file draws 3 mW, as the requirements assume. With their clocks
+  gated by their enables, their typical Liberty gives 1.1 to 4.2 mW each at
+  the sustained workload. Each partition's configuration therefore adds to
+  each master the smallest figure that brings its lowest instance to 3 mW
+  (``macro_mw``: 0.60 mW to the engine's 128x64 files, 0.88 and 1.89 mW to the
+  edge unit's 128x64 and 64x64 files), so that the partitions' own drop runs
+  charge every register file at least 3 mW.
+* Each engine counts as 31.6 mW and the edge unit as 12.4 mW, their own logic
   plus 3 mW a register file. The logic is taken from each partition's sign-off
-  run over the workload's steady span: 18.3 mW of the engine's 46.0 mW, whose
-  five register files take 27.7 mW, and 4.0 mW of the edge unit's 20.6 mW,
-  whose three take 16.6 mW (release_1_3_2).
+  run over the workload's steady span: 16.6 mW of the engine's 32.3 mW at
+  Liberty, whose five register files take 15.7 mW, and 3.4 mW of the edge
+  unit's 8.8 mW, whose three take 5.4 mW (release 1.3's release run).
 
 Both partition figures are estimates on the register files' typical-only view.
 The top's own cells take their power from the top's sign-off workload. Run
@@ -471,10 +502,10 @@ verified, and the block comes with no test patterns.
 Known limits and open items
 ===========================
 
-Release 1.2 is the last signed-off release. Release 1.3's first step passed
-sign-off on all five of its configurations, with every project check, in one
-clean ``make signoff`` (``runs/release_1_3_1.rst``), and ``signoff/pending``
-is empty. The rest of this list comes from ``runs/``.
+Release 1.3 is the last signed-off release. It passed sign-off on all five
+of its configurations, with every project check and both power targets, in one
+clean ``make signoff`` (``runs/release_1_3.rst``), and ``signoff/pending`` is
+empty. The rest of this list comes from ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -483,22 +514,20 @@ is empty. The rest of this list comes from ``runs/``.
    * - Item
      - State
    * - Top static drop
-     - Sign-off reads 0.79% on VDD and 0.92% on VSS at the base top and
-       0.78% and 0.93% at the reduced one (release 1.2: 0.97% / 0.81% and
+     - Sign-off reads 0.89% on VDD and 0.78% on VSS at the base top and
+       0.89% and 0.79% at the reduced one (release 1.2: 0.97% / 0.81% and
        0.82% / 0.83%), against the top's 2% share, with 3 mW for each register
-       file and the bumps of `Power`_. VSS now peaks in the spine, where the
-       clock tree's upper buffers stand beside the rotators' ranks
-       (``runs/power_baseline.rst``). Its solver joins a partition's supply
+       file and the bumps of `Power`_. Its solver joins a partition's supply
        pins at one node. The project's estimate, which loads each pin alone,
-       reads up to 1.29% on the base top and 1.45% on the reduced one.
+       reads up to 1.23% on the base top and 1.37% on the reduced one.
    * - Flat timing
-     - Setup +36.4 ps at SS and hold +10.3 ps at FF across the hierarchy of
-       both tops, with boundary registers within 18.6 ps of their mean at SS
-       and 19.8 ps at FF.
+     - Setup +28.2 ps at SS across the hierarchy of both tops, and hold at FF
+       +9.4 ps on the base top and +7.3 ps on the reduced one, with boundary
+       registers within 14.6 ps of their mean at SS and 12.0 ps at FF.
    * - Hold margin
-     - Hold at FF is met by +8.2 to +10.3 ps at every level after the 10 ps
-       uncertainty. The margin is thin, and rests on the extraction's single
-       rule set.
+     - Hold at FF is met by +5.1 ps on the reduced top and by +8.8 to +11.3
+       ps at the other levels after the 10 ps uncertainty. The margin is thin,
+       and rests on the extraction's single rule set.
    * - Revision bits
      - Only the real tops are signed off. The copies with every bit on its
        other tie are read with the partitions as stubs and timed on the
@@ -508,8 +537,8 @@ is empty. The rest of this list comes from ``runs/``.
        is used yet.
    * - Reserved M7 bands
      - Each band is laid once, 20.25 um wide, and mirrors its partner about
-       the centre line to the nanometre. Release 1.3 step 1's tops still lay
-       two east bands twice, 1 nm apart.
+       the centre line to the nanometre. Release 1.3 step 1's tops laid two
+       east bands twice, 1 nm apart; release 1.3's lay each once.
    * - Extraction
      - The kit has one set of extraction rules, so the three SPEF files carry
        the same parasitics and only the cells differ between corners.

@@ -636,7 +636,7 @@ Units and levels
    * - ldpc_engine
      - ldpc_engine
      - u_engine_0 to u_engine_3
-     - 34,600 each
+     - 34,400 each
      - Old and new check-state banks in flops, read rotators, lane logic (32
        lanes, 96 edges), write rotators, check update, known-parity
        accumulator and retired least, return logic, load and retire ports,
@@ -644,14 +644,14 @@ Units and levels
    * - ldpc_edge
      - ldpc_edge
      - u_edge
-     - 7,700
+     - 7,300
      - Input register and quantizer, staging, load master, retire receiver,
        syndrome, uncorrected flag, interval counters, decision output, 3
        macros
    * - ldpc_top
      - ldpc_top
      -
-     - 14,000 own
+     - 14,700 own
      - Four forward and four return rotators with two register ranks each,
        window sequencer, load broadcast, retire select, register block and
        its crossing, reset synchronizers, input and output pipelines
@@ -671,30 +671,35 @@ from the requirements.
      - Run
    * - ldpc_engine
      - 25,000
-     - 31,854, now 34,590
+     - 31,854, then 34,590, now 34,389
      - 31,854 is synthesis_1 in ``runs/runs.csv``, described in
        ``runs/synthesis.rst``. 34,590 is synthesis_2, after the retired least
-       of the second review added 512 flops and their comparators.
+       of the second review added 512 flops and their comparators. 34,389 is
+       release 1.3's, whose clock gates took out the hold multiplexers of the
+       gated registers.
    * - ldpc_edge
      - 19,000
-     - 7,452, now 7,736
+     - 7,452, then 7,736, now 7,344
      - 7,452 is synthesis_1 (commit 7eea1bf). An earlier count, 7,869, came
        before the unit's slowest paths were shortened. 7,736 is synthesis_2,
-       with the held last beat and the stream start mark.
+       with the held last beat and the stream start mark. 7,344 is release
+       1.3's, with the input and staging registers gated.
    * - ldpc_top
      - 10,000 own
-     - 14,052, now 14,068 own
+     - 14,052, then 14,068, now 14,700 own
      - synthesis_1 and synthesis_2. The sequencer gained the stream start
-       bits.
+       bits. 14,700 is release 1.3's, with release 1.1's read copy and release
+       1.2's mask revision register in the register block.
 
 The engine lies 27% above its first plan, close to the 30,000 cells that a
 count of its contents gave, because ASAP7 has no two-input mux cell and each
 rotator bit is an AO22. The top lies 40% above, since its eight rotators alone
 are 8 x 160 x 5 = 6,400 AO22 cells and their two register ranks 2,560 flops.
 The edge unit needs less than half of its first plan. The planned sizes were
-therefore corrected to the counts, after the first synthesis and again after
-the second review, and nothing was padded or cut to meet a planned size. The
-levels now plan 160,100 cells in all, against 129,000 at first. Placement, the
+therefore corrected to the counts, after the first synthesis, again after
+the second review and again for release 1.3, and nothing was padded or cut to
+meet a planned size. The levels now plan 159,600 cells in all, against 129,000
+at first. Placement, the
 clock tree and repair add buffers, so the routed engine of release 1.0 has
 43,173 cells. The sign-off cell limits, set at twice the first plan (50,000,
 38,000 and 20,000 cells), are unchanged.

@@ -410,7 +410,8 @@ The results in the last column come from the checks that ``make signoff`` ran
 in release 1.0's release run (``runs/release_1_0.rst``), the floorplan results
 from the placements of that run. Every one of these checks passed again on
 release 1.3's tops in run release_1_3_2, whose figures ``runs/release_1_3_1.rst``
-gives. The
+gives, and on the tops of the release run release_1_3_3
+(``runs/release_1_3.rst``). The
 schedule check and its test need no layout and took under a second, the
 four-state check a few seconds, and each scan, SLVT and floorplan check
 seconds on the routed or placed layouts.
@@ -499,7 +500,7 @@ release 1.3 must meet and the way they are added up. Their targets are in
      - Make target (test)
      - Covers
      - Seen failing on
-     - Result on step 1's build
+     - Result on step 1's build, then on release 1.3's
    * - Register file additions
      - ``power-additions`` (``power-additions-test``)
      - Each partition's ``macro_mw`` for each register file master is the
@@ -508,14 +509,15 @@ release 1.3 must meet and the way they are added up. Their targets are in
        figures into the configurations.
      - Copies of the edge unit's run with gated powers, and a figure too
        small, too large or missing, or unlike the run's
-     - Every register file at 5.5 mW, no addition needed or configured
+     - Every register file at 5.5 mW, no addition needed or configured;
+       then 0.60 mW at the engine and 0.88 and 1.89 mW at the edge unit
    * - Partition charge at the tops
      - ``check-top-macro-mw`` (``check-top-macro-mw-test``)
      - Each top's ``macro_mw`` of a partition equals the partition's logic
        over the steady span plus 3 mW for each register file, to 0.1 mW.
      - A figure 0.1 mW high, a missing one, and a partition window over the
        whole run
-     - 33.3 and 13.0 mW pass on all three tops
+     - 33.3 and 13.0 mW pass on all three tops; then 31.6 and 12.4 mW
    * - Decoder targets
      - ``check-power-targets`` (``check-power-targets-test``)
      - Decoder power at most 173.7 mW and decoder logic at most 85.4 mW on
@@ -523,14 +525,16 @@ release 1.3 must meet and the way they are added up. Their targets are in
        (``make power-engines``) and each partition's ``macro_mw`` subtracted.
      - Copies scaled above each target alone, and an engine copy run on
        another layout
-     - Fails both on every top: 217.2 mW and 89.9 mW on the base top
+     - Fails both on every top: 217.2 mW and 89.9 mW on the base top;
+       then passes both on every top, 150.6 mW and 82.5 mW on the base top
    * - Register file clocks
      - ``check-macro-clocks`` (``check-macro-clocks-test``)
      - Rising edges of each register file's rclk and wclk in the power window
        against its cycles with ren_in or wen_in high, at most two apart, and
        each clock gate's ENA duty. Writes ``build/power_clocks/clocks.rst``.
      - Gated activity with three edges more, no toggles or no line on one pin
-     - Fails all 16 pins, which rise in every cycle
+     - Fails all 16 pins, which rise in every cycle; then passes all 16,
+       each within half an access of its port
 
 Every decoder sum subtracts from a partition's power and macro power the
 instances of each master times its ``macro_mw``, because sign-off adds the

@@ -80,7 +80,10 @@ it, so the pins spread evenly over that stretch. The cells past the new core
 edge move onto the rows that reach it: a strip cell keeps its distance from the
 east edge and its place in the strip's height, scaled onto those rows, and the
 legalizer moves them alone while every other cell is locked. The wires of every
-net that these changes touch are taken up.
+net that these changes touch are taken up. No spare or revision cell is among
+them, since the base top's placement keeps every spare site at least 5 um
+inside the reduced core. The stage makes each cell that it moves placed
+before moving it, so that it would also move a fixed cell.
 
 The routing stage reroutes those nets incrementally. Its repair adds buffers
 and sizes cells only: no pins are swapped, no gates copied, no buffer removed

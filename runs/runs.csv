@@ -85,3 +85,8 @@ power_recovery,ldpc_edge,signoff,26.2,0.0,11.3,,0,1388.4,10260
 power_recovery,ldpc_top,signoff,168.7,0.0,10.6,,0,2986.7,20233
 power_recovery,ldpc_top_reduced,signoff,119.1,0.0,5.1,,0,2987.3,20237
 power_recovery,ldpc_top_reduced_metal,signoff,119.1,0.0,5.1,,0,2987.3,20237
+release_1_3_3,ldpc_engine,signoff,28.3,0.0,8.8,,0,6176.6,42894
+release_1_3_3,ldpc_edge,signoff,26.2,0.0,11.3,,0,1388.4,10260
+release_1_3_3,ldpc_top,signoff,168.7,0.0,10.6,,0,2986.7,20233
+release_1_3_3,ldpc_top_reduced,signoff,119.1,0.0,5.1,,0,2987.3,20237
+release_1_3_3,ldpc_top_reduced_metal,signoff,119.1,0.0,5.1,,0,2987.3,20237
