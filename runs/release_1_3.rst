@@ -155,3 +155,16 @@ The clone had no locked limits beside it, so ``lock`` was not compared in this
 run; it passed in the working build's runs. The power recovery's comparison
 with the baseline (``make power-recovery``) is a record, not part of ``make
 signoff``, and was run on the working build, whose figures equal this run's.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` ran from a clean clone of commit 608cb79, which records this
+run, with an empty home folder, its two lanes on eight cores::
+
+  ci: signoff_mutants passed in 627 s
+  ci: 13 min 42 s in all
+  15 passed, 0 failed
+
+A run of commit f0cdce2, whose design, flow and checks equal 7d89a2d's, had
+passed 15 of 15 in 13 minutes 49 seconds.
