@@ -100,7 +100,7 @@ Revisions
 Both revisions ship. The reduced one is made from the routed base by the
 scripted outline ECO in ``eco/``, which keeps the partitions, their places, the
 west, south and north pins, and the reserved bands, and a metal stage then sets
-its outline bit of MASK_REVISION. The figures below are release 1.3's.
+its outline bit of MASK_REVISION. The figures below are release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +121,12 @@ its outline bit of MASK_REVISION. The figures below are release 1.3's.
      - 40 of VDD, 45 of VSS
      - 40 of each; the VSS column at 348.7 um lies past the new edge
    * - Top cells
-     - 19,401 placed, 239 of them spare and revision cells
-     - 263 moved, 25 added, 3 resized and none removed against the base:
+     - 19,838 placed, 239 of them spare and revision cells
+     - 346 moved, 2 added, 86 resized and none removed against the base:
        the output pipeline's east rank, its select and repair gates, and the
-       buffers that repair timing added. The partitions and the spare and
-       revision cells did not move. The metal stage then changes two nets
-       and no cell.
+       buffers that repair timing added, all on paths through a moved cell.
+       The partitions and the spare and revision cells did not move. The
+       metal stage then changes two nets and no cell.
    * - Power grid
      - As in `Power`_
      - Cut at the new core and die edges; taps of the strip removed
@@ -187,23 +187,23 @@ marked dont_touch, and the reduced top keeps every spare at its base place.
    * - Sites
      - Place (um)
    * - spare_0 to spare_9
-     - Along the spine at x 176.5 to 176.8, from y 10.2 to 234.5, 25 um apart
+     - Along the spine at x 176.7 to 176.8, from y 10.1 to 234.4, 25 um apart
    * - spare_10 to spare_19
-     - Along the centre channel at y 122.0 to 122.5, from x 38.4 to 314.7,
+     - Along the centre channel at y 122.1 to 122.2, from x 38.4 to 315.0,
        30.7 um apart
    * - spare_20 to spare_24
-     - Beside the register block: (3.0, 43.7), (165.1, 58.8), (3.1, 67.6),
-       (1.6, 88.5), (84.2, 118.1)
+     - Beside the register block: (4.3, 39.3), (3.2, 59.9), (2.1, 70.6),
+       (2.6, 93.4), (100.9, 118.1)
    * - spare_25 to spare_29
-     - Beside the output pipe: (318.9, 117.7), (312.6, 120.4), (314.0, 121.8),
-       (318.6, 124.4), (318.8, 126.8)
+     - Beside the output pipe: (318.8, 117.8), (313.1, 119.5), (307.3, 121.7),
+       (318.5, 123.6), (318.8, 126.5)
    * - spare_30, spare_31
-     - Beside the read multiplexer, one on each side: (1.6, 79.9) and
-       (5.7, 74.8)
+     - Beside the read multiplexer, one on each side: (1.6, 85.4) and
+       (5.8, 83.2)
 
 Each place is the mean of the site's cells, in um from the die's south-west
-corner, in release 1.3's layout. The sites beside a block follow that block's
-cells, so they moved when step 2 laid the top out afresh, and a site that
+corner, in release 1.4's layout. The sites beside a block follow that block's
+cells, so they move when the top is laid out afresh, and a site that
 would stand within 5 um of the reduced core's east edge, or east of it, is
 moved west to that distance, so that the reduced outline keeps every spare
 where the base has it. ``runs/top_1_4_spares.rst``, written by ``make check-spares``, lists
@@ -359,14 +359,14 @@ each partition 1% inside it. The analysis at the top assumes the following.
   gated by their enables, their typical Liberty gives 1.1 to 4.2 mW each at
   the sustained workload. Each partition's configuration therefore adds to
   each master the smallest figure that brings its lowest instance to 3 mW
-  (``macro_mw``: 0.60 mW to the engine's 128x64 files, 0.88 and 1.89 mW to the
+  (``macro_mw``: 0.37 mW to the engine's 128x64 files, 0.68 and 1.80 mW to the
   edge unit's 128x64 and 64x64 files), so that the partitions' own drop runs
   charge every register file at least 3 mW.
-* Each engine counts as 31.6 mW and the edge unit as 12.4 mW, their own logic
+* Each engine counts as 33.3 mW and the edge unit as 12.8 mW, their own logic
   plus 3 mW a register file. The logic is taken from each partition's sign-off
-  run over the workload's steady span: 16.6 mW of the engine's 32.3 mW at
-  Liberty, whose five register files take 15.7 mW, and 3.4 mW of the edge
-  unit's 8.8 mW, whose three take 5.4 mW (release 1.3's release run).
+  run over the 1.1 GHz workload's steady span: 18.3 mW of the engine's 35.5 mW
+  at Liberty, whose five register files take 17.2 mW, and 3.8 mW of the edge
+  unit's 9.6 mW, whose three take 5.9 mW (release 1.4's release run).
 
 Both partition figures are estimates on the register files' typical-only view.
 The top's own cells take their power from the top's sign-off workload. Run
@@ -384,7 +384,7 @@ Clocks and resets
    * - Pin
      - What the block expects
    * - clk
-     - 1.0 GHz. The core clock, for everything but the register port. It
+     - 1.1 GHz (0.909 ns). The core clock, for everything but the register port. It
        enters at the die's centre line, the same distance from all four
        engines, and the top's tree balances the partitions' clock pins by their
        views' insertion delay.
@@ -506,9 +506,9 @@ verified, and the block comes with no test patterns.
 Known limits and open items
 ===========================
 
-Release 1.3 is the last signed-off release. It passed sign-off on all five
+Release 1.4 is the last signed-off release. It passed sign-off on all five
 of its configurations, with every project check and both power targets, in one
-clean ``make signoff`` (``runs/release_1_3.rst``), and ``signoff/pending`` is
+clean ``make signoff`` (``runs/release_1_4.rst``), and ``signoff/pending`` is
 empty. The rest of this list comes from ``runs/``.
 
 .. list-table::
@@ -518,20 +518,23 @@ empty. The rest of this list comes from ``runs/``.
    * - Item
      - State
    * - Top static drop
-     - Sign-off reads 0.89% on VDD and 0.78% on VSS at the base top and
-       0.89% and 0.79% at the reduced one (release 1.2: 0.97% / 0.81% and
-       0.82% / 0.83%), against the top's 2% share, with 3 mW for each register
-       file and the bumps of `Power`_. Its solver joins a partition's supply
-       pins at one node. The project's estimate, which loads each pin alone,
-       reads up to 1.23% on the base top and 1.37% on the reduced one.
+     - Sign-off reads 1.02% on VDD and 0.83% on VSS at the base top and at
+       the reduced one, against the top's 2% share, with 3 mW for each
+       register file and the bumps of `Power`_. Its solver joins a
+       partition's supply pins at one node. The project's estimate, which
+       loads each pin alone, reads up to 1.29% on the base top and 1.45% on
+       the reduced one.
+   * - Engine static drop
+     - Sign-off reads 0.90% on VDD and 0.98% on VSS inside the engine, against
+       its 1% share. The VSS margin is thin.
    * - Flat timing
-     - Setup +28.2 ps at SS across the hierarchy of both tops, and hold at FF
-       +9.4 ps on the base top and +7.3 ps on the reduced one, with boundary
-       registers within 14.6 ps of their mean at SS and 12.0 ps at FF.
+     - Setup +39.9 ps at SS across the hierarchy of both tops, and hold at FF
+       +10.0 ps on both, with boundary registers within 15.8 ps of their mean
+       at SS and 10.0 ps at FF.
    * - Hold margin
-     - Hold at FF is met by +5.1 ps on the reduced top and by +8.8 to +11.3
-       ps at the other levels after the 10 ps uncertainty. The margin is thin,
-       and rests on the extraction's single rule set.
+     - Hold at FF is met by +10.7 ps on both tops and by +8.3 to +9.4 ps at
+       the partitions after the 10 ps uncertainty. The margin is thin, and
+       rests on the extraction's single rule set.
    * - Revision bits
      - Only the real tops are signed off. The copies with every bit on its
        other tie are read with the partitions as stubs and timed on the

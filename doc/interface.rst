@@ -132,7 +132,8 @@ driven by BUFx4_ASAP7_75t_R and outputs are loaded with 4 fF.
      - 1
      -
      - south
-     - 10 ns period, asynchronous to clk
+     - 10 ns period, asynchronous to clk. It may stop between transfers
+       while neither reset is held.
    * - rst_n
      - in
      - 1
@@ -280,8 +281,9 @@ Backpressure
 
 Once dec_valid is high, the beat and dec_valid stay as they are until the beat
 transfers. A core reset is the only exception. You may hold dec_ready low for
-any time. The decoder keeps two retired positions. When both are waiting, no
-step starts, the staging slots fill and sm_ready falls. No data is lost at
+any time. The decoder keeps two retired positions, and up to four more beats
+in its output pipeline. When both positions are waiting, no step starts, the
+staging slots fill and sm_ready falls. No data is lost at
 either end.
 
 
@@ -535,10 +537,10 @@ Reading a coherent set
 ----------------------
 
 A transfer takes about 100 ns, and at the sustained rate a position is counted
-every 96 ns, so an interval can end between any two reads. SNAP_INTERVAL to
+every 87.3 ns (96 cycles), so an interval can end between any two reads. SNAP_INTERVAL to
 SNAP_FRAMING_ERRORS (0x10 to 0x16) always show the snapshot as it stands at
 each read. Seven separate reads of them can therefore come from two intervals:
-about 0.6% of sets at the reset INTERVAL of 1,024, and nearly every set at an
+about 0.7% of sets at the reset INTERVAL of 1,024, and nearly every set at an
 INTERVAL of 1.
 
 To take a coherent set, you read:
@@ -570,8 +572,8 @@ coherent at any INTERVAL, whatever other requesters do. The converse does not
 hold: a second requester's copy of the same interval leaves the check equal, and
 the set is still coherent. When an interval number wraps past 65,535 back to a
 value that a requester last read 65,536 intervals earlier, the check can pass on a
-set taken across those intervals. At the shortest interval that takes over 6 ms,
-far longer than a set.
+set taken across those intervals. At the shortest interval that takes about
+5.7 ms, far longer than a set.
 
 A register-port reset alone keeps the read copy. A write to 0x20 to 0x27 is
 acknowledged with reg_rdata at 0, like every other write, and changes nothing:
@@ -645,8 +647,8 @@ it acts at the ports a few cycles after the pin changes.
      - During rst_n
      - During reg_rst_n alone
    * - sm_ready
-     - Low from at most 4 clk cycles after rst_n falls. Rises a few cycles
-       after rst_n rises.
+     - Low from at most 4 clk cycles after rst_n falls. Rises at most 4 clk
+       cycles after rst_n rises.
      - Unaffected
    * - dec_valid
      - Low from at most 4 clk cycles after rst_n falls, even with a beat not
@@ -744,15 +746,19 @@ Where requests meet
        had already done so, with the same address and data. reg_ack then rises
        with the data read after the reset, and a write is in force. A write
        acknowledged the first way is undone by the reset, unless reg_req is
-       still high when the core reset ends, in which case the core side
-       performs it once more. Read back a register that you wrote across a
+       still high 5 clk cycles after rst_n rises, in which case the core side
+       performs it once more. If reg_req fell less than one reg_clk cycle
+       before that, either can happen. Read back a register that you wrote across a
        core reset.
    * - You raise reg_req in the first cycle after rst_n rises
      - The transfer completes normally, a few cycles later than outside a
        reset, and sees the reset values.
-   * - You raise reg_req during reg_rst_n
+   * - You raise reg_req from 4 reg_clk cycles after reg_rst_n falls until
+       it rises
      - The request is not taken and nothing is accessed. If reg_req is still
-       high when the port's reset ends, it is served as a new transfer.
+       high when the port's reset ends, it is served as a new transfer. A
+       request raised earlier is a transfer that the reset cuts (see the next
+       row).
    * - reg_rst_n falls during a transfer
      - reg_ack and reg_rdata go low. The core side may already have performed
        the access, so a write may be in force. If reg_req is still high when the

@@ -16,7 +16,8 @@ takes its decisions. The DSP's receiver control loops read the corrected-error
 counts over the register port. The counts by direction and the count of
 corrected adjacent pairs follow *Real time analysis of error statistics and FEC
 schemes for DPSK transmission at 43 Gb/s*, section 5, where pairs of errors
-steer a receiver control.
+steer a receiver control. The pair count is of overlapping pairs, n - 1 for a
+run of n corrected bits, not the paper's count of runs by length.
 
 The decoder has three sign-off levels. The window engine is placed four times
 as a ring, the edge unit takes soft metrics in and sends decisions out, and the
@@ -774,7 +775,9 @@ acknowledge with the address and data held stable.
      - Resets only the register port. reg_ack and reg_rdata are low, and no
        request is taken. Configuration, counters and decoding are untouched.
    * - Both
-     - As rst_n, with the register port reset as well.
+     - As rst_n, with the register port reset as well. A request is served
+       once both resets have ended, within the bound of the one that ends
+       last.
 
 The outcome of a register transfer that meets either reset is given in
 *Mauritius-LDPC interface*, section Where requests meet.
