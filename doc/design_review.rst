@@ -19,7 +19,8 @@ fixes. R30 to R35 are the findings of the review of its second step, the power
 recovery, whose fixes the specification's section on that step carries. R36 to
 R39 are the findings of the review of release 1.4, the 1.1 GHz speed grade,
 whose fixes the specification's section on release 1.4 and
-``eco/README.rst`` carry.
+``eco/README.rst`` carry. R40 was found in release 1.4 after its sign-off, and
+the sign-off configurations carry its fix.
 
 The last column names what covers each finding, which is testbench runs, the
 model and generator tests, the project's own checks (four-state, schedule model
@@ -514,6 +515,15 @@ and after its fix.
      - ``eco/changes.py`` fails on any added or resized cell off a moved path
        (``make check-reduced-changes-test``), and sign-off's hold at FF on the
        reduced top.
+   * - R40
+     - Sign-off allowances named the five counter buses whole, so a live bit
+       stuck constant or a live crossing would pass unjudged, while only bits
+       31:27 and 31:17 are tied low.
+     - Medium
+     - The edge unit's constant_output allowance and the tops' static
+       crossing name the 45 tied bits alone.
+     - Sign-off's structure and crossings checks of the edge unit and the
+       three tops with the narrowed entries.
 
 Noted for the specification
 ===========================

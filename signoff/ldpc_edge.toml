@@ -75,8 +75,16 @@ model = ["models/fakeregfile_64x64.v"]
 # Counter bits that an interval never reaches
 [[allow]]
 what = "constant_output"
-names = ["stat_zero_to_one", "stat_one_to_zero", "stat_adjacent_pairs", "stat_uncorrected", "stat_positions"]
-reason = "an interval holds at most 65,536 positions, so each counter is only as wide as that count needs and its upper bits are tied low"
+names = ["stat_zero_to_one[27]", "stat_zero_to_one[28]", "stat_zero_to_one[29]", "stat_zero_to_one[30]", "stat_zero_to_one[31]",
+         "stat_one_to_zero[27]", "stat_one_to_zero[28]", "stat_one_to_zero[29]", "stat_one_to_zero[30]", "stat_one_to_zero[31]",
+         "stat_adjacent_pairs[27]", "stat_adjacent_pairs[28]", "stat_adjacent_pairs[29]", "stat_adjacent_pairs[30]", "stat_adjacent_pairs[31]",
+         "stat_uncorrected[17]", "stat_uncorrected[18]", "stat_uncorrected[19]", "stat_uncorrected[20]", "stat_uncorrected[21]",
+         "stat_uncorrected[22]", "stat_uncorrected[23]", "stat_uncorrected[24]", "stat_uncorrected[25]", "stat_uncorrected[26]",
+         "stat_uncorrected[27]", "stat_uncorrected[28]", "stat_uncorrected[29]", "stat_uncorrected[30]", "stat_uncorrected[31]",
+         "stat_positions[17]", "stat_positions[18]", "stat_positions[19]", "stat_positions[20]", "stat_positions[21]",
+         "stat_positions[22]", "stat_positions[23]", "stat_positions[24]", "stat_positions[25]", "stat_positions[26]",
+         "stat_positions[27]", "stat_positions[28]", "stat_positions[29]", "stat_positions[30]", "stat_positions[31]"]
+reason = "an interval holds at most 65,536 positions, so the bit counters keep 27 bits and the position counters 17, and the bits above are tied low"
 
 # Scan
 [[inserted]]

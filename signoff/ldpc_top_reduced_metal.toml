@@ -154,8 +154,16 @@ reason = "held stable by the handshake and sampled only after the synchronized r
 # Counter bits that an interval never reaches
 [[crossing]]
 scheme = "static"
-from = ["u_edge.stat_zero_to_one", "u_edge.stat_one_to_zero", "u_edge.stat_adjacent_pairs", "u_edge.stat_uncorrected", "u_edge.stat_positions"]
-reason = "the edge unit ties the counters' upper bits low, since an interval of at most 65,536 positions never reaches them"
+from = ["u_edge.stat_zero_to_one[27]", "u_edge.stat_zero_to_one[28]", "u_edge.stat_zero_to_one[29]", "u_edge.stat_zero_to_one[30]", "u_edge.stat_zero_to_one[31]",
+        "u_edge.stat_one_to_zero[27]", "u_edge.stat_one_to_zero[28]", "u_edge.stat_one_to_zero[29]", "u_edge.stat_one_to_zero[30]", "u_edge.stat_one_to_zero[31]",
+        "u_edge.stat_adjacent_pairs[27]", "u_edge.stat_adjacent_pairs[28]", "u_edge.stat_adjacent_pairs[29]", "u_edge.stat_adjacent_pairs[30]", "u_edge.stat_adjacent_pairs[31]",
+        "u_edge.stat_uncorrected[17]", "u_edge.stat_uncorrected[18]", "u_edge.stat_uncorrected[19]", "u_edge.stat_uncorrected[20]", "u_edge.stat_uncorrected[21]",
+        "u_edge.stat_uncorrected[22]", "u_edge.stat_uncorrected[23]", "u_edge.stat_uncorrected[24]", "u_edge.stat_uncorrected[25]", "u_edge.stat_uncorrected[26]",
+        "u_edge.stat_uncorrected[27]", "u_edge.stat_uncorrected[28]", "u_edge.stat_uncorrected[29]", "u_edge.stat_uncorrected[30]", "u_edge.stat_uncorrected[31]",
+        "u_edge.stat_positions[17]", "u_edge.stat_positions[18]", "u_edge.stat_positions[19]", "u_edge.stat_positions[20]", "u_edge.stat_positions[21]",
+        "u_edge.stat_positions[22]", "u_edge.stat_positions[23]", "u_edge.stat_positions[24]", "u_edge.stat_positions[25]", "u_edge.stat_positions[26]",
+        "u_edge.stat_positions[27]", "u_edge.stat_positions[28]", "u_edge.stat_positions[29]", "u_edge.stat_positions[30]", "u_edge.stat_positions[31]"]
+reason = "the edge unit ties these counter bits low, since an interval of at most 65,536 positions never reaches them"
 
 # Register data bits that no register field holds
 [[allow]]
