@@ -136,13 +136,13 @@ signoff: $(foreach level,$(LEVELS),$(GDS_$(level))) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every project check passed"
 
-# Hand-off views of release 1.4
-# Both revisions' views go into build/handoff/1.4 under the revision's name, and describe the same
+# Hand-off views of release 1.5
+# Both revisions' views go into build/handoff/1.5 under the revision's name, and describe the same
 # cell, ldpc_top. Each revision's views come from its route folder as it stands, which make names
 # by its full path, so that asking for the views never reruns a layout. The reduced outline's
 # views come from its metal stage, and HANDOFF_ROUTE_ldpc_top_reduced can point them at another
 # route folder, such as the outline ECO's own.
-RELEASE := 1.4
+RELEASE := 1.5
 RELEASE_HANDOFF_DIR := $(HANDOFF_DIR)/$(RELEASE)
 RELEASE_VIEWS := ldpc_top ldpc_top_reduced
 HANDOFF_ROUTE_ldpc_top := build/ldpc_top/route

@@ -35,7 +35,7 @@
     "instance": "dut.u_edge",
     "inc": [],
     "defines": [
-      "LDPC_MASK_REVISION=32'h0000_0040"
+      "LDPC_MASK_REVISION=32'h0000_0050"
     ],
     "data": [
       "tests/cases"

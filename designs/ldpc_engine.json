@@ -36,7 +36,7 @@
     "instance": "dut.u_engine_0",
     "inc": [],
     "defines": [
-      "LDPC_MASK_REVISION=32'h0000_0040"
+      "LDPC_MASK_REVISION=32'h0000_0050"
     ],
     "data": [
       "tests/cases"

@@ -46,7 +46,7 @@
     ],
     "inc": [],
     "defines": [
-      "LDPC_MASK_REVISION=32'h0000_0040"
+      "LDPC_MASK_REVISION=32'h0000_0050"
     ],
     "data": [
       "tests/cases"

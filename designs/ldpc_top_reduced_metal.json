@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "defines": [
-      "LDPC_MASK_REVISION=32'h0000_0140"
+      "LDPC_MASK_REVISION=32'h0000_0150"
     ],
     "data": [
       "tests/cases"

@@ -19,8 +19,9 @@ fixes. R30 to R35 are the findings of the review of its second step, the power
 recovery, whose fixes the specification's section on that step carries. R36 to
 R39 are the findings of the review of release 1.4, the 1.1 GHz speed grade,
 whose fixes the specification's section on release 1.4 and
-``eco/README.rst`` carry. R40 was found in release 1.4 after its sign-off, and
-the sign-off configurations carry its fix.
+``eco/README.rst`` carry. R40 and R41 were found in release 1.4 after its
+sign-off. The sign-off configurations carry R40's fix, and the specification's
+section on release 1.5 carries R41's.
 
 The last column names what covers each finding, which is testbench runs, the
 model and generator tests, the project's own checks (four-state, schedule model
@@ -524,6 +525,21 @@ and after its fix.
        crossing name the 45 tied bits alone.
      - Sign-off's structure and crossings checks of the edge unit and the
        three tops with the narrowed entries.
+   * - R41
+     - A core reset that begins just after the core side performed a read
+       cleared the acknowledge and the request synchronizer, and the core side
+       served the held request again and reloaded read_data within a few
+       picoseconds of the reg_clk edge that loads reg_rdata. Sign-off's
+       crossing check does not judge data stability.
+     - High
+     - A core reset leaves the clk side of the handshake as it is and holds
+       off new accesses. An acknowledged access still held after the reset is
+       performed once more for its effect, without loading read_data.
+     - ``make check-register-reset``: 4 to 30 clk cycles of core reset swept
+       across reads and writes, failing on a read_data change within one clk
+       period of the loading edge. ``make check-register-reset-test`` sees it
+       fail on release 1.4's handshake, on a repeat that reloads read_data
+       and on a block without the repeat (``runs/register_reset.rst``).
 
 Noted for the specification
 ===========================

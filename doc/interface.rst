@@ -400,9 +400,8 @@ reset.
      - RO
      - See content
      - [3:0] metal revision, [7:4] base-layer revision, [8] outline (0 base,
-       1 reduced), other bits 0. Release 1.4 reads 0x0000_0040 on the base
-       outline and 0x0000_0140 on the reduced one, and release 1.3 read
-       0x0000_0030 and 0x0000_0130 (see `Mask revision`_).
+       1 reduced), other bits 0. Release 1.5 reads 0x0000_0050 on the base
+       outline and 0x0000_0150 on the reduced one (see `Mask revision`_).
    * - 0x10
      - SNAP_INTERVAL
      - RO
@@ -622,6 +621,10 @@ tells the reduced outline, which is a mask set of its own.
      - 0x0000_0040
      - 0x0000_0140
      - 4
+   * - 1.5
+     - 0x0000_0050
+     - 0x0000_0150
+     - 5
 
 The value is a constant of the masks. No reset changes it, so it reads the
 same in the first access after either reset as at any other time. A write to
@@ -637,7 +640,9 @@ Resets at the ports
 
 Hold rst_n low for at least 4 clk cycles and reg_rst_n for at least 4 reg_clk
 cycles, with both clocks running. Each reset passes a two-flop synchronizer, so
-it acts at the ports a few cycles after the pin changes.
+it acts at the ports a few cycles after the pin changes. At power-up, hold both
+resets and release rst_n no earlier than reg_rst_n, because the register
+handshake takes its initial state from the register-port reset alone.
 
 .. list-table::
    :header-rows: 1
@@ -655,8 +660,8 @@ it acts at the ports a few cycles after the pin changes.
        yet taken
      - Unaffected
    * - reg_ack
-     - Does not rise for a request that the core has not served (see below).
-       A high reg_ack falls as usual once reg_req is low.
+     - Rises only for an access that the core performed before the reset (see
+       below). A high reg_ack falls as usual once reg_req is low.
      - Low from at most 4 reg_clk cycles after reg_rst_n falls
    * - reg_rdata
      - Unaffected
@@ -738,18 +743,18 @@ Where requests meet
        returns a value from after the reset. reg_ack rises at most 5 reg_clk
        cycles after rst_n rises.
    * - A core reset begins after you raised reg_req
-     - The transfer ends in one of two ways, and which one is not specified.
-       If the core side performed the access and its acknowledge crosses
-       before the reset acts, reg_ack rises, up to 4 reg_clk cycles after rst_n
-       falls, with the data read before the reset. Otherwise reg_ack stays low,
-       and the core side performs the access after the reset ends, again if it
-       had already done so, with the same address and data. reg_ack then rises
-       with the data read after the reset, and a write is in force. A write
-       acknowledged the first way is undone by the reset, unless reg_req is
-       still high 5 clk cycles after rst_n rises, in which case the core side
-       performs it once more. If reg_req fell less than one reg_clk cycle
-       before that, either can happen. Read back a register that you wrote across a
-       core reset.
+     - The core side performs the access before or after the reset, and which
+       one is not specified. If it performed the access before the reset
+       acted, reg_ack rises as outside a reset, with the data read before the
+       reset. Otherwise reg_ack stays low until the reset has ended, the core
+       side then performs the access, and reg_ack rises at most 5 reg_clk
+       cycles after rst_n rises, with the data read after the reset. Either
+       way reg_rdata holds one whole value. A write performed before the reset
+       is undone by it, unless reg_req is still high when rst_n rises, in which
+       case the core side performs it once more, and a read of HOLD_INTERVAL
+       then takes its copy once more. If reg_req fell less than one reg_clk
+       cycle before rst_n rose, either can happen. Read back a register that
+       you wrote across a core reset.
    * - You raise reg_req in the first cycle after rst_n rises
      - The transfer completes normally, a few cycles later than outside a
        reset, and sees the reset values.

@@ -767,10 +767,10 @@ acknowledge with the address and data held stable.
      - Drops every position in flight, staged or in the window, and every
        decision not yet sent. Returns configuration and counters to their reset
        values. Holds sm_ready and dec_valid low, so the decision stream ends at
-       a beat boundary. The register port gives no acknowledge until the core
-       reset has ended, then serves the pending request. After it, the edge
-       unit discards input beats until one arrives with sm_first, and the first
-       position retired is flagged uncorrected.
+       a beat boundary. The core side serves no request until the reset has
+       ended, and keeps the acknowledge of an access performed before it.
+       After it, the edge unit discards input beats until one arrives with
+       sm_first, and the first position retired is flagged uncorrected.
    * - reg_rst_n alone
      - Resets only the register port. reg_ack and reg_rdata are low, and no
        request is taken. Configuration, counters and decoding are untouched.
@@ -1147,7 +1147,7 @@ Power is judged by release 1.3's method at the 1.1 GHz workload: the decoder
 at most 173.7 mW, release 1.3's envelope, and its logic (every cell but the
 register files) at most 93.9 mW, release 1.3's 85.4 mW scaled by the clock.
 The register files' share rests on their typical-only view and is an estimate.
-The base layers are revision 4, so MASK_REVISION reads 0x040 on the base
+The base layers were revision 4, so MASK_REVISION read 0x040 on the base
 outline and 0x140 on the reduced one.
 
 The locked workload case cannot run at 0.909 ns, since its interval of 12
@@ -1161,6 +1161,24 @@ edge unit, so no stage was added and the port cycle table stands. Synthesis
 maps the same RTL for the shorter clock, which closes the groups that release
 1.3's netlists miss at 0.909 ns (``runs/speed_grade.rst``). The top's RTL
 changes only in the base-layer revision of MASK_REVISION.
+
+Release 1.5: register crossing through a core reset
+---------------------------------------------------
+
+Release 1.5 is release 1.4 with the register handshake taken out of the core
+reset, laid out afresh on new base layers (revision 5), so MASK_REVISION reads
+0x050 on the base outline and 0x150 on the reduced one. Partitions, pins,
+outlines, clocks and budgets are release 1.4's.
+
+The request synchronizer and the acknowledge on clk belong to the register
+port. A core reset leaves them as they are and only holds off new accesses.
+read_data is therefore loaded once a transfer, at an access that follows a
+fallen acknowledge, and never changes while the register port may be loading
+it into reg_rdata. An access that was acknowledged before a core reset and
+whose request is still held after it is performed once more for its effect,
+so that a write lands on the reset values, and read_data keeps the value
+already acknowledged. The register-port reset lowers the request, and the clk
+side follows it within three cycles.
 
 RTL freeze
 ----------

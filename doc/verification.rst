@@ -85,10 +85,10 @@ value with a bit set above the outline bit fails too.
      - Bench define
    * - ``ldpc_top.json``, ``ldpc_engine.json``, ``ldpc_edge.json``
      - none
-     - ``LDPC_MASK_REVISION=32'h0000_0040``
+     - ``LDPC_MASK_REVISION=32'h0000_0050``
    * - ``ldpc_top_reduced_metal.json``
      - ``LDPC_OUTLINE_REDUCED``
-     - ``LDPC_MASK_REVISION=32'h0000_0140``
+     - ``LDPC_MASK_REVISION=32'h0000_0150``
 
 Sign-off runs the twelve runs below, which is as many as it takes, and gives
 them 40 seconds together. The partitions' design files run the same twelve on
@@ -335,6 +335,23 @@ placed level and brings its placement up to date first.
      - A copy of the sequencer without its valid bits' reset, which leaves
        seq_step_ready, fwd_out_parity and retire_valid unknown
      - 24 items pass
+   * - Register transfers across core resets
+     - ``check-register-reset`` (``check-register-reset-test``)
+     - The whole RTL with clk at 0.909 ns and reg_clk at 10 ns drifting 1 ps a
+       cycle against it. 2,214 reads of CONTROL and INTERVAL and 1,026 writes
+       meet core resets of 4 to 30 clk cycles at every offset across the
+       transfer, the requester holding reg_req 0 to 3 cycles past reg_ack. It
+       fails when read_data changes within 0.909 ns of the reg_clk edge that
+       loads reg_rdata, when reg_rdata is not the whole value from before or
+       after the reset that the access's time calls for, when an access is
+       performed twice, when a write's outcome contradicts the interface's
+       rule on reg_req at the rise of rst_n, or when reg_ack comes more than 5
+       reg_clk cycles after rst_n rises.
+     - Release 1.4's handshake (39 transfers within 0.031 ns of the loading
+       edge), a repeat that reloads read_data (65, within 0.009 ns) and a
+       block without the repeat (70 of 114 writes in a short sweep)
+     - 12 items pass; 1,818 reads before and 396 after the reset, the
+       closest read_data change 20.0 ns from a loading edge
    * - Scan shift
      - ``check-scan``, ``check-scan-LEVEL`` (``check-scan-test``)
      - Traces every chain of a level's netlist, through the partitions at the
@@ -663,7 +680,7 @@ eight cores, simulation on six and synthesis and layout on two.
      - The bench of ``signoff/ldpc_top_reduced_metal.toml``, with the reduced
        outline's defines
    * - checks_quick
-     - The four-state and schedule checks and their tests
+     - The four-state, schedule and register reset checks and their tests
    * - synth
      - ``make synth synth-ldpc_top_reduced_metal``, every level and the
        reduced outline's reference
@@ -698,6 +715,13 @@ What is not covered
 * Only the scan shift is simulated. No capture or test pattern is checked, and
   equivalence holds scan_en at 0.
 * The four-state check runs on the RTL only, not on netlists.
+* The register reset check runs on the RTL only and without delays, so it
+  watches read_data for changes near the loading edge rather than modelling
+  metastability. It reads CONTROL and INTERVAL, not the snapshot or the read
+  copy, which read 0 on both sides of a reset without traffic, and a reload
+  with an equal value would not show. It runs one seed, and a write that the
+  reset undoes within the last reg_clk cycle before rst_n rises came up only 3
+  times in 121 such writes.
 * The flipped revision bit check reads 0x04 with the partitions as stubs, and
   times the copies on the router's extracted wires, not sign-off's.
 * The read copy's runs copy counts of at most 22 corrected bits, 2 adjacent

@@ -44,7 +44,7 @@ Targets
      - Holds the reduced top's pins to the base's (see below).
    * - ``make handoff``
      - Writes the hand-off views of both revisions into
-       ``build/handoff/1.4``, the reduced ones as ``ldpc_top_reduced.*`` from
+       ``build/handoff/1.5``, the reduced ones as ``ldpc_top_reduced.*`` from
        the metal stage's route folder.
 
 Each stage saves ``build/ldpc_top_reduced/STAGE/ldpc_top.odb`` with its DEF,

@@ -100,8 +100,8 @@ FLIPPED_START_ldpc_top := build/ldpc_top/route/ldpc_top
 FLIPPED_START_$(OUTLINE_METAL) := $(OUTLINE_METAL_DIR)/route/ldpc_top
 FLIPPED_MOVES_ldpc_top := 0=high 1=high 2=high 3=high 8=high
 FLIPPED_MOVES_$(OUTLINE_METAL) := 0=high 1=high 2=high 3=high 8=low
-FLIPPED_READ_ldpc_top := 0x14F
-FLIPPED_READ_$(OUTLINE_METAL) := 0x04F
+FLIPPED_READ_ldpc_top := 0x15F
+FLIPPED_READ_$(OUTLINE_METAL) := 0x05F
 $(foreach top,$(FLIPPED_TOPS),$(eval $(call revision_stages,$(FLIPPED_DIR)/$(top),$(FLIPPED_START_$(top)),$(FLIPPED_MOVES_$(top)))))
 
 # Read 0x04 on each copy and time its joins at both corners

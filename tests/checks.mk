@@ -25,6 +25,16 @@ check-four-state-test:
 	$(CHECK_PYTHON) tests/test_four_state.py --simulator "$(SIM_RTL)" \
 	  $(foreach model,$(KIT_RTL_MODELS),--cell-models $(model)) --work build/checks_four_state/cases
 
+# Register transfers across core resets
+.PHONY: check-register-reset check-register-reset-test
+check-register-reset:
+	$(CHECK_PYTHON) scripts/check_register_reset.py --simulator "$(SIM_RTL)" \
+	  $(foreach model,$(KIT_RTL_MODELS),--cell-models $(model)) --work build/checks_register_reset
+
+check-register-reset-test:
+	$(CHECK_PYTHON) tests/test_register_reset.py --simulator "$(SIM_RTL)" \
+	  $(foreach model,$(KIT_RTL_MODELS),--cell-models $(model)) --work build/checks_register_reset/cases
+
 # Scan shift through every chain of a level's netlist
 # The top runs with the partitions' netlists, since its chains pass through them. No check names a
 # layout as a prerequisite, so that each judges the layout as it stands and fails if it is missing.
@@ -317,11 +327,12 @@ check-spares-test:
 # Groups
 # The quick checks need no layout and run in CI, with the tests that see them fail.
 .PHONY: checks checks-quick checks-test
-checks-quick: check-four-state check-schedule check-four-state-test check-schedule-test
-checks: check-four-state check-schedule check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) \
+checks-quick: check-four-state check-schedule check-register-reset check-four-state-test check-schedule-test \
+  check-register-reset-test
+checks: check-four-state check-schedule check-register-reset check-scan check-vt-share check-flat-timing $(CHECKS_REDUCED) \
   $(addprefix check-floorplan-final-,$(FINAL_TOPS)) \
   ldpc_engine-check-floorplan ldpc_edge-check-floorplan ldpc_top-check-floorplan ldpc_top-ir ldpc_top_reduced-ir \
   check-release-pins check-spares
-checks-test: check-four-state-test check-schedule-test check-scan-test check-vt-share-test check-flat-timing-test \
+checks-test: check-four-state-test check-schedule-test check-register-reset-test check-scan-test check-vt-share-test check-flat-timing-test \
   check-kept-pins-test check-floorplan-test check-floorplan-final-test check-bands-test ldpc_top-ir-test \
   check-release-pins-test check-spares-test

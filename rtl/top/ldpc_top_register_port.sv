@@ -33,8 +33,8 @@ module ldpc_top_register_port (
 
   // Freeze the transfer while it is acknowledged
   // Writable fields lie in bits 15:0, so the upper write data bits are not registered.
-  // A core reset can make the core side serve a request twice, and the second access
-  // must then see the same address and data.
+  // The copies change only while reg_ack is low, and then only with the requester's inputs,
+  // which the handshake holds while reg_req is high.
   always_ff @(posedge reg_clk) begin
     if (!reg_ack) begin
       request_write <= reg_write;

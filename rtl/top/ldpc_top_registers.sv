@@ -54,7 +54,7 @@ module ldpc_top_registers (
   // [8] tells the outline. The value is a constant of the mask set, so no reset changes it.
   // LDPC_OUTLINE_REDUCED is defined for the reduced outline's layout.
   localparam logic [3:0] METAL_REVISION = 4'd0;
-  localparam logic [3:0] BASE_REVISION = 4'd4;
+  localparam logic [3:0] BASE_REVISION = 4'd5;
 `ifdef LDPC_OUTLINE_REDUCED
   localparam logic OUTLINE = 1'b1;
 `else
@@ -63,6 +63,9 @@ module ldpc_top_registers (
 
   logic        request_sync;
   logic        access;
+  logic        repeated;
+  logic        perform;
+  logic        performed;
   logic        retired;
   logic [31:0] read_value;
   logic        hold_take;
@@ -80,23 +83,43 @@ module ldpc_top_registers (
   logic        outline_read;
 
   // Request crossing
+  // The handshake is the register port's, so a core reset clears neither the request
+  // synchronizer nor the acknowledge. An access performed before a core reset stays
+  // acknowledged through it, so read_data never changes while the register clock side may
+  // take it. The register-port reset lowers request, and both follow it within three clk
+  // cycles.
   ldpc_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_sync)
   );
 
-  // Serve a new request once, then hold the acknowledge until the request falls
-  assign access = request_sync & !acknowledge;
+  // Serve a new request once, outside a core reset, then hold the acknowledge until the
+  // request falls
+  assign access = request_sync & !acknowledge & rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!request_sync) begin
       acknowledge <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
+    end
+  end
+
+  // Perform an acknowledged access once more after a core reset that met it
+  // The reset undoes a write, so a request still held after the reset is performed again for
+  // its effect. read_data keeps the value already acknowledged.
+  assign repeated = request_sync & acknowledge & !performed & rst_n;
+  assign perform = access | repeated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      performed <= 1'b0;
+    end else if (perform) begin
+      performed <= 1'b1;
     end else if (!request_sync) begin
-      acknowledge <= 1'b0;
+      performed <= 1'b0;
     end
   end
 
@@ -106,7 +129,7 @@ module ldpc_top_registers (
       cfg_offset <= OFFSET_RESET;
       cfg_shift <= SHIFT_RESET;
       cfg_interval <= INTERVAL_RESET;
-    end else if (access & request_write) begin
+    end else if (perform & request_write) begin
       if (request_address == ADDRESS_CONTROL) begin
         cfg_offset <= request_data[1:0];
         cfg_shift <= request_data[6:4];
@@ -130,7 +153,7 @@ module ldpc_top_registers (
   // A read of HOLD_INTERVAL copies the whole snapshot in the cycle of the access. The bit
   // and position counters never reach their upper bits, so the copy keeps only the bits
   // that can be set. A register-port reset alone keeps the copy.
-  assign hold_take = access & !request_write & (request_address == ADDRESS_HOLD_INTERVAL);
+  assign hold_take = perform & !request_write & (request_address == ADDRESS_HOLD_INTERVAL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,8 +246,9 @@ module ldpc_top_registers (
   end
 
   // Read data
-  // The register is loaded only by an access and kept through a core reset, so it
-  // stays stable while the register clock side may still sample it.
+  // The register is loaded only by an access, which needs a request raised after the
+  // previous acknowledge fell, and it is kept through a core reset. It is therefore
+  // stable from the access until the register clock side has taken it.
   always_ff @(posedge clk) begin
     if (access) begin
       read_data <= request_write ? '0 : read_value;
