@@ -35,51 +35,51 @@ ldpc_top,bench_cycles,6387
 ldpc_top,bench_steady_from_ns,1048
 ldpc_top,bench_steady_to_ns,5058
 ldpc_top,bench_step_cycles,96
-ldpc_top,cell_area_um2,2982.27
+ldpc_top,cell_area_um2,2940.52
 ldpc_top,core_area_um2,85008.7
 ldpc_top,die_area_um2,86294.6
 ldpc_top,excepted_endpoints,1008
 ldpc_top,exceptions,14
-ldpc_top,hold_slack_ns,0.010722
+ldpc_top,hold_slack_ns,0.008964
 ldpc_top,max_delays_ns,0.909
 ldpc_top,period_ns,0.909
-ldpc_top,power_mw,159.972
-ldpc_top,setup_slack_ns,0.103251
-ldpc_top,synth_cells,14699
-ldpc_top,timed_endpoints,20564
-ldpc_top,wire_length_um,360918
+ldpc_top,power_mw,159.821
+ldpc_top,setup_slack_ns,0.132964
+ldpc_top,synth_cells,14692
+ldpc_top,timed_endpoints,20568
+ldpc_top,wire_length_um,353681
 ldpc_top_reduced,bench_cycles,6387
 ldpc_top_reduced,bench_steady_from_ns,1048
 ldpc_top_reduced,bench_steady_to_ns,5058
 ldpc_top_reduced,bench_step_cycles,96
-ldpc_top_reduced,cell_area_um2,2984.64
+ldpc_top_reduced,cell_area_um2,2940.87
 ldpc_top_reduced,core_area_um2,78155.7
 ldpc_top_reduced,die_area_um2,79380.5
 ldpc_top_reduced,excepted_endpoints,1008
 ldpc_top_reduced,exceptions,14
-ldpc_top_reduced,hold_slack_ns,0.010711
+ldpc_top_reduced,hold_slack_ns,0.008815
 ldpc_top_reduced,max_delays_ns,0.909
 ldpc_top_reduced,period_ns,0.909
-ldpc_top_reduced,power_mw,160.016
+ldpc_top_reduced,power_mw,159.863
 ldpc_top_reduced,reduced_aspect,1.3295
-ldpc_top_reduced,setup_slack_ns,0.09773
-ldpc_top_reduced,synth_cells,14699
-ldpc_top_reduced,timed_endpoints,20564
-ldpc_top_reduced,wire_length_um,364344
+ldpc_top_reduced,setup_slack_ns,0.131849
+ldpc_top_reduced,synth_cells,14692
+ldpc_top_reduced,timed_endpoints,20568
+ldpc_top_reduced,wire_length_um,356220
 ldpc_top_reduced_metal,bench_cycles,6387
 ldpc_top_reduced_metal,bench_steady_from_ns,1048
 ldpc_top_reduced_metal,bench_steady_to_ns,5058
 ldpc_top_reduced_metal,bench_step_cycles,96
-ldpc_top_reduced_metal,cell_area_um2,2984.64
+ldpc_top_reduced_metal,cell_area_um2,2940.87
 ldpc_top_reduced_metal,core_area_um2,78155.7
 ldpc_top_reduced_metal,die_area_um2,79380.5
 ldpc_top_reduced_metal,excepted_endpoints,1008
 ldpc_top_reduced_metal,exceptions,14
-ldpc_top_reduced_metal,hold_slack_ns,0.010711
+ldpc_top_reduced_metal,hold_slack_ns,0.008815
 ldpc_top_reduced_metal,max_delays_ns,0.909
 ldpc_top_reduced_metal,period_ns,0.909
-ldpc_top_reduced_metal,power_mw,160.016
-ldpc_top_reduced_metal,setup_slack_ns,0.09773
-ldpc_top_reduced_metal,synth_cells,14699
-ldpc_top_reduced_metal,timed_endpoints,20564
-ldpc_top_reduced_metal,wire_length_um,364344
+ldpc_top_reduced_metal,power_mw,159.863
+ldpc_top_reduced_metal,setup_slack_ns,0.131849
+ldpc_top_reduced_metal,synth_cells,14692
+ldpc_top_reduced_metal,timed_endpoints,20568
+ldpc_top_reduced_metal,wire_length_um,356220
