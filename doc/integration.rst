@@ -22,10 +22,13 @@ out every level afresh with new base layers and the same pins (see
 `Revisions`_), and gated the register files' and four register groups' clocks,
 which lowered the decoder's power at the workload from 217.2 to 150.6 mW (an
 estimate on the register files' view). It is the 1.0 GHz part. Release 1.4
-(commit ee254c5) is the last signed-off release: the 1.1 GHz speed grade on
-the same outlines and pins, with new base layers (revision 4), every level
-closed at 0.909 ns and the decoder at 165.6 mW at the 1.1 GHz workload. The
-README says how to build each release from its own commit.
+(commit ee254c5) is the 1.1 GHz speed grade on the same outlines and pins,
+with every level closed at 0.909 ns and the decoder at 165.6 mW at the 1.1 GHz
+workload. Release 1.5 is the last signed-off release: release 1.4 with the
+register handshake kept through a core reset, so that read_data never changes
+while the register port loads it, laid out afresh on new base layers
+(revision 5) with the same partitions, outlines and pins. The README says how
+to build each release from its own commit.
 See `Known limits and open items`_ for what the checks leave uncovered.
 
 
@@ -33,7 +36,7 @@ What you receive
 ================
 
 ``make handoff`` writes the views of main's two tops into
-``build/handoff/1.4/``: the base as ``ldpc_top.*`` and the reduced outline after
+``build/handoff/1.5/``: the base as ``ldpc_top.*`` and the reduced outline after
 its metal stage as ``ldpc_top_reduced.*``, whose cell is still named ldpc_top.
 It reruns no layout, so run ``make ldpc_top-route
 ldpc_top_reduced_metal-route`` first. Release 1.2's views come from its own
@@ -100,7 +103,7 @@ Revisions
 Both revisions ship. The reduced one is made from the routed base by the
 scripted outline ECO in ``eco/``, which keeps the partitions, their places, the
 west, south and north pins, and the reserved bands, and a metal stage then sets
-its outline bit of MASK_REVISION. The figures below are release 1.4's.
+its outline bit of MASK_REVISION. The figures below are release 1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +124,8 @@ its outline bit of MASK_REVISION. The figures below are release 1.4's.
      - 40 of VDD, 45 of VSS
      - 40 of each; the VSS column at 348.7 um lies past the new edge
    * - Top cells
-     - 19,838 placed, 239 of them spare and revision cells
-     - 346 moved, 2 added, 86 resized and none removed against the base:
+     - 19,558 placed, 239 of them spare and revision cells
+     - 314 moved, 1 added, 28 resized and none removed against the base:
        the output pipeline's east rank, its select and repair gates, and the
        buffers that repair timing added, all on paths through a moved cell.
        The partitions and the spare and revision cells did not move. The
@@ -187,22 +190,22 @@ marked dont_touch, and the reduced top keeps every spare at its base place.
    * - Sites
      - Place (um)
    * - spare_0 to spare_9
-     - Along the spine at x 176.7 to 176.8, from y 10.1 to 234.4, 25 um apart
+     - Along the spine at x 176.6 to 176.9, from y 10.2 to 234.5, 25 um apart
    * - spare_10 to spare_19
-     - Along the centre channel at y 122.1 to 122.2, from x 38.4 to 315.0,
+     - Along the centre channel at y 121.8 to 122.3, from x 38.6 to 315.3,
        30.7 um apart
    * - spare_20 to spare_24
-     - Beside the register block: (4.3, 39.3), (3.2, 59.9), (2.1, 70.6),
-       (2.6, 93.4), (100.9, 118.1)
+     - Beside the register block: (4.2, 38.7), (3.8, 53.5), (3.9, 83.1),
+       (3.9, 97.0), (28.0, 118.7)
    * - spare_25 to spare_29
-     - Beside the output pipe: (318.8, 117.8), (313.1, 119.5), (307.3, 121.7),
-       (318.5, 123.6), (318.8, 126.5)
+     - Beside the output pipe: (318.9, 117.7), (301.8, 119.9), (297.3, 121.6),
+       (319.0, 123.5), (318.8, 126.8)
    * - spare_30, spare_31
-     - Beside the read multiplexer, one on each side: (1.6, 85.4) and
-       (5.8, 83.2)
+     - Beside the read multiplexer, one on each side: (1.5, 73.1) and
+       (5.4, 65.6)
 
 Each place is the mean of the site's cells, in um from the die's south-west
-corner, in release 1.4's layout. The sites beside a block follow that block's
+corner, in release 1.5's layout. The sites beside a block follow that block's
 cells, so they move when the top is laid out afresh, and a site that
 would stand within 5 um of the reduced core's east edge, or east of it, is
 moved west to that distance, so that the reduced outline keeps every spare
@@ -215,15 +218,15 @@ Revision cells
 Bits 0 to 3 and bit 8 of MASK_REVISION each come from a revision cell,
 ``u_registers.u_revision_N``, which holds a TIEHIx1 (``u_high``) and a TIELOx1
 (``u_low``) side by side, and each bit joins the decode of 0x04 at input B of
-the AND2x2 ``u_registers.u_revision_join_N.u_gate``. In release 1.4 every bit
+the AND2x2 ``u_registers.u_revision_join_N.u_gate``. In release 1.5 every bit
 of the base outline is on its low tie, and the reduced outline's metal stage
 has moved bit 8 to its high tie. A later change in metal alone sets a bit by
 moving input B of its join to the other tie of its cell, a few microns of wire
-on M1 and M2. The fifteen cells stand in one row at y 79.8 um, from x 2.3 to
-5.3 um, within 2.9 um of the read multiplexer's centre. Copies of both tops
-with every bit on its other tie read 0x14F and 0x04F, and their paths from the
-address meet the register port's 0.909 ns crossing bound with 258 ps or more
-to spare at SS, against 158 ps for the worst real crossing.
+on M1 and M2. The fifteen cells stand in one row at y 73.9 um, from x 2.8 to
+5.8 um, within 2.0 um of the read multiplexer's centre. Copies of both tops
+with every bit on its other tie read 0x15F and 0x05F, and their paths from the
+address meet the register port's 0.909 ns crossing bound with 231 ps or more
+to spare at SS, against 159 ps for the worst real crossing.
 
 Releases 1.1 and 1.2
 --------------------
@@ -366,7 +369,7 @@ each partition 1% inside it. The analysis at the top assumes the following.
   plus 3 mW a register file. The logic is taken from each partition's sign-off
   run over the 1.1 GHz workload's steady span: 18.3 mW of the engine's 35.5 mW
   at Liberty, whose five register files take 17.2 mW, and 3.8 mW of the edge
-  unit's 9.6 mW, whose three take 5.9 mW (release 1.4's release run).
+  unit's 9.6 mW, whose three take 5.9 mW (release 1.5's release run).
 
 Both partition figures are estimates on the register files' typical-only view.
 The top's own cells take their power from the top's sign-off workload. Run
@@ -506,9 +509,9 @@ verified, and the block comes with no test patterns.
 Known limits and open items
 ===========================
 
-Release 1.4 is the last signed-off release. It passed sign-off on all five
+Release 1.5 is the last signed-off release. It passed sign-off on all five
 of its configurations, with every project check and both power targets, in one
-clean ``make signoff`` (``runs/release_1_4.rst``), and ``signoff/pending`` is
+clean ``make signoff`` (``runs/release_1_5.rst``), and ``signoff/pending`` is
 empty. The rest of this list comes from ``runs/``.
 
 .. list-table::
@@ -518,7 +521,7 @@ empty. The rest of this list comes from ``runs/``.
    * - Item
      - State
    * - Top static drop
-     - Sign-off reads 1.02% on VDD and 0.83% on VSS at the base top and at
+     - Sign-off reads 0.95% on VDD and 0.83% on VSS at the base top and at
        the reduced one, against the top's 2% share, with 3 mW for each
        register file and the bumps of `Power`_. Its solver joins a
        partition's supply pins at one node. The project's estimate, which
@@ -529,12 +532,14 @@ empty. The rest of this list comes from ``runs/``.
        its 1% share. The VSS margin is thin.
    * - Flat timing
      - Setup +39.9 ps at SS across the hierarchy of both tops, and hold at FF
-       +10.0 ps on both, with boundary registers within 15.8 ps of their mean
-       at SS and 10.0 ps at FF.
+       +8.9 ps on the base top and +8.7 ps on the reduced one. Boundary
+       registers lie within 25.2 ps of their mean at SS and 16.4 ps at FF,
+       against 30 ps, and the top's own registers are clocked 27.6 ps ahead of
+       the partitions' at SS on average. The margin is thin.
    * - Hold margin
-     - Hold at FF is met by +10.7 ps on both tops and by +8.3 to +9.4 ps at
-       the partitions after the 10 ps uncertainty. The margin is thin, and
-       rests on the extraction's single rule set.
+     - Hold at FF is met by +9.0 ps on the base top, +8.8 ps on the reduced
+       one and +8.3 to +9.4 ps at the partitions after the 10 ps uncertainty.
+       The margin is thin, and rests on the extraction's single rule set.
    * - Revision bits
      - Only the real tops are signed off. The copies with every bit on its
        other tie are read with the partitions as stubs and timed on the

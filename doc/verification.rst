@@ -262,8 +262,8 @@ and add no second bench.
      - The runs together reach 90% of the RTL's lines and branches.
    * - mutants
      - The runs catch 29 of 30 mutants drawn over all modules and 19 of 20 in
-       control logic, in the top's configuration on the RTL of release 1.4
-       (as on release 1.3's). The survivors left are listed under `What is not
+       control logic, in the top's configuration on the RTL of release 1.5
+       (as on releases 1.3 and 1.4). The survivors left are listed under `What is not
        covered`_.
    * - gatesim
      - Every run passes on the synthesized and on the final netlist, from three
@@ -281,7 +281,8 @@ the edge unit's and the reduced outline's benches pass their twelve runs
 every level passed bench, coverage, mutants and gatesim with the speed grade's
 runs: the top catches 29 of 30 and 19 of 20 mutants, the engine 28 of 30 and
 14 of 20 with release 1.3's survivors, and the edge unit 28 of 30 and 18 of
-20.
+20. Release 1.5's release run (``runs/release_1_5.rst``) gives the same
+counts, and the top's runs cover 100% of its 716 lines and 294 branches.
 CI runs the top's bench, coverage and mutants on every landing. ``runs/``
 records the verdicts, and the mutant figures of every level: 90% of all and 70%
 of the control mutants in the engine (engine_route_6), 96.7% and 90% in the

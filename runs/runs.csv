@@ -106,3 +106,10 @@ speed_grade_signoff,ldpc_edge,signoff,38.6,0.0,9.4,,0,1383.5,10314
 speed_grade_signoff,ldpc_top,signoff,103.3,0.0,10.7,,0,2982.3,19838
 speed_grade_signoff,ldpc_top_reduced,signoff,97.7,0.0,10.7,,0,2984.6,19840
 speed_grade_signoff,ldpc_top_reduced_metal,signoff,97.7,0.0,10.7,,0,2984.6,19840
+register_handshake_route_1,ldpc_top,route,114.0,0.0,10.9,26,0,2940.5,19558
+register_handshake_route_1,ldpc_top_reduced,route,109.0,0.0,10.9,12,0,2940.9,19559
+release_1_5_1,ldpc_engine,signoff,18.4,0.0,8.3,,0,6180.5,42582
+release_1_5_1,ldpc_edge,signoff,38.6,0.0,9.4,,0,1383.5,10314
+release_1_5_1,ldpc_top,signoff,133.0,0.0,9.0,,0,2940.5,19558
+release_1_5_1,ldpc_top_reduced,signoff,131.8,0.0,8.8,,0,2940.9,19559
+release_1_5_1,ldpc_top_reduced_metal,signoff,131.8,0.0,8.8,,0,2940.9,19559
