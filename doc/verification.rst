@@ -696,10 +696,10 @@ eight cores, simulation on six and synthesis and layout on two.
      - The floorplan, scan shift and SLVT share checks on the placed engine,
        and the scan shift test
 
-A whole run from a clean clone of commit 608cb79 with an empty home folder
-passed all 15 steps in 13 minutes 42 seconds, against the 20-minute aim
-(``runs/release_1_3.rst``); commit 035c557 of step 1 had taken 11 minutes 24
-seconds (``runs/release_1_3_1.rst``). The top's mutants and coverage take most
+A whole run from a clean clone of commit 903ccc6 with an empty home folder
+passed all 15 steps in 13 minutes 55 seconds, against the 20-minute aim
+(``runs/release_1_5.rst``). Its quick project checks, the register reset check
+and its test included, took 145 seconds. The top's mutants and coverage take most
 of it.
 
 

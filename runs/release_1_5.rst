@@ -157,6 +157,18 @@ clocked 27.6 ps ahead of the partitions' at SS: the flow's tree estimate put
 them at 448.1 ps, and they came to 420.0 ps once routed. The top's tree
 settings were left as release 1.4 had them, and the margin is listed as open.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` ran from a clean clone of commit 903ccc6, with an empty home
+folder. That commit adds to b4c7a61 this record, the pictures, the spare list
+and documents::
+
+  ci: signoff_mutants passed in 565 s
+  ci: checks_quick passed in 145 s
+  ci: 13 min 55 s in all
+  15 passed, 0 failed
+
 What was not run
 ----------------
 
