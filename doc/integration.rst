@@ -209,8 +209,9 @@ corner, in release 1.5's layout. The sites beside a block follow that block's
 cells, so they move when the top is laid out afresh, and a site that
 would stand within 5 um of the reduced core's east edge, or east of it, is
 moved west to that distance, so that the reduced outline keeps every spare
-where the base has it. ``runs/top_1_4_spares.rst``, written by ``make check-spares``, lists
-every site with its cells and every revision cell with its place.
+where the base has it. ``runs/top_1_5_spares.rst``, written by ``make check-spares``
+for this layout, lists every site with its cells and every revision cell with
+its place.
 
 Revision cells
 ~~~~~~~~~~~~~~

@@ -741,7 +741,9 @@ Where requests meet
      - No acknowledge while the core is in reset. The request is served after
        the reset ends, so a write lands on top of the reset values and a read
        returns a value from after the reset. reg_ack rises at most 5 reg_clk
-       cycles after rst_n rises.
+       cycles after rst_n rises. If reg_rst_n is held too, reg_ack rises
+       within the later of the two resets' bounds (*Mauritius-LDPC
+       specification*, Clocks, resets and modes).
    * - A core reset begins after you raised reg_req
      - The core side performs the access before or after the reset, and which
        one is not specified. If it performed the access before the reset

@@ -775,9 +775,14 @@ acknowledge with the address and data held stable.
      - Resets only the register port. reg_ack and reg_rdata are low, and no
        request is taken. Configuration, counters and decoding are untouched.
    * - Both
-     - As rst_n, with the register port reset as well. A request is served
-       once both resets have ended, within the bound of the one that ends
-       last.
+     - As rst_n, with the register port reset as well. A request is served once
+       both resets have ended, and reg_ack rises within the later of the two
+       resets' bounds, each counted from the end of its own reset. The core
+       reset's bound is 5 reg_clk cycles after rst_n rises. The register-port
+       reset's is the port taking the request up to 3 reg_clk edges after
+       reg_rst_n rises, and reg_ack rising at most 4 reg_clk cycles after that,
+       as outside a reset. When reg_rst_n ends a few ns before rst_n, reg_ack
+       may therefore rise more than 5 reg_clk cycles after rst_n rises.
 
 The outcome of a register transfer that meets either reset is given in
 *Mauritius-LDPC interface*, section Where requests meet.
